@@ -1,0 +1,169 @@
+ACU interface
+=============
+
+This is what is seen at the ports and registers of ``acu``. The behaviour
+behind them is given in the ACU specification (doc/plan.rst), whose rules
+for stepping, merging, records and resets apply here too.
+
+Ports
+-----
+
+Every data input and output has a port register, so each output changes
+only on a rising edge of its clock, and each input is sampled on one.
+
+==================  =====  ====  =====  ======================================
+port                width  dir   clock  function
+==================  =====  ====  =====  ======================================
+clk                 1      in           core clock, 75 MHz
+hclk                1      in           AHB clock, 50 MHz, asynchronous to clk
+rst_n               1      in           core reset, active low
+hresetn             1      in           AHB reset, active low
+probe_valid         1      in    clk    a frame is on probe_data
+probe_data          128    in    clk    observation frame
+trace_valid         1      out   clk    a word is on trace_data
+trace_data          32     out   clk    record, time or status word
+trace_ready         1      in    clk    the trace buffer takes the word
+xtrig_out           4      out   clk    cross-trigger pulses
+ahb_hsel            1      in    hclk   AHB-Lite slave select
+ahb_haddr           16     in    hclk   byte address
+ahb_htrans          2      in    hclk   transfer type
+ahb_hwrite          1      in    hclk   write
+ahb_hsize           3      in    hclk   size; only 2 (32 bits) is accepted
+ahb_hwdata          32     in    hclk   write data
+ahb_hready          1      in    hclk   the bus's ready
+ahb_hreadyout       1      out   hclk   this slave's ready
+ahb_hrdata          32     out   hclk   read data
+ahb_hresp           1      out   hclk   0 OKAY, 1 ERROR
+scan_en             1      in    both   scan shift enable, 0 in function
+test_mode           1      in           1 in scan test, 0 in function
+scan_in             8      in    both   chain inputs; chain 0 is on hclk
+scan_out            8      out   both   chain outputs
+==================  =====  ====  =====  ======================================
+
+Probe
+~~~~~
+
+A frame is taken from ``probe_data`` in a cycle in which ``probe_valid`` is
+high. The rules for accepting, dropping and counting it are in the
+specification (frames and predicates). There is no back-pressure: a frame
+that is not accepted is lost.
+
+Trace stream
+~~~~~~~~~~~~
+
+A word moves in every cycle in which ``trace_valid`` and ``trace_ready`` are
+both high. While a word waits, ``trace_valid`` stays high and ``trace_data``
+holds. The word kinds are those of the specification (outcomes and records).
+With ``trace_ready`` held high, one word can move in every cycle.
+
+Cross-triggers
+~~~~~~~~~~~~~~
+
+``xtrig_out[i]`` is high for one cycle for each cycle in which at least one
+assertion with ``XTRIG[i]`` set failed. Failures of several assertions in one
+cycle give one pulse. Failures in consecutive cycles give a longer pulse.
+
+AHB-Lite
+~~~~~~~~
+
+The slave accepts an address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` are high. It then holds ``ahb_hreadyout`` low until the core
+has performed the access, and ends the data phase with OKAY and, for a read,
+``ahb_hrdata``. An access takes about 12 hclk cycles. IDLE and BUSY
+transfers get a zero-wait OKAY.
+
+An access ends with a two-cycle ERROR response (``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high) when:
+
+* ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0;
+* the address is not in the register map;
+* it is a microcode access while the block is armed;
+* the core is in reset (the access is not performed);
+* it was cut or missed by an AHB reset (see the specification, resets).
+
+Write data is taken from ``ahb_hwdata`` in the first cycle of the data
+phase. ``ahb_hrdata`` is 0 except in the last cycle of a read's data phase.
+
+Registers
+---------
+
+All registers are 32 bits wide and reset to 0 on ``rst_n``; bits not named
+read as 0 and are ignored on writes. Writes to read-only registers are
+ignored and end with OKAY. Reserved addresses inside the map end with ERROR.
+
+==============  ===============  ====  ===========================================
+address         name             type  fields
+==============  ===============  ====  ===========================================
+0x0000          CTRL             rw    0 ARM; 1 TRACE_EN
+0x0004          STATUS           ro    0 ARMED; 1 FROZEN; 2 FIFO_EMPTY;
+                                       3 FIFO_FULL; 25:16 FIFO_LEVEL
+0x0008          OVERRUNS         rc    15:0 frames dropped for spacing
+0x000C          TIME             rw    31:0 cycle counter
+0x0010          UCODE_SELECT     rw    2:0 copy returned by microcode reads
+0x0014          HIST_STATUS      ro    7:0 NEWEST; 8 FROZEN; 9 EMPTY
+0x0018          HIST_RESTART     wo    any write restarts the history
+0x001C          RECORD           ro    pops one word from the record FIFO
+0x0020          CONFIG           ro    7:0 number of slots
+0x0100 + 8p     PRED_CFG[p]      rw    2:0 FIELD; 5:4 OP
+0x0104 + 8p     PRED_VALUE[p]    rw    15:0 MASK; 31:16 VALUE
+0x0200 + 16a    ANTECEDENT[a]    rw    31:0 predicate mask
+0x0204 + 16a    ASSERT_CFG[a]    rw    0 ENABLE; 1 REPORT_PASS; 7:4 XTRIG;
+                                       15:8 START_PC
+0x0208 + 16a    DROPS[a]         rc    15:0 dropped attempts
+0x1000 + 4w     UCODE[w]         rw    microcode word *w*, 0 to 255
+0x2000 + 16f    HIST[f][j]       ro    frame slot *f*, word *j* at +4j holds
+  + 4j                                 frame bits 32j+31 to 32j
+==============  ===============  ====  ===========================================
+
+The type rc is read-only and cleared by any write. Counters saturate at
+0xFFFF. Addresses 0x020C + 16\ *a* are reserved, as are all addresses not in
+the table.
+
+CTRL
+  ``ARM`` arms the block (see the specification, arming). ``TRACE_EN`` lets
+  the trace stream drain the FIFO. ``STATUS.ARMED`` follows ``ARM``.
+
+TIME
+  The cycle counter runs in every core cycle from reset. A write loads it;
+  the next cycle counts from the written value.
+
+RECORD
+  A read pops the oldest word of the FIFO and returns it, or returns 0 when
+  the FIFO is empty. Time words are inserted as the specification says, so a
+  read can return a time word that takes no FIFO entry.
+
+HIST_STATUS, HIST and HIST_RESTART
+  ``EMPTY`` is 1 when no frame has been written since the last restart;
+  ``NEWEST`` is then 0. A history read while armed and not frozen returns 0.
+  Frame slot ``NEWEST`` holds the newest frame, ``NEWEST - 1`` modulo 256
+  the one before it.
+
+Where requests meet
+-------------------
+
+=======================================  =====================================================
+meeting                                  outcome
+=======================================  =====================================================
+bus microcode access against fetch       fetch only runs while armed; a bus access while
+                                         armed gets ERROR, so they never meet
+bus RECORD read against the trace        each word goes to exactly one reader; when both want
+stream                                   a word in the same cycle the bus goes first; each
+                                         reader gets its own time words
+history read against history write       reads are answered only while frozen or disarmed,
+                                         when no write happens; otherwise 0
+records of twelve slots in one cycle     every record is delivered; failures are taken before
+                                         passes; otherwise the order among records is free
+merges of several slots in one cycle     the slot that stepped first survives (lower pair,
+                                         then lower slot number); exactly one survives
+two new attempts and one free slot       the earlier attempt in the pick order is placed
+configuration write while armed          takes effect from a frame whose stage follows the
+                                         write; which frame is free
+microcode load while armed               ERROR; nothing changes
+frames closer than four cycles           the later frame is dropped and counted in OVERRUNS
+FIFO full                                records wait in their slots; new attempts that find
+                                         no free slot count as drops
+trace_ready low                          the FIFO fills, then as FIFO full
+counter at 0xFFFF                        stays at 0xFFFF until cleared
+counter clear and increment together     the clear wins; the increment is lost
+TIME write and count together            the written value wins
+=======================================  =====================================================

@@ -1,0 +1,484 @@
+ACU specification
+=================
+
+The assertion checker unit (ACU) watches the observation frames of the debug
+fabric and runs up to 48 concurrent attempts of 32 hardware assertions. Each
+attempt is a thread of microcode that steps once per frame. Pass and fail
+records leave on a 32-bit trace stream to the trace buffer, failures can pulse
+four cross-trigger outputs, and a history of the last 256 frames freezes on
+the first failure. Software configures the block over AHB-Lite.
+
+The block is one flat level, ``acu``, on sky130hd restricted to the approved
+cell list, with the core clock ``clk`` at 75 MHz (13.333 ns) and the bus clock
+``hclk`` at 50 MHz (20 ns). The ports and registers are specified in the
+interface description (doc/interface.rst); this document gives the behaviour
+behind them, the cycle schedule, and the floorplan and clocking.
+
+Sizes
+-----
+
+========================  =======  ==========================================
+item                      value    note
+========================  =======  ==========================================
+slots                     48       six groups of ``SLOTS_PER_GROUP`` (8)
+predicates                32       on eight aligned 16-bit fields of a frame
+assertions                32       up to four new attempts a frame
+frame spacing             4        core cycles, at least
+microcode                 256      words of 32 bits, one copy in each group
+record FIFO               512      words of 32 bits
+history                   256      frames of 128 bits, in two 512x32 SRAMs
+drop counters             32       16 bits, saturating, one per assertion
+timestamp                 32       bits, counts core cycles
+========================  =======  ==========================================
+
+The sizing parameter ``SLOTS_PER_GROUP`` may be 6, 7 or 8 (36 to 48 slots).
+There are always six groups and four slot pairs' worth of schedule; with fewer
+than eight slots in a group the missing slots of the last pairs are absent.
+
+Operation
+---------
+
+Frames and predicates
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame is accepted in the cycle in which ``probe_valid`` is high, the block
+is armed, and at least four cycles have passed since the last accepted frame.
+A frame that comes sooner is dropped and counted in ``OVERRUNS``. A frame
+that comes while the block is disarmed is ignored and not counted. The
+frame's timestamp is the value of the free-running 32-bit cycle counter
+``TIME`` in the cycle in which the frame is on the pins.
+
+Predicate *p* selects field ``FIELD`` (bits ``16*FIELD+15`` to ``16*FIELD``
+of the frame), masks it with ``MASK`` and compares the result ``x`` with
+``VALUE`` as unsigned 16-bit numbers:
+
+====  ========  ===================
+OP    name      true when
+====  ========  ===================
+0     EQ        ``x == VALUE``
+1     NE        ``x != VALUE``
+2     LT        ``x < VALUE``
+3     GE        ``x >= VALUE``
+====  ========  ===================
+
+The 32 results form the predicate vector ``P`` of the frame.
+
+Spawn
+~~~~~
+
+Assertion *a* triggers on a frame when it is enabled (``ENABLE``) and every
+predicate named in its ``ANTECEDENT`` mask is true, that is
+``(P & ANTECEDENT) == ANTECEDENT``. An empty mask triggers on every frame.
+Of the triggered assertions, the first four in the order *s*, *s*+1, ...,
+31, 0, ..., *s*-1 start new attempts, where *s* is the number of frames
+accepted since the block was armed, modulo 32. Every other triggered
+assertion counts one drop.
+
+A new attempt has the assertion's ``START_PC``, a timer of 0 and the frame's
+timestamp as its start time. It takes its first step on the next accepted
+frame, never on the frame that triggered it.
+
+Microcode
+~~~~~~~~~
+
+Every instruction tests one predicate and settles its own outcome, so a
+failing test reports from the step that saw it.
+
+=========  =========  ======================================================
+bits       field      meaning
+=========  =========  ======================================================
+4:0        PRED       predicate index
+5          INV        test ``!P[PRED]`` instead of ``P[PRED]``
+7:6        ON_TRUE    0 next, 1 jump, 2 pass, 3 fail
+9:8        ON_FALSE   0 wait, 1 jump, 2 pass, 3 fail
+11:10      ON_TIME    0 next, 1 jump, 2 pass, 3 fail (on timeout)
+19:12      TARGET     PC of a jump
+31:20      WINDOW     frames that a wait may last; 0 is unbounded
+=========  =========  ======================================================
+
+One step of a live attempt at PC *pc* with timer *t*, on a frame with
+predicate vector ``P``:
+
+#. The condition is ``c = P[PRED] ^ INV``.
+#. If ``c`` is true, ``ON_TRUE`` is taken.
+#. Otherwise, if ``ON_FALSE`` is not wait, ``ON_FALSE`` is taken.
+#. Otherwise, if ``WINDOW`` is not 0 and ``t + 1 >= WINDOW``, ``ON_TIME`` is
+   taken.
+#. Otherwise the attempt waits: the PC stays, and the timer becomes
+   ``t + 1`` in a bounded wait (``WINDOW`` not 0) and stays 0 in an unbounded
+   one.
+
+Next sets the PC to ``pc + 1`` modulo 256 and jump to ``TARGET``; both set
+the timer to 0, also where the new PC equals the old. Pass and fail end the
+attempt with that outcome. A bounded wait of ``WINDOW`` = *W* therefore
+examines at most *W* frames, and the timer never exceeds 4093.
+
+Example: ``req |-> ##[1:16] ack`` is one instruction at the start PC with
+``PRED`` = ack, ``ON_TRUE`` = pass, ``ON_FALSE`` = wait, ``ON_TIME`` = fail
+and ``WINDOW`` = 16.
+
+Merging
+~~~~~~~
+
+The state of an attempt after a step is its key {assertion, PC, timer}. Two
+live attempts with equal keys have the same future, so the block keeps only
+one of them. Because the timer restarts at 0 on every change of PC and
+counts only in a bounded wait, two keys can become equal only with both
+timers at 0; the comparison is therefore on {assertion, PC} with both timers
+at 0.
+
+* Live attempts. After every step, an attempt whose key equals that of an
+  attempt that stepped earlier in the same frame is removed. Within one
+  pair (see the schedule) the attempt in the higher-numbered slot is removed.
+  The surviving attempt keeps its own start time. A slot placed in the
+  current frame that has not yet taken its first step takes no part.
+* New attempts. A new attempt whose key {assertion, ``START_PC``, 0} equals
+  the key of a live attempt after its step on the triggering frame is merged
+  into it and takes no slot.
+
+The start time that a merged record carries is therefore the start time of
+one of the attempts that were merged, the one whose slot stepped first. The
+testbench accepts any of them.
+
+Outcomes and records
+~~~~~~~~~~~~~~~~~~~~
+
+An attempt that fails always gives a fail record. An attempt that passes
+gives a pass record when its assertion's ``REPORT_PASS`` bit is set, and
+otherwise frees its slot silently. A slot that has ended stays occupied with
+its record until its group hands the record on, so the slots buffer bursts.
+When the record FIFO is full, records wait in their slots, slots run out,
+and the loss shows as counted drops of new attempts, never as lost records.
+
+Every word in the FIFO, on the trace stream and in ``RECORD`` is one of four
+kinds:
+
+=====  ======  ===========================================================
+kind   name    layout
+=====  ======  ===========================================================
+0      status  0 on ``RECORD`` when the FIFO is empty; never on the stream
+1      time    bits 6:0 hold bits 31:25 of the timestamp; bits 29:7 are 0
+2      pass    bits 29:25 assertion, bits 24:0 start time bits 24:0
+3      fail    as pass
+=====  ======  ===========================================================
+
+The kind is in bits 31:30. Each reader (the trace stream and ``RECORD``)
+receives a time word before any pass or fail word whose start time bits 31:25
+differ from those of the last time word that this reader received, and after
+a core reset it has received none. A reader decodes the full start time of a
+record from the last time word before it. This holds however the records are
+divided between the two readers.
+
+Failure signals
+~~~~~~~~~~~~~~~
+
+A failure acts at once, outside the record path:
+
+* ``xtrig_out[i]`` is high for one cycle for every cycle in which an
+  assertion with ``XTRIG[i]`` set failed, at most 9 cycles after the frame
+  that failed entered.
+* The history stops after the frame whose step failed (see below).
+
+History
+~~~~~~~
+
+The history keeps the last 256 accepted frames, 128 bits each. Frame slot
+*f* (0 to 255) holds the frame written as the *f*-th modulo 256 since the
+history was last restarted. While armed and not frozen, each accepted frame
+is written after every slot has stepped it. A failure of frame *N* freezes
+the history: frame *N* is the newest entry, and no later frame is written.
+``HIST_STATUS`` gives the frozen bit and the newest slot. Writing
+``HIST_RESTART`` clears the frozen bit and the count. The history can be read
+only while it is frozen or the block is disarmed; otherwise a read returns 0.
+
+Arming and microcode load
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frames are accepted only while ``CTRL.ARM`` is 1. Writing ``ARM`` = 0
+disarms at once: every slot is cleared, the frame in progress is abandoned,
+and records already in the FIFO stay. Writing ``ARM`` = 1 while disarmed
+starts with every slot free and the spawn rotation at 0.
+
+The microcode is loaded while disarmed. A write goes to all six copies; a
+read returns the word of the copy selected by ``UCODE_SELECT``, so each copy
+can be checked. A microcode access while armed gets an ERROR response and
+changes nothing. Predicate and assertion registers may be written while
+armed. A write takes effect for frames whose predicate or spawn stage comes
+after the core performs it; which frame that is, relative to the bus
+transfer, is free.
+
+Frame schedule
+--------------
+
+Slots step in pairs: pair *k* is slots 2\ *k* and 2\ *k*\ +1 of every group,
+twelve slots in all. Each SRAM port then makes one fetch per cycle, and each
+slot gets exactly one fetch per frame (port 0 for the even slot, port 1 for
+the odd). Slot number *s* = 8\ *g* + *i* for slot *i* of group *g*; slots
+step in the order of pair, then slot number.
+
+A frame is on the pins in cycle E.
+
+=====  =========================================  ===========================================
+cycle  hub (front end, spawn, allocator, report)  groups
+=====  =========================================  ===========================================
+E      frame and timestamp registered at the port
+E+1    predicates; P(N) registered in the hub     P(N) registered in every group
+       and in every group
+E+2    spawn registers S(N), up to four attempts  pair 0 steps with P(N)
+E+3    merge flags of pair 0 registered           pair 1 steps; pair 0 keys broadcast and
+                                                  compared
+E+4    place S(N) in free slots of pair 0         pair 2 steps; pair 1 keys compared;
+                                                  pair 0 fetches
+E+5    place in pair 1                            pair 3 steps; pair 2 keys compared;
+                                                  pair 1 fetches
+E+6    place in pair 2                            pair 3 keys compared; pair 2 fetches;
+                                                  pair 0 steps for N+1 when frames are
+                                                  back to back
+E+7    place in pair 3; count drops; cancel       pair 3 fetches
+       late-merged placements
+=====  =========================================  ===========================================
+
+The loop closes in four cycles: pair *k* steps at E+2+\ *k*, fetches at
+E+4+\ *k* with its new PC or the start PC just placed, captures the
+instruction at the end of E+5+\ *k* (the SRAM gives read data after the
+falling edge, so this path has half a cycle), and steps again at E+6+\ *k*.
+The hub holds two spawn sets, because S(N) lives from E+2 to E+7 and S(N+1)
+starts at E+6.
+
+Placement
+~~~~~~~~~
+
+* Each group compares the four attempts of S(N) with its two slots of pair
+  *k* in cycle E+3+\ *k*. A matched attempt is merged.
+* F3, the number of free slots of pair 3 at the end of E+3, is a lower bound
+  for E+7, because only placement fills a slot. Placement keeps that many
+  unmerged attempts back for pair 3 and places only the rest early, in pairs
+  0 to 2, in attempt order and in order of slot number.
+* A slot placed early is marked new until its first step, and unconfirmed
+  until E+7. An early placement whose attempt a later pair matches is
+  cancelled at E+7: the slot is cleared, and the outcome of a first step
+  that it may already have taken (a pair 0 placement steps at E+6 when
+  frames are back to back) is discarded. An unconfirmed slot offers no
+  record and raises no failure signal.
+* At E+7 every attempt that is neither merged nor placed goes into a free
+  slot of pair 3, or counts one drop for its assertion.
+
+Drops that remain
+~~~~~~~~~~~~~~~~~
+
+An attempt is dropped when:
+
+* its assertion triggered but was not among the four picked;
+* no slot was free for it at its placement;
+* it was kept waiting for pair 3 while an early placement of another attempt
+  of the same frame took the last free slot of pairs 0 to 2 and was later
+  cancelled (the slot is cleared only at E+7, after pair 3's placement).
+
+No attempt is dropped while it could merge: merges are found before drops
+are counted.
+
+Records and latency
+~~~~~~~~~~~~~~~~~~~
+
+Each group offers at most one record at a time, failures first, then the
+lowest slot number. The report unit takes one record a cycle from the six
+groups, failures first, and writes it (after a time word where needed) into
+the record FIFO. A failure of pair 3 is registered at the end of E+5, the
+group offers it at E+6, the report unit writes it at E+7, and it is on
+``trace_data`` at E+10, or at E+11 behind a time word, against the limit of
+12 cycles. The testbench measures the worst case as ``FIGURE
+fail_latency_cycles``.
+
+The sustained rate is one record a cycle, four a frame, which matches four
+new attempts a frame. The testbench measures ``FIGURE frame_cycles``, the
+core cycles per accepted frame in the sustained workload, which must be 4.
+
+Trace stream
+~~~~~~~~~~~~
+
+``trace_valid`` and ``trace_data`` come from port registers. A word moves in
+every cycle in which ``trace_valid`` and ``trace_ready`` are both high at the
+pins. While ``trace_valid`` is high, ``trace_data`` holds until the word
+moves. The stream drains the FIFO only while ``CTRL.TRACE_EN`` is 1.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through its own
+two-flop synchronizer; ``test_mode`` bypasses the synchronizers.
+
+=========  =======================  =========================================
+reset      minimum length           what it clears
+=========  =======================  =========================================
+rst_n      4 clk cycles (54 ns)     every core register: slots, spawn,
+                                    counters, configuration, FIFO pointers,
+                                    history state, trace stream, the core's
+                                    half of the AHB bridge's data path
+hresetn    4 hclk cycles (80 ns)    the AHB slave, both bridge toggles and
+                                    the clk half of the bridge
+both       the longer of the two    all of the above
+=========  =======================  =========================================
+
+SRAM contents are not cleared by either reset.
+
+Core reset alone (``rst_n``). The block disarms, ``trace_valid`` and
+``xtrig_out`` are held low, and the probe is ignored. The clk half of the
+bridge is not reset by ``rst_n``, so the request and acknowledge toggles stay
+in step. While the core is in reset, that half acknowledges every request
+with an error flag and performs nothing, and the slave answers with an ERROR
+response. The first bus access after the core reset ends is performed
+normally. Each reader's next pass or fail word is preceded by a time word.
+
+AHB reset alone (``hresetn``). The slave returns to idle, and both toggles
+clear. The clk half of the bridge is reset by a copy of ``hresetn`` that is
+asserted and released synchronously in ``clk`` through two flops, and the
+request toggle reaches the clk half through four flops, so the reset always
+arrives before the cleared toggle and no access is repeated. The held
+address and write data have no reset, so an AHB reset can only drop the one
+access that was in progress, never corrupt a register that was not
+addressed. While the slave is in reset, and for the two cycles after it
+leaves reset, ``ahb_hreadyout`` is low; it then leaves reset through a
+two-cycle ERROR response, so that a transfer cut or missed by the reset
+ends with ERROR and never with OKAY.
+
+No port accepts a transfer while the logic behind it is in reset: the probe
+ignores frames during a core reset, the trace stream holds ``trace_valid``
+low, and the AHB slave holds ``ahb_hreadyout`` low until its reset has ended.
+
+Clocks and test
+---------------
+
+* ``clk`` is 13.333 ns in mode ``func`` and 40 ns in mode ``shift``;
+  ``hclk`` is 20 ns and 40 ns. They are asynchronous.
+* Only the bridge in ``acu_ahb`` crosses between them. Each crossing is a
+  toggle through a synchronizer (request: four flops into clk; acknowledge:
+  two flops into hclk), and the held address, write data and read data are
+  qualified by those toggles.
+* Full scan uses muxed-D scan flops in eight chains. The approved list has
+  no lockup latch, so no chain crosses a clock domain: chain 0 holds the
+  hclk flops and chains 1 to 7 the clk flops, balanced. ``test_mode``
+  bypasses the reset synchronizers. ``scan_en`` drives the test enable of
+  every clock gate, and holds the SRAM chip selects off.
+* Every register bank with an enable sits behind ``acu_clock_gate``
+  (sdlclkp): configuration banks, slot pairs, counters and the history
+  staging copy.
+
+Units
+-----
+
+======================  ==========================================================
+module                  function
+======================  ==========================================================
+``acu``                 top level
+``acu_probe``           frame port register, spacing check, overrun counter,
+                        timestamp
+``acu_predicates``      the 32 predicates
+``acu_threads``         spawn, allocator and the six groups
+``acu_spawn``           antecedents, pick of four, start PC lookup, S(N)
+``acu_alloc``           hub side of the merge, placement, cancel, drop counters
+``acu_group``           slots of one group, merge comparators, fetch, record offer
+``acu_report``          record arbitration, FIFO, trace stream, cross-triggers,
+                        history and its freeze
+``acu_ahb``             AHB-Lite slave and the hclk half of the bridge
+``acu_regs``            clk half of the bridge, configuration registers, read-out
+wrappers                ``acu_sram_256x32``, ``acu_sram_512x32``,
+                        ``acu_clock_gate``, ``acu_sync``, ``acu_reset_sync``
+======================  ==========================================================
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+These signals connect the units inside ``acu``. Cycle names refer to the
+frame schedule; ``frame_go`` is high in E+1 of every accepted frame.
+
+``acu_probe`` to ``acu_predicates``, ``acu_threads`` and ``acu_report``:
+
+===================  =====  ===================================================
+signal               width  meaning
+===================  =====  ===================================================
+frame_go             1      high in E+1
+frame_data           128    the frame, held from E+1 until the next frame
+frame_time           32     the frame's timestamp, held likewise
+===================  =====  ===================================================
+
+``acu_predicates`` to ``acu_threads``: ``predicate_vector`` [31:0], the
+combinational P of ``frame_data``; it is registered in E+1.
+
+``acu_regs`` to ``acu_threads``: ``armed``, ``assertion_enable`` [31:0],
+``assertion_report_pass`` [31:0], ``assertion_antecedent`` [32x32],
+``assertion_start_pc`` [32x8], and the microcode access ``ucode_request``
+(one-cycle pulse, disarmed only), ``ucode_write``, ``ucode_address`` [7:0],
+``ucode_write_data`` [31:0], ``ucode_select`` [2:0]; back ``ucode_done``
+(one-cycle pulse, at most 4 cycles after the request) with
+``ucode_read_data`` [31:0]. ``drop_clear`` [31:0] are one-cycle pulses that
+clear the drop counters; ``drop_count`` [32x16] are the counters.
+
+``acu_threads`` to ``acu_report``:
+
+=======================  =====  ===============================================
+signal                   width  meaning
+=======================  =====  ===============================================
+record_offer_valid       6      group *g* offers a record
+record_offer_fail        6      the offer is a failure
+record_offer_assertion   6x5    its assertion
+record_offer_time        6x32   its start time
+record_take              6      from the report unit: registered one-cycle
+                                pulse, high in the cycle after the report unit
+                                took group *g*'s offer. The offer shown in that
+                                cycle is the one already taken; the group
+                                replaces it at the end of the cycle.
+fail_vector              32     assertions whose slots of pair *k* failed in
+                                frame N (confirmed steps only), high in
+                                E+5+\ *k*
+=======================  =====  ===============================================
+
+Every unit also takes ``clk``, the synchronized core reset ``rst_core_n``
+and ``scan_en`` (as ``test_enable``) for its clock gates.
+
+Floorplan
+---------
+
+The core area is the standard-cell area after scan replacement plus the
+macro area (1.998 mm²), over 0.46, at an aspect ratio of 4:1. With about
+0.5 mm² of cells the core is about 5.4 mm², or 4.65 by 1.16 mm. The layout
+scripts compute it from the netlist.
+
+* The hub (front end, predicates, spawn, allocator and report) sits at the
+  middle of the strip, so that no group is more than 2.3 mm from it.
+* The six microcode SRAMs lie along the north side, groups 0 to 2 west of
+  the hub and 3 to 5 east, in orientation N, with port 0 facing the group's
+  slots below.
+* The record FIFO lies on the north side above the hub.
+* The two history SRAMs lie on the south side at the two ends of the strip,
+  under groups 0 and 5, with their write ports facing the hub. The history
+  path is registered along the way.
+* Every macro keeps a channel of at least 50 um on every side.
+* Probe pins are on the south edge, trace and cross-trigger pins on the
+  north edge, and the clocks, resets, AHB and test pins on the west edge.
+* Signals use met1 to met4. The power grid has met1 rails, met4 straps
+  north-south and met5 straps east-west, with supply pins at the ends of the
+  met5 straps on the west and east edges.
+
+Budgets
+-------
+
+Timing at the slow corner (ss, 1.60 V, 100 C) with 13.333 ns, 0.4 ns setup
+uncertainty, 5% OCV and 10% on the SRAMs. Wire figures are estimates at
+0.7 ns per mm of buffered met3.
+
+==========================================  ===========  =========================
+path                                        allowed      estimate
+==========================================  ===========  =========================
+probe pin to port register                  8.0 ns       under 1 ns
+frame register to P in the farthest group   1 cycle      7 ns
+P to S(N)                                   1 cycle      6 ns
+pair keys to every group, flags to the hub  1 cycle      7.6 ns
+flags to placement and SRAM address         1 cycle      6.2 ns
+SRAM read data to instruction register      half cycle   5.4 ns left for 0.8 mm
+slot step                                   1 cycle      5 ns
+group record to report unit and FIFO        1 cycle      5 ns
+AHB                                         20 ns        9 ns in, 9 ns out
+==========================================  ===========  =========================
+
+Static IR drop is held to 3% with 6 mW in each microcode SRAM, 4 mW in each
+FIFO or history SRAM and an estimated 25 mW of logic.
