@@ -1,0 +1,50 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+
+# SOURCES
+RTL_FILES := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC  := constraints/acu_func.sdc
+SHIFT_SDC := constraints/acu_shift.sdc
+MACROS    := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# BUILD FOLDERS
+SETUP_DIR      := build/setup
+SYNTH_DIR      := build/synth
+APPROVED_CELLS := $(SETUP_DIR)/approved_cells.txt
+BANNED_CELLS   := $(SETUP_DIR)/banned_cells.txt
+CELL_LISTS     := $(SETUP_DIR)/cells.tcl
+SYNTH_NETLIST  := $(SYNTH_DIR)/acu.v
+
+# Counts the instances of a netlist or DEF outside the approved list.
+check_cells = tclsh checks/approved_cells.tcl $(APPROVED_CELLS) $(1) $(MACROS)
+
+.PHONY: all setup synth equiv check-cells-synth
+
+all: synth
+
+# LAYOUT
+# The floorplan, placement and later stages come from flow/flow.mk, which
+# sets PLACED_NETLIST to the last netlist that the layout writes. It is
+# read ahead of the tool rules, which name that netlist.
+-include flow/flow.mk
+
+include tools/tools.mk
+
+# SETUP
+setup: $(APPROVED_CELLS)
+
+$(APPROVED_CELLS) $(BANNED_CELLS) $(CELL_LISTS) &: flow/setup.tcl
+	tclsh flow/setup.tcl $(SETUP_DIR)
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST) check-cells-synth
+
+check-cells-synth: $(SYNTH_NETLIST) $(APPROVED_CELLS)
+	$(call check_cells,$(SYNTH_NETLIST))
+
+# EQUIVALENCE
+equiv: equiv-synth $(if $(PLACED_NETLIST),equiv-placed)

@@ -1,0 +1,94 @@
+# CLOCKS
+create_clock -name clk -period 13.333 [get_ports clk]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+
+set_clock_uncertainty -setup 0.4 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_clock_uncertainty -setup 0.6 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# MODE
+# Scan is off in functional operation. The layout flow sets
+# ACU_TEST_PORTS_FREE so that repair also sees the shift paths.
+if {!([info exists ::env(ACU_TEST_PORTS_FREE)] && $::env(ACU_TEST_PORTS_FREE))} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set bus [at_mean_arrival hclk]
+
+# PROBE, SOUTH
+set probe_inputs [get_ports {probe_valid probe_data[*]}]
+set_input_delay {*}$core -max 5.3 $probe_inputs
+set_input_delay {*}$core -min 0.0 $probe_inputs
+
+# TRACE STREAM AND CROSS-TRIGGERS, NORTH
+set_input_delay {*}$core -max 6.0 [get_ports trace_ready]
+set_input_delay {*}$core -min 0.0 [get_ports trace_ready]
+
+set trace_outputs [get_ports {trace_valid trace_data[*]}]
+set_output_delay {*}$core -max 6.0 $trace_outputs
+set_output_delay {*}$core -min 0.0 $trace_outputs
+
+set_output_delay {*}$core -max 7.3 [get_ports {xtrig_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {xtrig_out[*]}]
+
+# AHB-LITE, WEST
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_input_delay {*}$bus -max 9.0 $ahb_inputs
+set_input_delay {*}$bus -min 0.0 $ahb_inputs
+set_output_delay {*}$bus -max 9.0 $ahb_outputs
+set_output_delay {*}$bus -min 0.0 $ahb_outputs
+
+# TEST, WEST
+# Chain 0 holds the hclk registers and chains 1 to 7 the clk registers.
+set_input_delay {*}$core -max 5.333 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_output_delay {*}$core -max 5.333 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_input_delay {*}$bus -max 8.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$bus -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$bus -max 8.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[0]}]
+
+# Only timed where the layout flow frees them. Both reach registers of
+# both clocks, so each gets a delay against each.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 5.333 $test_inputs
+set_input_delay {*}$core -min 0.0 $test_inputs
+set_input_delay {*}$bus -max 8.0 -add_delay $test_inputs
+set_input_delay {*}$bus -min 0.0 -add_delay $test_inputs
+
+# RESETS
+# rst_n and hresetn are asynchronous and reach only reset synchronizers,
+# so each gets a bound of one clk period in place of a clocked budget,
+# and no hold check.
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]
+
+# CLOCK CROSSINGS
+# clk and hclk are asynchronous. Every path between them is a bridge
+# toggle into a two-flop synchronizer or data held stable until such a
+# toggle arrives, so it is bounded to one period of the capturing clock
+# and has no hold check.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]

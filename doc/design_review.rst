@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later on the same terms. Each fault
+below was shown with a concrete case worked through the plan. The table
+gives the fix and the test or run that covers it. Tests are runs of the
+top-level testbench (``+test=NAME``) unless said otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Six attempts of one assertion wait at PC 10 for ack; ack moves all
+       six to PC 11 on one frame. Only new attempts were compared with
+       live slots, so six identical slots stayed live and gave six records.
+     - high
+     - After each pair steps, its keys are compared with every slot that
+       stepped earlier in the frame and within the pair; the later slot is
+       freed. The compare is {assertion, PC} with both timers at 0, which
+       the timer rule makes sufficient. An RTL assertion holds that no two
+       live slots carry equal keys at the end of a frame.
+     - ``merge``: the case above gives one record; converging from
+       different PCs and into an unbounded wait
+   * - R2
+     - After an odd number of transfers both toggles stand at 1; rst_n
+       alone cleared the clk half to 0, and on release the held transfer
+       was replayed.
+     - high
+     - The clk half of the bridge is reset only by a copy of hresetn. While
+       the core is in reset it acknowledges with an error flag and performs
+       nothing; the slave answers ERROR.
+     - ``reset``: rst_n alone after odd and even counts and during a
+       transfer, then a write and read-back in the first cycle
+   * - R3
+     - Four one-frame assertions end four attempts a frame; two-word
+       records needed eight FIFO writes a frame against four.
+     - high
+     - One-word records with a kind field and a time word when the upper
+       timestamp bits change. Ended slots hold their records, so a stalled
+       stream shows as counted drops.
+     - ``workload`` (no record lost at four a frame); ``stall``
+       (trace_ready low for 2,000 cycles)
+   * - R4
+     - 47 slots live, one free in pair 0; an early placement there was
+       cancelled at E+7 while the other attempt was dropped.
+     - medium
+     - Placement keeps back as many attempts as pair 3 has free slots at
+       E+3 and places only the rest early; the first outcome of a cancelled
+       placement is discarded; the drops that remain are listed in the
+       specification.
+     - ``merge``: the free slot in each pair in turn, drop counts and
+       records against the model
+   * - R5
+     - A failing test branched to a fail instruction, so the record reached
+       the trace stream at E+13 or later.
+     - medium
+     - Every instruction settles its own outcome: each branch is a next
+       PC, a jump, a pass or a fail.
+     - ``latency``: FIGURE fail_latency_cycles, held to 12 by a goal
+   * - R6
+     - hresetn fell just before the clk edge of a write strobe; the held
+       address cleared bit by bit and another register loaded part-cleared
+       data.
+     - medium
+     - The held address and write data have no reset; only the toggles and
+       control are reset.
+     - ``ahb_reset``: hresetn in each cycle of a register and a microcode
+       write, then every register and all six copies read back
+   * - R7
+     - Half of a two-word record was accepted before a core reset, and the
+       trace buffer paired every later word wrongly.
+     - medium
+     - One-word records, each naming its kind, and a time word first after
+       every reset.
+     - ``reset``: rst_n with records queued and trace_ready low; every
+       later word decodes
+   * - R8
+     - History SRAMs beside the hub left bands of about 232 um for about 656
+       east-west signals.
+     - medium
+     - The history SRAMs sit at the two ends of the strip, under groups 0
+       and 5, on a registered path.
+     - global routing of the first full layout (congestion map in runs/);
+       the floorplan check in CI holds the macro positions
+   * - R9
+     - The SRAM address and mask pins allow 0.04 ns of slew, which a mux2_4
+       or buf_16 misses.
+     - medium
+     - Each such net ends in an inv_16 at the pin, instantiated in the SRAM
+       wrappers, fed with a slew under 0.08 ns.
+     - sign-off's electrical check at every corner
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Pair 3 full, one slot free in pair 0. Live slot L of pair 2 waits
+       unbounded at the start PC. The new attempt was placed in pair 0 as
+       slot X; L matched the attempt, so X was to be cancelled, and L
+       matched X as the later slot, so both were freed with no record and
+       no drop.
+     - high
+     - A placed slot is marked new until its first step and takes no part
+       in the live-slot comparisons; the comparison with S(N) alone
+       decides, and L survives.
+     - ``merge``: the case above gives one record and no drop
+   * - S2
+     - With the FIFO full, a failing slot kept its record, so the report
+       unit saw no failure; the history kept writing and the cross-trigger
+       came late.
+     - high
+     - Each group sends confirmed failures to the report unit at a fixed
+       time after the step (``fail_vector``), outside the record path; the
+       freeze and the cross-triggers act on them.
+     - ``stall``: a failure while the FIFO is full freezes the history on
+       its frame and pulses its cross-trigger
+   * - S3
+     - hresetn fell just before the clk edge at which a bridge strobe moved
+       the FIFO read pointer; some bits loaded and others held.
+     - high
+     - The clk half's reset is asserted and released synchronously in clk
+       through two flops, and the request toggle reaches clk through four
+       flops, so the reset always arrives first.
+     - ``ahb_reset``; the structure is held by sign-off's crossing check
+       (synchronizer and reset schemes)
+   * - S4
+     - A write waiting with ahb_hreadyout low was cut by hresetn alone, and
+       the slave returned OKAY; an address phase in the first cycle after
+       release was missed and also ended OKAY.
+     - medium
+     - ahb_hreadyout stays low through the slave's reset, and the slave
+       leaves reset through a two-cycle ERROR response.
+     - ``ahb_reset``: both cases end with ERROR
+   * - S5
+     - Software read some records over the bus, including a time word,
+       while the trace stalled; the trace then decoded later records with
+       stale upper bits.
+     - medium
+     - Each reader receives its own time word before a record whose upper
+       bits differ from the last time word that reader received.
+     - ``timewords``: TIME loaded near a 2^25 boundary, records split
+       between the two readers

@@ -1,0 +1,61 @@
+include = "signoff/acu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/acu.v"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/acu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acu_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout, and the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "resets are asserted asynchronously and released through acu_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets steady while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle"]
+reason = "the bridge request toggle enters the clk domain through u_regs.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge_toggle"]
+reason = "the bridge acknowledge toggle returns to the hclk domain through u_ahb.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.held_address", "u_ahb.held_write", "u_ahb.held_write_data"]
+reason = "held in hclk until the acknowledge returns, and captured in clk only on a new synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "held in clk until the next request, and read in hclk only on a new synchronized acknowledge toggle"
