@@ -1,6 +1,6 @@
 // Assertion checker unit: 48 thread slots watching the debug fabric's observation frames.
 module acu #(
-  parameter int SLOTS_PER_GROUP = 8
+  parameter int SLOTS_PER_GROUP = 6
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
