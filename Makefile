@@ -30,7 +30,7 @@ all: synth
 # The floorplan, placement and later stages come from flow/flow.mk, which
 # sets PLACED_NETLIST to the last netlist that the layout writes. It is
 # read ahead of the tool rules, which name that netlist.
--include flow/flow.mk
+include flow/flow.mk
 
 include tools/tools.mk
 

@@ -1,0 +1,616 @@
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc result {ok item detail} {
+    global failures
+    if {$ok} {
+        puts "PASS $item: $detail"
+    } else {
+        puts "FAIL $item: $detail"
+        incr failures
+    }
+}
+
+proc microns {value} {
+    global dbu
+    return [format %.2f [expr {$value / $dbu}]]
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [expr {[$core dx] / $dbu}]
+set core_height [expr {[$core dy] / $dbu}]
+
+# OUTLINE
+set ratio [expr {$core_width / $core_height}]
+result [expr {abs($ratio - 4.0) <= 0.04}] outline \
+    [format "core %.1f x %.1f um, aspect ratio %.3f (4:1, long side east-west)" $core_width $core_height $ratio]
+
+# STARTING UTILIZATION
+# The synthesized netlist, with every flop at the size of its scan twin, and
+# the macros, over the core.
+set netlist [open $::env(NETLIST)]
+set text [read $netlist]
+close $netlist
+set cell_area 0.0
+set macro_area 0.0
+set unknown {}
+foreach {line master} [regexp -all -inline -line {^\s*(sky130_\w+)\s+\S} $text] {
+    set twin [regsub {__(e?df)} $master {__s\1}]
+    if {[$db findMaster $twin] ne "NULL"} {
+        set master $twin
+    }
+    set lef [$db findMaster $master]
+    if {$lef eq "NULL"} {
+        lappend unknown $master
+        continue
+    }
+    set area [expr {[$lef getWidth] * [$lef getHeight] / ($dbu * $dbu)}]
+    if {[$lef isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set start [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+result [expr {[llength $unknown] == 0 && abs($start - 0.46) <= 0.005}] utilization \
+    [format "start %.1f%% (cells %.0f um2 with scan flops, macros %.0f um2)%s" \
+        [expr {100 * $start}] $cell_area $macro_area \
+        [expr {[llength $unknown] ? ", unknown masters [lsort -unique $unknown]" : ""}]]
+
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+}
+puts [format "INFO utilization: now %.1f%% with taps and repair" [expr {100 * $placed_area / ($core_width * $core_height)}]]
+
+# MACROS
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set expected [list]
+for {set group 0} {$group < 6} {incr group} {
+    lappend expected "microcode $group" "group\\D{0,3}$group\\D.*u_microcode\[./\]" sky130_sram_1kbyte_1rw1r_32x256_8 R0
+}
+lappend expected fifo {u_record_fifo[./]} sky130_sram_2kbyte_1rw1r_32x512_8 R0
+lappend expected "history 0" {u_history_0[./]} sky130_sram_2kbyte_1rw1r_32x512_8 R180
+lappend expected "history 1" {u_history_1[./]} sky130_sram_2kbyte_1rw1r_32x512_8 MX
+
+set macros [dict create]
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr macro_count
+    }
+}
+result [expr {$macro_count == 9}] "macro count" "$macro_count macros"
+
+foreach {label pattern master orient} $expected {
+    set found [find_macro $pattern]
+    if {[llength $found] != 1 || [[[lindex $found 0] getMaster] getName] ne $master} {
+        result 0 "macro $label" "[llength $found] instances match $pattern"
+        continue
+    }
+    set inst [lindex $found 0]
+    dict set macros $label $inst
+    set box [$inst getBBox]
+    set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}]
+    result [expr {[$inst getOrient] eq $orient && $on_grid && $fixed}] "macro $label" \
+        "[$inst getName] at ([microns [$box xMin]], [microns [$box yMin]]) [$inst getOrient], expected $orient, [$inst getPlacementStatus]"
+}
+
+if {[dict size $macros] == 9} {
+    set north {}
+    foreach label {"microcode 0" "microcode 1" "microcode 2" fifo "microcode 3" "microcode 4" "microcode 5"} {
+        lappend north [dict get $macros $label]
+    }
+
+    # West to east along the north side, tops level, SRAM grid rule
+    set order_ok 1
+    set tops {}
+    foreach left [lrange $north 0 end-1] right [lrange $north 1 end] {
+        if {[[$left getBBox] xMax] >= [[$right getBBox] xMin]} {
+            set order_ok 0
+        }
+    }
+    foreach inst $north {
+        lappend tops [[$inst getBBox] yMax]
+    }
+    set level [expr {[llength [lsort -unique $tops]] == 1}]
+    result [expr {$order_ok && $level}] "north row" "groups 0 to 2, FIFO, groups 3 to 5 from west to east, tops at [microns [lindex $tops 0]] um"
+
+    set fifo_box [[dict get $macros fifo] getBBox]
+    set offset [expr {abs(([$fifo_box xMin] + [$fifo_box xMax]) / 2.0 - ([$core xMin] + [$core xMax]) / 2.0) / $dbu}]
+    result [expr {$offset <= 0.01 * $core_width}] "fifo position" [format "%.1f um from the middle of the core" $offset]
+
+    foreach {label group} {"history 0" "microcode 0" "history 1" "microcode 5"} {
+        set box [[dict get $macros $label] getBBox]
+        set above [[dict get $macros $group] getBBox]
+        set under [expr {[$box xMin] < [$above xMax] && [$above xMin] < [$box xMax] && [$box yMax] < [$above yMin]}]
+        result $under "$label position" "under $group, south side"
+    }
+
+    set grid_ok 1
+    foreach label [dict keys $macros] {
+        set top [expr {[[[dict get $macros $label] getBBox] yMax] / $dbu}]
+        set rest [expr {fmod($top - 0.8, 6.9)}]
+        if {min($rest, 6.9 - $rest) > 0.003} {
+            set grid_ok 0
+            puts "INFO $label top edge [format %.3f $top] um"
+        }
+    }
+    result $grid_ok "sram grid" "every top edge 0.8 um above a multiple of 6.9 um"
+}
+
+# CHANNELS
+# At least 50 um between macros and from each macro to the core edge
+set min_channel 50.0
+set narrowest 1e9
+set where ""
+set all [dict values $macros]
+foreach inst $all {
+    set box [$inst getBBox]
+    foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
+            [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
+        if {$gap < $narrowest} {
+            set narrowest $gap
+            set where "[$inst getName] to the core edge"
+        }
+    }
+    foreach other $all {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        set gap_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+        set gap_y [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+        set gap [expr {max($gap_x, $gap_y)}]
+        if {$gap < $narrowest} {
+            set narrowest $gap
+            set where "[$inst getName] to [$other getName]"
+        }
+    }
+}
+result [expr {$narrowest / $dbu >= $min_channel}] channels "narrowest [microns $narrowest] um, $where"
+
+# KEEP-OUTS
+# Soft blockages fill the channels between north macros, no logic cell sits
+# within the halo, and every row piece is long enough to hold a tap.
+set covered 0
+if {[dict size $macros] == 9} {
+    foreach left [lrange $north 0 end-1] right [lrange $north 1 end] {
+        set x1 [[$left getBBox] xMax]
+        set x2 [[$right getBBox] xMin]
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[$blockage isSoft] && [$box xMin] <= $x1 && [$box xMax] >= $x2} {
+                incr covered
+                break
+            }
+        }
+    }
+}
+result [expr {$covered == 6}] "soft blockages" "$covered of 6 channels between north macros"
+
+set halo [expr {round(5.0 * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $all {
+        set macro_box [$macro getBBox]
+        if {[$box xMin] < [$macro_box xMax] + $halo && [$macro_box xMin] - $halo < [$box xMax]
+                && [$box yMin] < [$macro_box yMax] + $halo && [$macro_box yMin] - $halo < [$box yMax]} {
+            incr intruders
+        }
+    }
+}
+result [expr {$intruders == 0}] halo "$intruders cells within 5 um of a macro"
+
+set taps [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        dict lappend taps [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+    }
+}
+set bare 0
+set short 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] < 14.0 * $dbu} {
+        incr short
+    }
+    set has_tap 0
+    if {[dict exists $taps [$box yMin]]} {
+        foreach x [dict get $taps [$box yMin]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                set has_tap 1
+                break
+            }
+        }
+    }
+    if {!$has_tap} {
+        incr bare
+    }
+}
+result [expr {$bare == 0 && $short == 0}] rows "[llength [$block getRows]] row pieces, $short under 14 um, $bare without a tap"
+
+# PINS
+set hub_left [[[dict get $macros "microcode 2"] getBBox] xMax]
+set hub_right [[[dict get $macros "microcode 3"] getBBox] xMin]
+set fifo_left [[[dict get $macros fifo] getBBox] xMin]
+set fifo_right [[[dict get $macros fifo] getBBox] xMax]
+set misplaced {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} {
+        lappend misplaced "$name has [llength $pins] pins"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] <= [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+    } elseif {[$box yMax] >= [$die yMax]} {
+        set side north
+    } else {
+        set side inside
+    }
+    if {[regexp {^probe_} $name]} {
+        set ok [expr {$side eq "south" && $x >= $hub_left && $x <= $hub_right}]
+    } elseif {[regexp {^(trace_|xtrig_)} $name]} {
+        set ok [expr {$side eq "north" && $x >= $fifo_left && $x <= $fifo_right}]
+    } else {
+        set ok [expr {$side eq "west"}]
+    }
+    if {$layer ni {met2 met3}} {
+        set ok 0
+    }
+    if {!$ok} {
+        lappend misplaced "$name $side $layer"
+    }
+}
+result [expr {[llength $misplaced] == 0}] "pin sides" \
+    "$signal_pins signal pins, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+set supply_ok 1
+set supply_pins 0
+foreach name {VPWR VGND} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set supply_ok 0
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            incr supply_pins
+            set at_edge [expr {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]}]
+            if {[[$box getTechLayer] getName] ne "met5" || !$at_edge} {
+                set supply_ok 0
+            }
+        }
+    }
+}
+result [expr {$supply_ok && $supply_pins > 0}] "supply pins" "$supply_pins met5 pins, all on the west and east edges"
+
+# ROUTING LAYERS
+set tech [$db getTech]
+set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+result [expr {$lowest eq "met1" && $highest eq "met4"}] "signal layers" "$lowest to $highest"
+
+# Short pieces are the landing pads of via stacks.
+set grid_layers {}
+foreach net_name {VPWR VGND} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || max([$wire getDX], [$wire getDY]) < 10.0 * $dbu} continue
+            set layer [[$wire getTechLayer] getName]
+            if {$layer eq "met4" && [$wire getDX] > [$wire getDY]} {
+                set layer "met4 east-west"
+            }
+            if {$layer eq "met5" && [$wire getDY] > [$wire getDX]} {
+                set layer "met5 north-south"
+            }
+            lappend grid_layers $layer
+        }
+    }
+}
+set grid_layers [lsort -unique $grid_layers]
+result [expr {$grid_layers eq {met1 met4 met5}}] "grid layers" \
+    "$grid_layers (met1 rails, met4 north-south, met5 east-west)"
+
+set unpowered 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set want [expr {$type eq "POWER" ? "VPWR" : "VGND"}]
+        if {$net eq "NULL" || [$net getName] ne $want} {
+            incr unpowered
+        }
+    }
+}
+result [expr {$unpowered == 0}] "supply connections" "$unpowered supply pins off VPWR and VGND"
+
+# SRAM PIN DRIVERS
+set drivers 0
+set loose {}
+foreach inst [$block getInsts] {
+    if {![regexp {_drive$} [$inst getName]]} continue
+    incr drivers
+    set output [[$inst findITerm Y] getNet]
+    set distance 1e9
+    foreach iterm [$output getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set a [[$inst findITerm Y] getBBox]
+            set b [$iterm getBBox]
+            set distance [expr {abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) / 2
+                + abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2}]
+        }
+    }
+    set chain_ok [expr {[$inst isDoNotTouch] && [$output isDoNotTouch] && [$inst isFixed]}]
+    set cell $inst
+    for {set stage 1} {$stage <= 3} {incr stage} {
+        set feed [$block findInst "[$inst getName]_feed$stage"]
+        if {$feed eq "NULL" || ![$feed isDoNotTouch] || ![$feed isFixed]
+                || [[$cell findITerm A] getNet] ne [[$feed getFirstOutput] getNet]} {
+            set chain_ok 0
+            break
+        }
+        set cell $feed
+    }
+    if {$distance > 30.0 * $dbu || !$chain_ok} {
+        lappend loose "[$inst getName] [microns $distance] um"
+    }
+}
+set driven_pins 0
+foreach macro $all {
+    foreach iterm [$macro getITerms] {
+        if {[regexp {^(addr[01]|wmask0)\[} [[$iterm getMTerm] getName]]} {
+            incr driven_pins
+        }
+    }
+}
+result [expr {$drivers == $driven_pins && [llength $loose] == 0}] "sram pin drivers" \
+    "$drivers drivers for $driven_pins address and mask pins, [llength $loose] not fixed within 30 um of their pin with their feed [lrange $loose 0 2]"
+
+# SCAN CHAINS
+proc is_buffer {inst} {
+    return [regexp {__(clk)?(buf|inv|bufbuf|bufinv)_\d+$} [[$inst getMaster] getName]]
+}
+
+proc root_net {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+proc reaches_reset {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets] && $index < 4096} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+                return 1
+            }
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] && [is_buffer $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__s?dlclkp_} $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Loads reached from a net through buffers and inverters: SCD pins of scan
+# flops and scan_out ports.
+proc chain_loads {net} {
+    set found {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[regexp {^scan_out} [$bterm getName]]} {
+                lappend found $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $iterm
+            } elseif {[is_buffer $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set plain_flops 0
+set domain [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__e?df} $master]} {
+        incr plain_flops
+    }
+    if {[regexp {__se?df} $master]} {
+        dict set domain $inst [clock_port [$inst findITerm CLK]]
+    }
+}
+result [expr {$plain_flops == 0}] "scan flops" "[dict size $domain] muxed-D flops, $plain_flops flops without scan"
+
+set visited [dict create]
+set lengths {}
+set chain_errors {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    set length 0
+    set last ""
+    set want [expr {$chain == 0 ? "hclk" : "clk"}]
+    set ended 0
+    while {$net ne "NULL" && $length <= [dict size $domain]} {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            lappend chain_errors "chain $chain splits or stops after $length flops"
+            break
+        }
+        set load [lindex $loads 0]
+        if {[string match *BTerm* $load]} {
+            if {[$load getName] ne "scan_out\[$chain\]"} {
+                lappend chain_errors "chain $chain ends on [$load getName]"
+            }
+            set ended 1
+            break
+        }
+        set flop [$load getInst]
+        if {[dict exists $visited $flop]} {
+            lappend chain_errors "[$flop getName] is twice in the chains"
+            break
+        }
+        dict set visited $flop $chain
+        if {[dict get $domain $flop] ne $want} {
+            lappend chain_errors "chain $chain holds [$flop getName] of [dict get $domain $flop]"
+        }
+        incr length
+        set last $flop
+        set net [[$flop findITerm Q] getNet]
+    }
+    if {!$ended && [llength $chain_errors] == 0} {
+        lappend chain_errors "chain $chain never reaches scan_out\[$chain\]"
+    }
+    lappend lengths $length
+
+    # The last flop must not be a synchronizer's first stage: one whose D
+    # comes, through buffers at most, from the other clock, from a constant
+    # or from a reset.
+    if {$last ne ""} {
+        set root [root_net [[$last findITerm D] getNet]]
+        set source ""
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        set reset [reaches_reset $root]
+        set constant [expr {$source eq "" ? [llength [$root getBTerms]] == 0
+            : [regexp {__conb_} [[$source getMaster] getName]]}]
+        set crossing [expr {$source ne "" && [dict exists $domain $source]
+            && [dict get $domain $source] ne [dict get $domain $last]}]
+        if {$constant || $crossing || $reset} {
+            lappend chain_errors "chain $chain ends on the first stage [$last getName]"
+        }
+    }
+}
+set clk_lengths [lrange $lengths 1 end]
+set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
+set missing [expr {[dict size $domain] - [dict size $visited]}]
+result [expr {[llength $chain_errors] == 0 && $missing == 0 && $spread <= 2}] "scan chains" \
+    "lengths $lengths, $missing flops outside the chains, [lrange $chain_errors 0 3]"
+
+# Every scan enable hangs on scan_en through buffers and inverters, and no
+# net of that tree drives more than 64 pins.
+set tree [list [[$block findBTerm scan_en] getNet]]
+set reached 0
+set widest 0
+set seen [dict create]
+while {[llength $tree]} {
+    set net [lindex $tree 0]
+    set tree [lrange $tree 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCE" && [dict exists $domain $inst]} {
+            incr reached
+        } elseif {[is_buffer $inst] && [[$inst getFirstOutput] getNet] ne "NULL"} {
+            lappend tree [[$inst getFirstOutput] getNet]
+        }
+    }
+}
+result [expr {$reached == [dict size $domain] && $widest <= 64}] "scan enable tree" \
+    "$reached of [dict size $domain] scan enables reached from scan_en, largest fanout $widest"
+
+# PLACEMENT
+set unplaced 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+set legal [expr {![catch {check_placement} message]}]
+result [expr {$unplaced == 0 && $legal}] placement "$unplaced unplaced, check_placement [expr {$legal ? "clean" : $message}]"
+
+if {$failures} {
+    puts "floorplan check: $failures failed"
+    exit 1
+}
+puts "floorplan check: all passed"
