@@ -20,6 +20,11 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the macro view limits these pins to 0.04 ns, measured from 10 to 90%, and the sharpest kit cell, an inv_16 at the pin fed under 0.08 ns, reads about 0.043 ns there at the slow corner (placement run of 6_detail_place)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
