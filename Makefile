@@ -31,6 +31,7 @@ all: synth
 # sets PLACED_NETLIST to the last netlist that the layout writes. It is
 # read ahead of the tool rules, which name that netlist.
 include flow/flow.mk
+include checks/checks.mk
 
 include tools/tools.mk
 
@@ -48,3 +49,21 @@ check-cells-synth: $(SYNTH_NETLIST) $(APPROVED_CELLS)
 
 # EQUIVALENCE
 equiv: equiv-synth $(if $(PLACED_NETLIST),equiv-placed)
+
+# LANDING CHECKS
+# The function checks, then the flow through detailed placement with its
+# equivalence proof, the early constraint run on the placed DEF and the
+# floorplan check.
+SIGNOFF_CONFIG := signoff/acu.toml
+
+.PHONY: ci ci-function ci-layout early
+
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+ci-layout: place equiv floorplan_check early
+
+early: $(LAYOUT_DIR)/6_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_detail_place.def -j $(THREADS) --out build/signoff/early
