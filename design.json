@@ -20,15 +20,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "acu_tb",
-    "files": ["model/acu_model.sv", "tb/acu_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/acu_model.sv",
+      "tb/acu_tb_pins.sv",
+      "tb/acu_bench.sv",
+      "tb/acu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -49,9 +74,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/acu_model.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/acu_func.sdc"]},
-  "goal": {"figure": "frame_cycles", "claimed": 4},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/acu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_cycles",
+    "claimed": 4
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,82 @@
+`timescale 1ns/1ps
+
+package acu_bench_pkg;
+
+  import acu_model_pkg::*;
+
+  class acu_bench;
+
+    virtual acu_tb_pins pins;
+    acu_model           model;
+
+    // RUN CONTROL
+    string     test_name;
+    int        seed;
+    real       clk_period;
+    real       hclk_period;
+    real       watchdog_us = 2000.0;
+    int        errors      = 0;
+    bit [63:0] random_state;
+
+    function new(virtual acu_tb_pins pins, string test_name, int seed, real clk_period, real hclk_period);
+      this.pins        = pins;
+      this.test_name   = test_name;
+      this.seed        = seed;
+      this.clk_period  = clk_period;
+      this.hclk_period = hclk_period;
+      random_state     = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+      model            = new();
+      void'($value$plusargs("watch=%d", model.watch));
+      set_watchdog(test_name);
+    endfunction
+
+    function int unsigned random_word();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[31:0];
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    function logic [127:0] random_frame();
+      return {random_word(), random_word(), random_word(), random_word()};
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, pins.cycle, text);
+      if (errors >= 25) finish_run();
+    endfunction
+
+    function void finish_run();
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+        $error("test %s failed", test_name);
+      end
+      $finish;
+    endfunction
+
+    task run();
+      $display("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period);
+      fork
+        serve_bus();
+        drive_ready();
+        monitor_bus();
+        monitor_core();
+      join_none
+      run_test(test_name);
+      finish_run();
+    endtask
+
+    `include "acu_tb_bus.svh"
+    `include "acu_tb_check.svh"
+    `include "acu_tb_tests.svh"
+
+  endclass
+
+endpackage
