@@ -371,16 +371,6 @@ foreach inst [$block getInsts] {
         }
     }
     set chain_ok [expr {[$inst isDoNotTouch] && [$output isDoNotTouch] && [$inst isFixed]}]
-    set cell $inst
-    for {set stage 1} {$stage <= 3} {incr stage} {
-        set feed [$block findInst "[$inst getName]_feed$stage"]
-        if {$feed eq "NULL" || ![$feed isDoNotTouch] || ![$feed isFixed]
-                || [[$cell findITerm A] getNet] ne [[$feed getFirstOutput] getNet]} {
-            set chain_ok 0
-            break
-        }
-        set cell $feed
-    }
     if {$distance > 30.0 * $dbu || !$chain_ok} {
         lappend loose "[$inst getName] [microns $distance] um"
     }
@@ -394,7 +384,7 @@ foreach macro $all {
     }
 }
 result [expr {$drivers == $driven_pins && [llength $loose] == 0}] "sram pin drivers" \
-    "$drivers drivers for $driven_pins address and mask pins, [llength $loose] not fixed within 30 um of their pin with their feed [lrange $loose 0 2]"
+    "$drivers drivers for $driven_pins address and mask pins, [llength $loose] not fixed within 30 um of their pin [lrange $loose 0 2]"
 
 # SCAN CHAINS
 proc is_buffer {inst} {

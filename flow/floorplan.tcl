@@ -13,11 +13,7 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # CELL AREA AFTER SCAN REPLACEMENT
 # Each flop is counted at the size of its muxed-D twin, which the scan step
-# puts in later, and each SRAM pin driver with the feed cells added below.
-set feed_masters {}
-foreach name {sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__buf_4} {
-    lappend feed_masters [$db findMaster $name]
-}
+# puts in later.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,11 +21,6 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         continue
-    }
-    if {[regexp {_drive$} [$inst getName]]} {
-        foreach feed_master $feed_masters {
-            set cell_area [expr {$cell_area + [$feed_master getWidth] * [$feed_master getHeight] / double($dbu * $dbu)}]
-        }
     }
     set twin_name [regsub {__(e?df)} [$master getName] {__s\1}]
     if {$twin_name ne [$master getName] && [$db findMaster $twin_name] ne "NULL"} {
@@ -167,12 +158,9 @@ tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # SRAM PIN DRIVERS
-# The address and mask pins allow 0.04 ns of slew, which needs the inv_16
-# that ends each such net to sit at its pin with an input edge under
-# 0.08 ns. Each is fixed outside the halo next to its pin and fed through an
-# inv_16, an inv_6 and a buf_4 fixed in a line behind it, which keeps that
-# edge near 0.07 ns whatever the slew of the logic before. None of these
-# cells or their nets may change later.
+# The address and mask pins allow 0.04 ns of slew, so the inv_16 that ends
+# each such net is fixed outside the halo next to its pin, and neither it nor
+# its output net may change later. Repair drives its input.
 set site_dbu [$site getWidth]
 set row_dbu [$site getHeight]
 set halo_dbu [expr {round($macro_halo * $dbu)}]
@@ -259,8 +247,7 @@ foreach inst [$block getInsts] {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set width [[$inst getMaster] getWidth]
 
-    # The driver goes just outside the macro edge that holds the pin, and
-    # each feed cell one step further out.
+    # The driver goes just outside the macro edge that holds the pin.
     set distances [list \
         west [expr {$pin_x - [$macro_box xMin]}] east [expr {[$macro_box xMax] - $pin_x}] \
         south [expr {$pin_y - [$macro_box yMin]}] north [expr {[$macro_box yMax] - $pin_y}]]
@@ -283,43 +270,11 @@ foreach inst [$block getInsts] {
             set y [expr {[$macro_box yMax] + $halo_dbu}]
         }
     }
-    set input [$inst findITerm A]
-    set source [$input getNet]
-    set cells [list $inst]
-    set positions [list [list $x $y]]
-    foreach feed_master $feed_masters {
-        set feed [odb::dbInst_create $block $feed_master "[$inst getName]_feed[llength $cells]"]
-        set feed_net [odb::dbNet_create $block "[$inst getName]_feed[llength $cells]"]
-        $input disconnect
-        $input connect $feed_net
-        [$feed findITerm A] connect $source
-        foreach iterm [$feed getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $iterm connect $feed_net
-            }
-        }
-        set input [$feed findITerm A]
-        switch $edge {
-            west { set x [expr {$x - [$feed_master getWidth]}] }
-            east { set x [expr {$x + [[[lindex $cells end] getMaster] getWidth]}] }
-            south { set y [expr {$y - $row_dbu}] }
-            north { set y [expr {$y + $row_dbu}] }
-        }
-        lappend cells $feed
-        lappend positions [list $x $y]
-    }
-
-    foreach cell $cells position $positions {
-        place_near $cell {*}$position
-        foreach iterm [$cell getITerms] {
-            if {[$iterm isOutputSignal]} {
-                [$iterm getNet] setDoNotTouch 1
-            }
-        }
-    }
+    place_near $inst $x $y
+    $output setDoNotTouch 1
     incr drivers
 }
-puts "floorplan: $drivers SRAM pin drivers and their feed cells fixed at the pins"
+puts "floorplan: $drivers SRAM pin drivers fixed at the pins"
 
 # PINS
 # Probe pins spread under the hub, trace and cross-trigger pins sit over the
