@@ -162,30 +162,22 @@ package acu_model_pkg;
 
     // HISTORY
     logic [127:0] history[256];
-    bit           history_known[256];
     int           history_count;
     bit           history_frozen;
 
     // RESULTS OF THE LAST FRAME
     acu_record   records[$];
     logic [31:0] fail_by_pair[4];
-    logic [31:0] triggered;
     int          picks[$];
-    int          pick_slot[$];        // slot placed, -1 merged, -2 dropped
-    int          pick_merge_slot[$];  // survivor that a merged pick joined
-    int          frame_drops;
-    int          slot_drops;          // attempts dropped for want of a slot
-    bit          tight;               // few free slots: placement depends on record drain timing
-    logic [31:0] last_predicates;
-    int          watch = -1;        // assertion whose steps are printed
+    int          pick_slot[$];         // slot placed, -1 merged, -2 dropped
+    int          pick_merge_slot[$];   // survivor that a merged pick joined
+    bit          tight;                // few free slots: placement depends on record drain timing
+    int          watch = -1;           // assertion whose steps are printed
 
     function new();
       reset_core();
       foreach (ucode[copy, word]) ucode[copy][word] = 'x;
-      foreach (history[f]) begin
-        history[f]       = 'x;
-        history_known[f] = 0;
-      end
+      foreach (history[f]) history[f] = 'x;
     endfunction
 
     // RESETS AND ARMING
@@ -212,7 +204,7 @@ package acu_model_pkg;
       foreach (slot_live[s]) begin
         slot_live[s]    = 0;
         slot_pending[s] = 0;
-        slot_starts[s] = {};
+        slot_starts[s]  = {};
       end
       frames_since_arm = 0;
     endfunction
@@ -373,7 +365,6 @@ package acu_model_pkg;
 
     function void count_drop(int assertion);
       if (drops[assertion] < 16'hFFFF) drops[assertion]++;
-      frame_drops++;
     endfunction
 
     function void count_overrun();
@@ -399,15 +390,12 @@ package acu_model_pkg;
       pick_slot.delete();
       pick_merge_slot.delete();
       foreach (fail_by_pair[k]) fail_by_pair[k] = '0;
-      frame_drops = 0;
-      slot_drops  = 0;
-      any_fail    = 0;
+      any_fail = 0;
 
       foreach (slot_pending[s]) slot_pending[s] = 0;
       free3 = free_in_pair(3);
 
-      vector          = predicates(data);
-      last_predicates = vector;
+      vector = predicates(data);
 
       // STEP IN SCHEDULE ORDER
       for (int pair = 0; pair < 4; pair++) begin
@@ -481,13 +469,11 @@ package acu_model_pkg;
       end
 
       // SPAWN
-      rotation  = frames_since_arm % 32;
-      triggered = '0;
+      rotation = frames_since_arm % 32;
       for (int step = 0; step < 32; step++) begin
         int a;
         a = (rotation + step) % 32;
         if (assert_cfg[a][0] && ((vector & antecedent[a]) == antecedent[a])) begin
-          triggered[a] = 1;
           if (picks.size() < 4) picks.push_back(a);
           else count_drop(a);
         end
@@ -537,8 +523,7 @@ package acu_model_pkg;
         end
       end
 
-      // Early placements that a later pair matched are cancelled, and their slots are free
-      // again only after pair 3 has been placed.
+      // PAIR 3
       pair_slots(3, list);
       foreach (picks[i]) begin
         if (pick_merge_slot[i] >= 0) continue;
@@ -555,16 +540,18 @@ package acu_model_pkg;
         if (pick_slot[i] == -3) begin
           pick_slot[i] = -2;
           count_drop(picks[i]);
-          slot_drops++;
         end
       end
 
+      // CANCEL AND MERGE
+      // An early placement that a later pair matched is cleared only now, so its slot was
+      // not free for pair 3.
       foreach (picks[i]) begin
         if (pick_merge_slot[i] >= 0) begin
           int keeper;
           keeper = pick_merge_slot[i];
           if (pick_slot[i] >= 0) begin
-            slot_live[pick_slot[i]] = 0;
+            slot_live[pick_slot[i]]   = 0;
             slot_starts[pick_slot[i]] = {};
           end
           slot_starts[keeper] = {slot_starts[keeper], index};
@@ -574,8 +561,7 @@ package acu_model_pkg;
 
       // HISTORY
       if (!history_frozen) begin
-        history[history_count % 256]       = data;
-        history_known[history_count % 256] = 1;
+        history[history_count % 256] = data;
         history_count++;
         if (any_fail) history_frozen = 1;
       end
@@ -593,7 +579,7 @@ package acu_model_pkg;
       slot_assertion[slot] = assertion;
       slot_pc[slot]        = assert_cfg[assertion][15:8];
       slot_timer[slot]     = 0;
-      slot_starts[slot] = '{index};
+      slot_starts[slot]    = '{index};
     endfunction
 
     function void end_attempt(int slot, bit failed, int index);

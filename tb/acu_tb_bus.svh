@@ -1,20 +1,27 @@
   // AHB MASTER STATE
-  bit          bus_busy        = 0;
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [2:0]  size;
+    logic [1:0]  kind;
+  } request_t;
+
+  request_t    bus_queue[$];
+  int          bus_posted      = 0;
+  int          bus_done        = 0;
+  logic [31:0] response_data[int];
+  bit          response_error[int];
+  bit          bus_pipelined   = 0;   // the next address phase goes out in the last data cycle
+  bit          bus_direct      = 0;   // a test drives the bus itself
+  logic [1:0]  bus_kind        = 2'b10;
   longint      bus_start_cycle = 0;   // core cycle of the last address phase
   longint      bus_end_cycle   = 0;   // core cycle of the last response
   bit          bus_cut         = 0;   // hresetn fell during the last data phase
   int          bus_timeout     = 400;
   int          other_wait      = 0;   // cycles of another slave's data phase before the next transfer
   int          bus_transfers   = 0;   // address phases taken since the last AHB reset
-  int          bus_requests    = 0;
-  int          bus_responses   = 0;
-  bit          request_write;
-  logic [15:0] request_address;
-  logic [31:0] request_data;
-  logic [2:0]  request_size;
-  logic [31:0] response_data;
-  bit          response_error;
-  bit [31:0]   scramble_state = 32'h2545_F491;   // own stream, so that bus timing leaves the test's draws alone
+  bit [31:0]   scramble_state  = 32'h2545_F491;   // own stream, so that bus timing leaves the test's draws alone
 
   function logic [31:0] scramble();
     scramble_state ^= scramble_state << 13;
@@ -23,42 +30,51 @@
     return scramble_state;
   endfunction
 
-  // One process drives every transfer, and callers queue behind bus_busy, so that the
-  // transfer code exists once in the compiled bench.
+  // One process drives every transfer from a queue, so that the transfer code exists once
+  // in the compiled bench. A posted transfer returns its ticket at once.
+  function int bus_post(bit write, logic [15:0] address, logic [31:0] data, logic [2:0] size);
+    bus_queue.push_back('{write: write, address: address, data: data, size: size, kind: bus_kind});
+    return bus_posted++;
+  endfunction
+
+  task bus_wait(int ticket, output logic [31:0] read_data, output bit error);
+    while (bus_done <= ticket) @(negedge pins.hclk);
+    read_data = response_data[ticket];
+    error     = response_error[ticket];
+    response_data.delete(ticket);
+    response_error.delete(ticket);
+  endtask
+
   task bus_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                   input logic [2:0] size, output logic [31:0] read_data, output bit error);
-    while (bus_busy) @(negedge pins.hclk);
-    bus_busy        = 1;
-    request_write   = write;
-    request_address = address;
-    request_data    = data;
-    request_size    = size;
-    bus_requests++;
-    while (bus_responses != bus_requests) @(negedge pins.hclk);
-    read_data = response_data;
-    error     = response_error;
-    bus_busy  = 0;
+    bus_wait(bus_post(write, address, data, size), read_data, error);
   endtask
 
   // AHB TRANSFER
   // Inputs change at the falling edge of hclk and outputs are sampled there, which is
   // race-free against port registers on the rising edge. Resets are injected only in the
   // first half of an hclk cycle for the same reason.
-  task bus_transfer();
+  task drive_address(request_t request);
+    pins.ahb_hsel   = 1'b1;
+    pins.ahb_haddr  = request.address;
+    pins.ahb_htrans = request.kind;
+    pins.ahb_hwrite = request.write;
+    pins.ahb_hsize  = request.size;
+    bus_start_cycle = pins.cycle;
+  endtask
+
+  // Runs one transfer whose address phase is on the bus; returns at the falling edge of its
+  // last data cycle, with the next address phase out when pipelined.
+  task bus_transfer(request_t request, output bit next_out);
     int waited;
     bit first_error;
+    int ticket;
 
-    bus_cut        = 0;
-    response_data  = '0;
-    response_error = 1;
-
-    @(negedge pins.hclk);
-    pins.ahb_hsel   = 1'b1;
-    pins.ahb_haddr  = request_address;
-    pins.ahb_htrans = 2'b10;
-    pins.ahb_hwrite = request_write;
-    pins.ahb_hsize  = request_size;
-    bus_start_cycle = pins.cycle;
+    ticket   = bus_done;
+    bus_cut  = 0;
+    next_out = 0;
+    response_data[ticket]  = '0;
+    response_error[ticket] = 1;
 
     // ADDRESS PHASE
     waited = 0;
@@ -69,7 +85,7 @@
       if (other_wait == 0) set_other_ready(1);
       waited++;
       if (waited > bus_timeout) begin
-        fail($sformatf("bus: address phase at 0x%04h never accepted", request_address));
+        fail($sformatf("bus: address phase at 0x%04h never accepted", request.address));
         return;
       end
     end
@@ -80,7 +96,7 @@
     pins.ahb_haddr  = 16'(scramble());
     pins.ahb_hwrite = 1'(scramble());
     pins.ahb_hsize  = 3'(scramble());
-    pins.ahb_hwdata = request_data;
+    pins.ahb_hwdata = request.data;
 
     // DATA PHASE
     waited      = 0;
@@ -89,32 +105,54 @@
       if (pins.hresetn !== 1'b1) bus_cut = 1;
       if (pins.hresetn === 1'b1 && pins.ahb_hreadyout === 1'b1) begin
         if (pins.ahb_hresp === 1'b1 && !first_error) begin
-          fail($sformatf("bus: ERROR at 0x%04h without its first cycle", request_address));
+          fail($sformatf("bus: ERROR at 0x%04h without its first cycle", request.address));
         end
         if (pins.ahb_hresp !== 1'b1 && first_error) begin
-          fail($sformatf("bus: first ERROR cycle at 0x%04h not followed by a second", request_address));
+          fail($sformatf("bus: first ERROR cycle at 0x%04h not followed by a second", request.address));
         end
-        response_error = (pins.ahb_hresp === 1'b1);
-        response_data  = pins.ahb_hrdata;
+        response_error[ticket] = (pins.ahb_hresp === 1'b1);
+        response_data[ticket]  = pins.ahb_hrdata;
         break;
       end
       if (pins.hresetn === 1'b1 && pins.ahb_hresp === 1'b1) begin
         first_error = 1;
       end else if (first_error && pins.hresetn === 1'b1) begin
-        fail($sformatf("bus: ERROR at 0x%04h broken off", request_address));
+        fail($sformatf("bus: ERROR at 0x%04h broken off", request.address));
         first_error = 0;
       end
       @(negedge pins.hclk);
       pins.ahb_hwdata = scramble();
       waited++;
       if (waited > bus_timeout) begin
-        fail($sformatf("bus: no response at 0x%04h after %0d hclk cycles", request_address, waited));
+        fail($sformatf("bus: no response at 0x%04h after %0d hclk cycles", request.address, waited));
         break;
       end
     end
     bus_end_cycle = pins.cycle;
-    @(negedge pins.hclk);
-    pins.ahb_hwdata = '0;
+    if (bus_pipelined && bus_queue.size() > 0 && !first_error) begin
+      drive_address(bus_queue[0]);
+      next_out = 1;
+    end
+  endtask
+
+  task serve_bus();
+    bit next_out;
+    next_out = 0;
+    forever begin
+      request_t request;
+      if (!next_out) begin
+        while (bus_queue.size() == 0 || bus_direct) @(negedge pins.hclk);
+        @(negedge pins.hclk);
+        drive_address(bus_queue[0]);
+      end
+      request = bus_queue.pop_front();
+      bus_transfer(request, next_out);
+      bus_done++;
+      if (!next_out) begin
+        @(negedge pins.hclk);
+        pins.ahb_hwdata = '0;
+      end
+    end
   endtask
 
   // BUS READY
@@ -135,13 +173,6 @@
     end
   endtask
 
-  task serve_bus();
-    forever begin
-      while (bus_requests == bus_responses) @(negedge pins.hclk);
-      bus_transfer();
-      bus_responses++;
-    end
-  endtask
 
   // REGISTER ACCESS AGAINST THE MODEL
   // A performed write updates the model; the response must be what the map gives.
@@ -182,8 +213,8 @@
 
   // Presents an IDLE or BUSY transfer, which must get a zero-wait OKAY.
   task bus_idle_transfer(input logic [1:0] kind, input logic [15:0] address);
-    while (bus_busy) @(negedge pins.hclk);
-    bus_busy = 1;
+    while (bus_done != bus_posted) @(negedge pins.hclk);
+    bus_direct = 1;
     @(negedge pins.hclk);
     pins.ahb_hsel   = 1'b1;
     pins.ahb_haddr  = address;
@@ -200,13 +231,13 @@
     end
     @(negedge pins.hclk);
     pins.ahb_hwdata = '0;
-    bus_busy        = 0;
+    bus_direct      = 0;
   endtask
 
   // Presents a transfer with ahb_hsel low, which the slave must ignore.
   task bus_unselected(input logic [15:0] address, input logic [31:0] data);
-    while (bus_busy) @(negedge pins.hclk);
-    bus_busy = 1;
+    while (bus_done != bus_posted) @(negedge pins.hclk);
+    bus_direct = 1;
     @(negedge pins.hclk);
     pins.ahb_hsel   = 1'b0;
     pins.ahb_haddr  = address;
@@ -219,7 +250,7 @@
     if (pins.ahb_hreadyout !== 1'b1 || pins.ahb_hresp !== 1'b0) fail("bus: an unselected transfer was answered");
     @(negedge pins.hclk);
     pins.ahb_hwdata = '0;
-    bus_busy        = 0;
+    bus_direct      = 0;
   endtask
 
   // SLAVE MONITOR

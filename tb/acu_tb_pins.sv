@@ -3,8 +3,8 @@ interface acu_tb_pins;
   // CLOCKS AND RESETS
   logic    clk        = 1'b0;
   logic    hclk       = 1'b0;
-  logic    rst_n      = 1'b0;
-  logic    hresetn    = 1'b0;
+  logic    rst_n      = 1'b1;
+  logic    hresetn    = 1'b1;
   longint  cycle      = 0;      // rising edges of clk so far
   longint  hclk_cycle = 0;
   realtime last_fall  = 0;

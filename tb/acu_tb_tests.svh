@@ -3,8 +3,11 @@
   localparam logic [31:0] CALIBRATION_WORD = instruction(30, 0, PASS, PASS, PASS, 0, 0);
 
   // RESETS
+  // Both resets start high and fall 1 ns in, because a flop whose clock is gated off takes
+  // its asynchronous reset in simulation only on an edge of the reset.
   task power_on();
     logic [31:0] value;
+    #1;
     pins.rst_n   = 1'b0;
     pins.hresetn = 1'b0;
     core_reset_begin();
@@ -815,16 +818,14 @@
       join
       bus_transfers = 0;
       if (bus_cut && !error) fail($sformatf("RECORD read cut by hresetn at offset %0d ended OKAY", offset));
-      cut_reads++;
-      if (!error && !bus_cut) begin
-        cut_reads--;
-        if (data[31:30] == KIND_PASS || data[31:30] == KIND_FAIL) begin
-          // This reader's time words may be gone with a cut read, so only the kind is checked.
-          foreach (expected[i]) begin
-            if (expected[i].kind == data[31:30] && expected[i].assertion == data[29:25]) begin
-              expected.delete(i);
-              break;
-            end
+      if (error || bus_cut) begin
+        cut_reads++;
+      end else if (data[31:30] == KIND_PASS || data[31:30] == KIND_FAIL) begin
+        // This reader's time words may be gone with a cut read, so only the kind is checked.
+        foreach (expected[i]) begin
+          if (expected[i].kind == data[31:30] && expected[i].assertion == data[29:25]) begin
+            expected.delete(i);
+            break;
           end
         end
       end
@@ -907,6 +908,10 @@
     bus_read(ADDR_RECORD, value);
     if (value !== 0) fail($sformatf("RECORD reads 0x%08h after a write to it", value));
 
+    // A write to the history is ignored.
+    bus_write(ADDR_HIST + 16'h0010, 32'hFFFF_FFFF);
+    bus_check(ADDR_HIST_STATUS);
+
     // ERROR RESPONSES
     // Each must leave the addressed register as it was.
     sizes = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
@@ -952,6 +957,33 @@
     bus_idle_transfer(2'b01, 16'h1001);
     bus_unselected(ADDR_CTRL, CTRL_ARM);
     bus_unselected(ADDR_PRED + 16'h4, 32'h1234_5678);
+
+    // PIPELINED TRANSFERS
+    // Each address phase goes out in the last cycle of the previous data phase, SEQ and
+    // NONSEQ in turn; every read follows a write to its own register.
+    bus_pipelined = 1;
+    begin
+      int          tickets[$];
+      logic [31:0] values[$];
+      for (int p = 0; p < 8; p++) begin
+        bus_kind = (p % 2) ? 2'b11 : 2'b10;
+        values.push_back(random_word());
+        tickets.push_back(bus_post(1, ADDR_PRED + 16'(8 * p + 4), values[p], 3'd2));
+        tickets.push_back(bus_post(0, ADDR_PRED + 16'(8 * p + 4), '0, 3'd2));
+      end
+      bus_kind = 2'b10;
+      for (int p = 0; p < 8; p++) begin
+        bus_wait(tickets[2 * p], value, error);
+        if (error) fail($sformatf("pipelined write %0d gave ERROR", p));
+        else model.write(ADDR_PRED + 16'(8 * p + 4), values[p]);
+        bus_wait(tickets[2 * p + 1], value, error);
+        if (error || value !== model.read(ADDR_PRED + 16'(8 * p + 4))) begin
+          fail($sformatf("pipelined read %0d gave %s 0x%08h, expected 0x%08h", p, error ? "ERROR" : "OKAY",
+                         value, model.read(ADDR_PRED + 16'(8 * p + 4))));
+        end
+      end
+    end
+    bus_pipelined = 0;
 
     // An address phase that waits behind another slave's data phase is taken once.
     for (int wait_cycles = 1; wait_cycles < 5; wait_cycles++) begin
@@ -1034,6 +1066,8 @@
     // Fifteen assertions trigger, four start, and the rotation moves every frame.
     for (int round = 0; round < 40; round++) send_frame(bits_frame(32'h2F), random_range(4, 8));
     drain();
+    check_counters(0, 15);
+    bus_write(ADDR_ASSERT + 16'(16 * 5 + 8), 0);
     check_counters(0, 15);
     for (int a = 0; a < 16; a++) bus_write(ADDR_ASSERT + 16'(16 * a + 8), 0);
     for (int a = 5; a < 16; a++) bus_write(ADDR_ASSERT + 16'(16 * a + 4), 0);
