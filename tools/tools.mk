@@ -1,6 +1,7 @@
 # TOOLS
 SYNTH  := gatesyn
 LAYOUT := laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 SIM    := poppy
 EQUIV  := eqcheck
 
