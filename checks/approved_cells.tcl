@@ -39,15 +39,16 @@ proc def_instances {text} {
     if {![regexp {^\s*COMPONENTS\s+(\d+)\s*$} [string range $text $start $head_end-1] -> declared]} {
         fail "unreadable COMPONENTS line"
     }
+    # A regexp over a section of this size is slow in Tcl, so each
+    # statement is taken apart with scan.
     set body [string range $text $head_end+1 $end]
     set instances {}
     foreach statement [split $body ";"] {
-        set statement [string trim $statement]
-        if {$statement eq ""} continue
-        if {![regexp {^-\s+(\S+)\s+(\S+)} $statement -> instance cell]} {
-            fail "unreadable component '[string range $statement 0 80]'"
+        if {[scan $statement " - %s %s" instance cell] == 2} {
+            lappend instances $instance $cell
+        } elseif {[string trim $statement] ne ""} {
+            fail "unreadable component '[string range [string trim $statement] 0 80]'"
         }
-        lappend instances $instance $cell
     }
     if {[llength $instances] / 2 != $declared} {
         fail "COMPONENTS declares $declared but lists [expr {[llength $instances] / 2}]"
@@ -100,7 +101,7 @@ proc netlist_instances {text} {
 
 # COUNT
 set text [read_file $design_path]
-if {[regexp {(^|\n)\s*DESIGN\s+\S+\s*;} $text]} {
+if {[regexp {(^|\n)\s*DESIGN\s+\S+\s*;} [string range $text 0 65535]]} {
     set instances [def_instances $text]
 } else {
     set instances [netlist_instances $text]

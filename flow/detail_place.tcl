@@ -1,6 +1,20 @@
 set input_db $::env(LAYOUT_DIR)/5_scan_stitch.odb
 source flow/open.tcl
 set layout_dir $::env(LAYOUT_DIR)
+source flow/hooks.tcl
+
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant, and the low one feeds the
+# mask inputs of all nine SRAMs across the die, which sign-off read at a
+# slew of 1.8 ns. Every load, the fixed SRAM pin drivers too, gets its own.
+foreach port {LO HI} {
+    repair_tie_fanout {*}$tie_options sky130_fd_sc_hd__conb_1/$port
+}
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every port and the logic behind it, and
+# the port registers of the AHB side had none.
+buffer_ports
 
 # REPAIR
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

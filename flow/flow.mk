@@ -1,4 +1,4 @@
-# FLOORPLAN TO DETAILED PLACEMENT
+# LAYOUT STAGES
 # Each stage reads the database of the one before and saves its own, with a
 # DEF beside it for the open tools, so that make restarts from the stage
 # whose script or input changed.
@@ -7,8 +7,11 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/acu.v)
 LAYOUT_SDC ?= $(or $(FUNC_SDC),constraints/acu_func.sdc)
 LAYOUT_THREADS ?= $(THREADS)
+ROUTE_THREADS ?= 8
 SETUP_DIR ?= build/setup
 SRAM_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 OPENROAD ?= openroad
 
 PLACED_NETLIST := $(LAYOUT_DIR)/6_detail_place.v
@@ -17,15 +20,21 @@ PLACED_NETLIST := $(LAYOUT_DIR)/6_detail_place.v
 # so that repair buffers scan_en and sees the shift paths.
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SETUP_DIR=$(SETUP_DIR) \
-	SRAM_LIB_DIR=$(SRAM_LIB_DIR) ACU_TEST_PORTS_FREE=1
+	SRAM_LIB_DIR=$(SRAM_LIB_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ACU_TEST_PORTS_FREE=1
 LAYOUT_COMMON = flow/open.tcl $(LAYOUT_SDC) $(SETUP_DIR)/cells.tcl
+LAYOUT_STAGE = flow/stage.tcl flow/hooks.tcl $(LAYOUT_HOOKS) $(LAYOUT_COMMON)
 
-# Runs one stage script with its log, and shows the end of the log if the
-# stage fails.
+# The tool settings are named in the tool include, which is read after this
+# file, so the rules that depend on them expand their inputs late.
+.SECONDEXPANSION:
+
+# Runs one stage script with its log, shows the end of the log if the
+# stage fails, and counts the cells of its DEF against the approved list.
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
 	$(LAYOUT_ENV) $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
 		|| { tail -n 30 $(LAYOUT_DIR)/$(2).log; exit 1; }
+	$(call check_cells,$(LAYOUT_DIR)/$(2).def)
 endef
 
 $(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
@@ -43,18 +52,65 @@ $(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl $(LAYOUT_COMMON) $(LAYOU
 $(LAYOUT_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_global_place.odb
 	$(call layout_stage,flow/scan_stitch.tcl,5_scan_stitch)
 
-$(LAYOUT_DIR)/6_detail_place.odb: flow/detail_place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_scan_stitch.odb
+$(LAYOUT_DIR)/6_detail_place.odb: flow/detail_place.tcl flow/hooks.tcl $$(LAYOUT_HOOKS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_scan_stitch.odb
 	$(call layout_stage,flow/detail_place.tcl,6_detail_place)
 
 $(PLACED_NETLIST): $(LAYOUT_DIR)/6_detail_place.odb
 
-.PHONY: floorplan pdn scan_swap global_place scan_stitch place floorplan_check layout_picture
+$(LAYOUT_DIR)/7_cts.odb: flow/cts.tcl $$(LAYOUT_STAGE) $(LAYOUT_DIR)/6_detail_place.odb
+	$(call layout_stage,flow/cts.tcl,7_cts)
+
+# Run-time copies of the SRAM LEFs with a gate area on every input, which
+# antenna repair and sign-off read in place of the kit's.
+SRAM_LEF_COPIES := $(foreach macro,$(MACROS),$(LAYOUT_DIR)/lef/$(macro).lef)
+$(SRAM_LEF_COPIES) &: flow/sram_lef.tcl
+	tclsh flow/sram_lef.tcl $(LAYOUT_DIR)/lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+$(LAYOUT_DIR)/8_global_route.odb: flow/global_route.tcl $$(LAYOUT_STAGE) $(SRAM_LEF_COPIES) $(LAYOUT_DIR)/7_cts.odb
+	$(call layout_stage,flow/global_route.tcl,8_global_route)
+
+$(LAYOUT_DIR)/9_detail_route.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/9_detail_route.odb: flow/detail_route.tcl $$(LAYOUT_STAGE) $(LAYOUT_DIR)/8_global_route.odb
+	$(call layout_stage,flow/detail_route.tcl,9_detail_route)
+
+$(LAYOUT_DIR)/10_finish.odb: flow/finish.tcl $$(LAYOUT_STAGE) $(LAYOUT_DIR)/9_detail_route.odb
+	$(call layout_stage,flow/finish.tcl,10_finish)
+
+# The ECO stage repairs the finished layout in place of a new run, so it
+# reads 10_finish.odb and can be run again on the same input.
+$(LAYOUT_DIR)/11_eco.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
+$(LAYOUT_DIR)/11_eco.odb: flow/eco.tcl $$(LAYOUT_STAGE) $(LAYOUT_DIR)/10_finish.odb
+	$(call layout_stage,flow/eco.tcl,11_eco)
+
+FINAL_NETLIST := $(LAYOUT_DIR)/11_eco.v
+$(FINAL_NETLIST): $(LAYOUT_DIR)/11_eco.odb
+
+# GDS
+# KLayout streams the final DEF with the full LEF set and fills each cell
+# from the kit's GDS.
+GDS_FILE := $(LAYOUT_DIR)/acu.gds
+$(GDS_FILE): flow/gds.py $(LAYOUT_DIR)/11_eco.odb
+	klayout -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/11_eco.def -rd gds_file=$@ \
+		-rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+		-rd lef_files="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+		-rd cell_gds_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)" \
+		> $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	tail -n 2 $(LAYOUT_DIR)/gds.log
+
+.PHONY: floorplan pdn scan_swap global_place scan_stitch place cts global_route detail_route finish eco gds
+.PHONY: floorplan_check layout_picture congestion_picture clock_report
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 scan_swap: $(LAYOUT_DIR)/3_scan_swap.odb
 global_place: $(LAYOUT_DIR)/4_global_place.odb
 scan_stitch: $(LAYOUT_DIR)/5_scan_stitch.odb
 place: $(LAYOUT_DIR)/6_detail_place.odb $(PLACED_NETLIST)
+cts: $(LAYOUT_DIR)/7_cts.odb
+global_route: $(LAYOUT_DIR)/8_global_route.odb
+detail_route: $(LAYOUT_DIR)/9_detail_route.odb
+finish: $(LAYOUT_DIR)/10_finish.odb
+eco: $(LAYOUT_DIR)/11_eco.odb
+gds: $(GDS_FILE)
 
 # CHECK
 # Holds the placed database, and the synthesized netlist that sized the
@@ -63,7 +119,22 @@ CHECK_DB ?= $(LAYOUT_DIR)/6_detail_place.odb
 floorplan_check: $(CHECK_DB) checks/floorplan_check.tcl
 	$(LAYOUT_ENV) CHECK_DB=$(CHECK_DB) $(LAYOUT) checks/floorplan_check.tcl
 
-# PICTURE
+# CLOCKS
+# Skew and insertion delay of each clock at both corners, and the slew at
+# every pin of its tree, on the final database by default. The skew limit
+# of 0.75 ns includes the 0.4 ns by which the clock tree stage delays the
+# spawn's compare registers on purpose. The slew limit is half of the
+# 1.5 ns that the cell library allows.
+CLOCK_DB ?= $(LAYOUT_DIR)/11_eco.odb
+CLOCK_MAX_SKEW ?= 0.75
+CLOCK_MAX_SLEW ?= 0.75
+clock_report: $(CLOCK_DB) checks/clock_report.tcl
+	$(LAYOUT_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
+		$(LAYOUT) checks/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_DIR)/clock_report.log; exit 1; }
+	sed -n '/^clock /,$$p' $(LAYOUT_DIR)/clock_report.log
+
+# PICTURES
 # The router's database is not readable by OpenROAD, so the picture is drawn
 # from the DEF of a stage.
 PICTURE_DEF ?= $(LAYOUT_DIR)/6_detail_place.def
@@ -71,4 +142,14 @@ PICTURE_PNG ?= $(LAYOUT_DIR)/acu.png
 layout_picture: $(PICTURE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=3000 \
 		$(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# The overflowing gcell edges of the last global route, drawn as markers
+# over its cells.
+CONGESTION_DEF ?= $(LAYOUT_DIR)/8_global_route.def
+CONGESTION_PNG ?= $(LAYOUT_DIR)/congestion.png
+congestion_picture: $(CONGESTION_DEF) $(LAYOUT_DIR)/congestion.rpt flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CONGESTION_DEF) PICTURE_PNG=$(CONGESTION_PNG) PICTURE_WIDTH=3000 \
+		CONGESTION_REPORT=$(LAYOUT_DIR)/congestion.rpt \
+		$(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/congestion_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 		|| { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }

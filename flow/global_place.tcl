@@ -1,18 +1,136 @@
 set input_db $::env(LAYOUT_DIR)/3_scan_swap.odb
-source flow/open.tcl
+tee -variable constraint_log {source flow/open.tcl}
 set layout_dir $::env(LAYOUT_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# HUB CROSSING
+# The record FIFO closes the north third of the strip at the hub, so every
+# wire between the west groups and the hub crosses the band below its west
+# half. Cells are held to 20% there during global placement, which took
+# the horizontal overflow out of that band.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match *u_record_fifo* [$inst getName]]} {
+        set fifo [$inst getBBox]
+    }
+}
+set crossing [create_blockage -max_density 20 -region [list \
+    [expr {[$fifo xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {([$fifo xMin] + [$fifo xMax]) / 2.0 / $dbu}] [expr {[$fifo yMin] / double($dbu)}]]]
+
+# MACRO EDGES
+# Soft blockages keep global placement 20 um clear of every macro edge,
+# where the wires turn into the pins.
+set edge [expr {round(20.0 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    create_blockage -soft -region [list \
+        [expr {max([$core xMin], [$box xMin] - $edge) / double($dbu)}] \
+        [expr {max([$core yMin], [$box yMin] - $edge) / double($dbu)}] \
+        [expr {min([$core xMax], [$box xMax] + $edge) / double($dbu)}] \
+        [expr {min([$core yMax], [$box yMax] + $edge) / double($dbu)}]]
+}
 
 # GLOBAL PLACEMENT
-# The groups draw toward the hub rather than their SRAMs, so the hub region
-# is the crowded one. A density of 0.45 halves its global routing overflow
-# against 0.6.
+# The groups draw toward the hub rather than their SRAMs, so the logic
+# gathers in the middle of the strip. At a density of 0.45 it filled the
+# middle 2.3 mm and overflowed global routing by 8,000 tracks after the
+# clock tree. At 0.30 it spreads over 3.2 mm with a few hundred, while 0.25
+# stretches the groups' wires and overflows again.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density 0.45
+global_placement -timing_driven -density 0.30
+
+# The density cap covers fixed taps and pin drivers, which legalization
+# would then refuse, so it goes once the cells are spread.
+odb::dbBlockage_destroy $crossing
 
 # REPORTS
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
+# CONSTRAINT CHECKS
+# An SDC line whose object is missing is only a warning when it is read,
+# so the stage fails on it here.
+set faults {}
+foreach line [split $constraint_log \n] {
+    if {[regexp {not found} $line]} {
+        lappend faults "constraint matches nothing: [string trim $line]"
+    }
+}
+
+# Scan inputs are open until the chains are stitched, and pins tied to a
+# supply or a tie cell are constants, so neither counts as an endpoint. A
+# pin counts as constrained once it has a setup check, since the hold check
+# of a reset input is cut on purpose.
+tee -variable endpoint_log -quiet {check_setup -verbose -unconstrained_endpoints}
+foreach line [split $endpoint_log \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} continue
+    set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+    if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set drivers [lmap driver [$net getITerms] {
+            expr {[$driver isOutputSignal] ? [[[$driver getInst] getMaster] getName] : [continue]}
+        }]
+        if {[llength $drivers] && [lsearch -not $drivers sky130_fd_sc_hd__conb_*] < 0} continue
+    }
+    set target [get_pins -quiet $name]
+    if {![llength $target]} {
+        set target [get_ports -quiet $name]
+    }
+    if {[llength $target] && [llength [find_timing_paths -to $target -path_delay max]]} continue
+    lappend faults "unconstrained endpoint: $name"
+}
+
+# MACRO CHECKS
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set macros [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+}]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "macro outside the core: $name"
+    }
+    if {$x % $grid || $y % $grid || ($x - [$core xMin]) % $site_width} {
+        lappend faults "macro off the site grid: $name at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "macro not fixed: $name is [$inst getPlacementStatus]"
+    }
+}
+foreach first $macros {
+    foreach second [lrange $macros [expr {[lsearch $macros $first] + 1}] end] {
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend faults "macros overlap: [$first getName] and [$second getName]"
+        }
+    }
+}
+
+# SUPPLY CHECKS
+# The cells are not yet on their rows, so only the grid itself is checked.
+foreach net_name {VPWR VGND} {
+    if {[catch {check_power_grid -net $net_name -floorplanning} connected] || !$connected} {
+        lappend faults "supply not connected: $net_name"
+    }
+}
+
+foreach fault $faults {
+    puts "global_place: $fault"
+}
+if {[llength $faults]} {
+    error "global_place: [llength $faults] faults in constraints, macros or supplies"
+}
 
 # SAVE
 write_db $layout_dir/4_global_place.odb

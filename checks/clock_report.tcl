@@ -1,0 +1,139 @@
+set ::clock_tree_built 1
+set input_db $::env(CLOCK_DB)
+source flow/open.tcl
+set block [ord::get_db_block]
+set max_skew $::env(CLOCK_MAX_SKEW)
+set max_slew $::env(CLOCK_MAX_SLEW)
+set corners {slow fast}
+set failures 0
+
+# PARASITICS
+# A routed database is extracted as the layout stages do; a placed one is
+# estimated.
+source flow/stage.tcl
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_for_timing $::env(LAYOUT_DIR)/clock_report
+} else {
+    estimate_parasitics -placement
+}
+
+# Returns the arrival of the clock's rising edge at a pin, midway between
+# early and late, or nothing where that edge does not reach it.
+proc rising_arrival {clock corner pin} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 5 $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc greatest_slew {corner pin} {
+    with_output_to_variable text {report_slews -scenes $corner -digits 5 $pin}
+    set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+    if {![llength $values]} {
+        return ""
+    }
+    return [tcl::mathfunc::max {*}$values]
+}
+
+# CLOCK NETWORK
+# Every pin from the port through buffers, inverters and clock gates down
+# to the registers and macros.
+proc clock_network {port} {
+    set block [ord::get_db_block]
+    set pending [list [[$block findBTerm $port] getNet]]
+    set pins {}
+    set sinks {}
+    set macros {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+            lappend pins $pin_name
+            if {[$master isBlock]} {
+                lappend macros $pin_name
+            } elseif {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate\w+)_\d+$} [$master getName]]} {
+                lappend pending [[$inst findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]
+            } elseif {[string match *__sdlclkp_* [$master getName]]} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend pending [[$inst findITerm GCLK] getNet]
+                }
+            } else {
+                lappend sinks $pin_name
+            }
+        }
+    }
+    return [list [lsort -unique $pins] [lsort -unique $sinks] [lsort -unique $macros]]
+}
+
+# REPORT
+puts [format "%-5s %-5s %6s %9s %9s %9s %8s %9s %8s" \
+    clock corner sinks "min (ns)" "mean (ns)" "max (ns)" "skew" "macros" "slew"]
+foreach clock {clk hclk} {
+    lassign [clock_network $clock] pins sinks macros
+    foreach corner $corners {
+        set arrivals {}
+        foreach pin $sinks {
+            set arrival [rising_arrival $clock $corner [string map {\\ {}} $pin]]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+        if {[llength $arrivals] != [llength $sinks]} {
+            puts "clock_report: $clock reaches [llength $arrivals] of [llength $sinks] register pins at $corner"
+            incr failures
+            continue
+        }
+        set macro_arrivals {}
+        foreach pin $macros {
+            lappend macro_arrivals [rising_arrival $clock $corner [string map {\\ {}} $pin]]
+        }
+        set all [concat $arrivals $macro_arrivals]
+        set low [tcl::mathfunc::min {*}$all]
+        set high [tcl::mathfunc::max {*}$all]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set skew [expr {$high - $low}]
+        set macro_offset ""
+        if {[llength $macro_arrivals]} {
+            set macro_mean [expr {[tcl::mathop::+ {*}$macro_arrivals] / [llength $macro_arrivals]}]
+            set macro_offset [format %+.3f [expr {$macro_mean - $mean}]]
+        }
+
+        set worst_slew 0.0
+        set worst_pin ""
+        foreach pin $pins {
+            set slew [greatest_slew $corner [string map {\\ {}} $pin]]
+            if {$slew ne "" && $slew > $worst_slew} {
+                set worst_slew $slew
+                set worst_pin $pin
+            }
+        }
+        puts [format "%-5s %-5s %6d %9.3f %9.3f %9.3f %8.3f %9s %8.3f" \
+            $clock $corner [llength $all] $low $mean $high $skew $macro_offset $worst_slew]
+        if {$skew > $max_skew} {
+            puts "clock_report: $clock skew $skew ns at $corner is over $max_skew ns"
+            incr failures
+        }
+        if {$worst_slew > $max_slew} {
+            puts "clock_report: $clock slew $worst_slew ns at $worst_pin ($corner) is over $max_slew ns"
+            incr failures
+        }
+    }
+}
+
+if {$failures} {
+    puts "CLOCK FAIL"
+    exit 1
+}
+puts "CLOCK PASS"

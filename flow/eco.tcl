@@ -1,0 +1,120 @@
+set ::clock_tree_built 1
+set input_db $::env(LAYOUT_DIR)/10_finish.odb
+source flow/open.tcl
+set layout_dir $::env(LAYOUT_DIR)
+set block [ord::get_db_block]
+source flow/stage.tcl
+
+# BEFORE
+extract_for_timing $layout_dir/11_eco_before
+report_stage_timing eco_before
+
+# The fill of the finish stage goes first, decaps too, which remove_fillers
+# leaves in place and which took all the room the repair needed.
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+# Records each cell's master and place, to find what a repair changed.
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+# One round of repair on extracted wires. Only new and resized cells may
+# move, every other cell being locked while they are legalized, and the
+# nets of every changed cell are routed again.
+proc repair_round {round} {
+    global block layout_dir
+    extract_for_timing $layout_dir/11_eco_round$round
+    set before [cell_states]
+    global_route -start_incremental
+    repair_design -slew_margin 15 -cap_margin 15
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.05
+
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+                && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    puts "eco: round $round, [llength $changed] cells changed, [dict size $nets] nets to route again"
+
+    # Rerouted long nets can break the antenna rules again, so antenna
+    # repair and routing go round until both are clean.
+    set drc_report $layout_dir/11_eco_drc.rpt
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        file delete $drc_report
+        detailed_route -output_drc $drc_report -verbose 1
+        set violations [route_violations $drc_report]
+        set antennas [check_antennas]
+        puts "eco: round $round, $violations DRC violations, $antennas antenna violations"
+        if {$antennas == 0} break
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+        detailed_placement
+    }
+    return [list $violations $antennas]
+}
+
+# REPAIR
+# A second round takes the slew that the first round's new wires bring.
+repair_round 1
+lassign [repair_round 2] violations antennas
+
+# FILL
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+
+# SAVE
+# Extraction adds to the database, so the database, DEF and netlist are
+# written first.
+write_db $layout_dir/11_eco.odb
+write_def $layout_dir/11_eco.def
+write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*} \
+    $layout_dir/11_eco.v
+
+# AFTER
+extract_for_timing $layout_dir/11_eco
+report_stage_timing eco
+if {$violations > 0 || $antennas > 0} {
+    error "eco: $violations DRC and $antennas antenna violations left"
+}

@@ -1,0 +1,91 @@
+set ::clock_tree_built 1
+set input_db $::env(LAYOUT_DIR)/7_cts.odb
+source flow/open.tcl
+set layout_dir $::env(LAYOUT_DIR)
+source flow/stage.tcl
+
+# LAYERS
+# met1 and met2 keep room for the pins of the cells. met3 and met4 reach
+# no cell pin and keep little.
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+
+# Routes every net and returns the overflow in the router's final
+# congestion table.
+proc route_all {report} {
+    tee -variable log [list global_route -allow_congestion -verbose -congestion_report_file $report]
+    if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+        error "global_route: no congestion table in the log"
+    }
+    return $overflow
+}
+
+# GLOBAL ROUTE
+set overflow [route_all $layout_dir/congestion_first.rpt]
+puts "global_route: first route, overflow $overflow tracks"
+
+# REPAIR ON GLOBAL ROUTES
+# Sign-off's extraction read up to 6% more slew than these estimates on the
+# long address nets to the far history SRAM, so slew and load keep a
+# margin of 15%.
+estimate_parasitics -global_routing
+report_stage_timing global_route_first
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+
+# SRAM GATE AREAS
+# The macros' own views give their inputs no gate area, so nets into them
+# would never be repaired. The run-time copies of their LEF carry one, and
+# it is put on the masters here before the repair.
+set copies [glob -nocomplain $layout_dir/lef/*.lef]
+if {![llength $copies]} {
+    error "global_route: no SRAM LEF copies in $layout_dir/lef"
+}
+set db [ord::get_db]
+foreach path $copies {
+    set lef [open $path]
+    while {[gets $lef line] >= 0} {
+        regexp {^\s*MACRO\s+(\S+)} $line -> macro
+        regexp {^\s*PIN\s+(\S+)} $line -> pin
+        if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+            set mterm [[$db findMaster $macro] findMTerm $pin]
+            if {![$mterm hasDefaultAntennaModel]} {
+                [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+            }
+        }
+    }
+    close $lef
+}
+
+# ANTENNAS
+global_route -start_incremental
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# FINAL ROUTE
+set overflow [route_all $layout_dir/congestion.rpt]
+set antennas [check_antennas]
+puts "global_route: overflow $overflow tracks, $antennas antenna violations"
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# SAVE
+# Overflow left here is not fatal, because the detailed router is the
+# judge of what fits and that stage fails on any violation. The count and
+# the report stay for the record.
+write_db $layout_dir/8_global_route.odb
+write_def $layout_dir/8_global_route.def
+if {$overflow > 0} {
+    puts "global_route: WARNING $overflow tracks of overflow left, see $layout_dir/congestion.rpt"
+}
