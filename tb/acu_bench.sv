@@ -67,6 +67,7 @@ package acu_bench_pkg;
         serve_bus();
         drive_ready();
         monitor_bus();
+        watch_bus_reset();
         monitor_core();
       join_none
       run_test(test_name);

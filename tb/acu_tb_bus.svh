@@ -258,10 +258,20 @@
   // In reset the slave holds ahb_hreadyout low and leaves reset through a two-cycle ERROR.
   // Outside a data phase it shows ready and OKAY, and ahb_hrdata is 0 except in the last
   // cycle of a read.
+  longint hresetn_rise_cycle = 0;  // hclk edges before the last release of hresetn
   int monitor_leave_state = 0;   // 0 normal, 1 in reset, 2 low after reset, 3 first ERROR cycle
   int monitor_leave_count = 0;
   bit monitor_data_phase  = 0;
   bit monitor_read        = 0;
+
+  // The slave leaves reset after the two synchronizer edges, and its reset state takes a
+  // third, so the first ERROR cycle starts on the third hclk edge after hresetn rises.
+  task watch_bus_reset();
+    forever begin
+      @(posedge pins.hresetn);
+      hresetn_rise_cycle = pins.hclk_cycle;
+    end
+  endtask
 
   task monitor_bus();
     forever begin
@@ -279,6 +289,10 @@
         1, 2: begin
           monitor_leave_count++;
           if (pins.ahb_hreadyout === 1'b1) fail("bus: ready after hresetn without an ERROR response");
+          if (pins.ahb_hresp === 1'b1 && pins.hclk_cycle - hresetn_rise_cycle != 3) begin
+            fail($sformatf("bus: ERROR after hresetn began %0d hclk edges after the release, expected 3",
+                           pins.hclk_cycle - hresetn_rise_cycle));
+          end
           monitor_leave_state = (pins.ahb_hresp === 1'b1) ? 3 : 2;
           if (monitor_leave_count > 8) begin
             fail("bus: no ERROR response within 8 cycles of hresetn rising");

@@ -32,7 +32,7 @@ interface acu_tb_pins;
 
   // TEST
   logic         scan_en   = 1'b0;
-  logic         test_mode = 1'b0;
+  logic         test_mode = 1'b1;   // dropped during power-up
   logic [7:0]   scan_in   = '0;
   logic [7:0]   scan_out;
 

@@ -3,14 +3,18 @@
   localparam logic [31:0] CALIBRATION_WORD = instruction(30, 0, PASS, PASS, PASS, 0, 0);
 
   // RESETS
-  // Both resets start high and fall 1 ns in, because a flop whose clock is gated off takes
-  // its asynchronous reset in simulation only on an edge of the reset.
+  // A simulated flop takes its asynchronous reset only on a falling edge, and from a random
+  // start a synchronized reset net may already be low. The bench starts in test_mode, so the
+  // inner reset nets follow the pins and fall with them before the first clock edge. test_mode
+  // stays high for three clk edges, because the hresetn synchronizer into clk has no reset.
   task power_on();
     logic [31:0] value;
     #1;
     pins.rst_n   = 1'b0;
     pins.hresetn = 1'b0;
     core_reset_begin();
+    repeat (3) @(negedge pins.clk);
+    pins.test_mode = 1'b0;
     idle(6);
     @(posedge pins.hclk);
     #(2.0);
@@ -1027,6 +1031,111 @@
     check_time();
   endtask
 
+  // COUNTER SATURATION
+  // Every slot is held at PC 61 or 62, where it jumps to itself or waits, so an attempt at
+  // the start PC 60 never merges. Frames with bits 0 to 30 set then trigger all 32
+  // assertions, and each frame adds one drop to every DROPS counter. The probe is held
+  // valid in every cycle, which adds three overruns a frame. This sweep of 262,000 cycles
+  // makes the stall run the longest by far.
+  localparam int          HOLD_PC     = 60;
+  localparam logic [31:0] SWEEP_BITS  = 32'h7FFF_FFFF;
+  localparam int          SELECT_BIT  = 31;
+
+  task fill_with_holds();
+    int assertion;
+    bit second_pass;
+    disarm();
+    bit_predicates(0, 31);
+    set_ucode(HOLD_PC, instruction(SELECT_BIT, 0, NEXT, JUMP, FAIL, HOLD_PC + 2, 0));
+    set_ucode(HOLD_PC + 1, instruction(0, 0, JUMP, WAIT, FAIL, HOLD_PC + 1, 0));
+    set_ucode(HOLD_PC + 2, instruction(0, 0, JUMP, WAIT, FAIL, HOLD_PC + 2, 0));
+    for (int a = 0; a < 31; a++) set_assertion(a, 32'(1) << a, 0, 0, HOLD_PC);
+    set_assertion(31, 32'(1) << 30, 0, 0, HOLD_PC);
+    arm();
+
+    // Attempts of assertions 0 to 29 go to PC 62 on the first pass and to PC 61 on the second.
+    assertion   = 0;
+    second_pass = 0;
+    while (model.next_fill_slot() >= 0) begin
+      send_frame(bits_frame((32'(1) << assertion) | (32'(second_pass) << SELECT_BIT)), 8);
+      assertion++;
+      if (assertion == 30) begin
+        if (second_pass) break;
+        assertion   = 0;
+        second_pass = 1;
+      end
+    end
+    send_frame(bits_frame(32'(second_pass) << SELECT_BIT), 8);
+    if (model.live_count() != 6 * model.slots_per_group) begin
+      fail($sformatf("bench: %0d of %0d slots held", model.live_count(), 6 * model.slots_per_group));
+    end
+  endtask
+
+  // Holds probe_valid high with the sweep frame for the given number of cycles.
+  task sweep(int cycles);
+    logic [127:0] data;
+    data = {96'h0, SWEEP_BITS};
+    if ($realtime != pins.last_fall) @(negedge pins.clk);
+    repeat (cycles) begin
+      frame_now(data);
+      @(negedge pins.clk);
+    end
+    pins.probe_valid = 1'b0;
+    idle(12);
+  endtask
+
+  // A clear that the bus sends in mid-sweep lands in some cycle of its transfer, and the
+  // increments in that cycle are lost. The model is not cleared, so the counts after the
+  // transfer and after its address phase bound what the counter may hold at the end. The
+  // margin covers the frame pipeline between the pins and the counters.
+  task clear_in_sweep(logic [15:0] address, ref int count);
+    int          at_start;
+    int          at_end;
+    logic [31:0] unused;
+    logic [31:0] value;
+    bit          error;
+    fork
+      sweep(400);
+      begin
+        idle(150);
+        at_start = count;
+        bus_access(1, address, 0, 3'd2, unused, error);
+        at_end = count;
+      end
+    join
+    bus_read(address, value);
+    if (error || int'(value[15:0]) < count - at_end - 3 || int'(value[15:0]) > count - at_start + 3) begin
+      fail($sformatf("0x%04h reads %0d after a clear in mid-sweep, expected %0d to %0d", address,
+                     value[15:0], count - at_end, count - at_start));
+    end
+    count = value[15:0];
+  endtask
+
+  task test_counters();
+    logic [31:0] value;
+    fill_with_holds();
+    for (int a = 0; a < 32; a++) bus_write(ADDR_ASSERT + 16'(16 * a + 8), 0);
+    bus_write(ADDR_OVERRUNS, 0);
+
+    // CLEAR AGAINST INCREMENT
+    clear_in_sweep(ADDR_OVERRUNS, model.overruns);
+    clear_in_sweep(ADDR_ASSERT + 16'(16 * 7 + 8), model.drops[7]);
+    clear_in_sweep(ADDR_ASSERT + 16'(16 * 27 + 8), model.drops[27]);
+
+    // SATURATION
+    // OVERRUNS saturates after 21,845 frames and every DROPS counter after 65,535.
+    sweep(4 * 65540);
+    bus_read(ADDR_OVERRUNS, value);
+    if (value !== 32'h0000_FFFF) fail($sformatf("OVERRUNS reads 0x%08h after the sweep", value));
+    bus_read(ADDR_ASSERT + 16'(16 * 27 + 8), value);
+    if (value !== 32'h0000_FFFF) fail($sformatf("DROPS[27] reads 0x%08h after the sweep", value));
+    sweep(400);
+    check_counters();
+    bus_write(ADDR_OVERRUNS, 0);
+    for (int a = 0; a < 32; a++) bus_write(ADDR_ASSERT + 16'(16 * a + 8), 0);
+    check_counters();
+  endtask
+
   // STALL
   // Assertions 0 to 3 pass on their first step with records; 4 waits unbounded for bit 20
   // and then fails with XTRIG bits 0 and 2; 5 to 15 pass silently, all on bit 5.
@@ -1071,6 +1180,21 @@
     check_counters(0, 15);
     for (int a = 0; a < 16; a++) bus_write(ADDR_ASSERT + 16'(16 * a + 8), 0);
     for (int a = 5; a < 16; a++) bus_write(ADDR_ASSERT + 16'(16 * a + 4), 0);
+
+    // FIFO LEVEL
+    // With trace_ready low and no frame in flight, every record that has ended waits in the
+    // FIFO or in the stages behind it, which hold up to four words that the level leaves out.
+    trace_stall = 1;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 37; i++) send_frame(bits_frame(32'h5), random_range(4, 8));
+      idle(40);
+      bus_read(ADDR_STATUS, value);
+      if (value[25:16] > expected.size() || value[25:16] + 4 < expected.size() || value[3:2] !== 2'b00) begin
+        fail($sformatf("STATUS reads 0x%08h with %0d records waiting", value, expected.size()));
+      end
+    end
+    trace_stall = 0;
+    drain();
 
     // FIFO FULL
     // trace_ready is held low for 2,000 cycles at four records a frame. Records wait in their
@@ -1128,6 +1252,8 @@
     expected.delete();
     loose_records = 0;
     check_status(1);
+
+    test_counters();
   endtask
 
   // HISTORY
@@ -1297,6 +1423,117 @@
       $display("merge: free slot in pair %0d, live slot in pair %0d, %0d drop of B, %0d records so far",
                free_pair, live_pair, drops_expected, records_seen[TRACE]);
     end
+
+    every_slot();
+    cancel_every_slot();
+  endtask
+
+  // EVERY SLOT
+  // Each slot in turn runs Y (assertion 11), which fails with XTRIG bit 3 through a false
+  // condition on the frame right after its placement, and X (assertion 20), which jumps on a
+  // false condition, times out into its next word and passes through a false condition. A reporting filler (assertion 17) then keeps the
+  // slot until bit 15 releases every filler at the end, so a slot that is lost shows as a
+  // missing record.
+  localparam int REPORTING_FILLER_PC = 46;
+
+  task every_slot();
+    int rounds;
+    disarm();
+    bit_predicates(13, 15);
+    bit_predicates(20, 20);
+    set_ucode(REPORTING_FILLER_PC, instruction(15, 0, PASS, WAIT, PASS, 0, 4095));
+    set_ucode(50, instruction(NEVER_BIT, 0, PASS, FAIL, FAIL, 0, 0));
+    set_ucode(52, instruction(NEVER_BIT, 0, FAIL, JUMP, FAIL, 54, 0));
+    set_ucode(54, instruction(NEVER_BIT, 0, FAIL, WAIT, NEXT, 0, 1));
+    set_ucode(55, instruction(NEVER_BIT, 0, FAIL, PASS, FAIL, 0, 0));
+    set_assertion(11, 32'h2000, 1, 4'b1000, 50);
+    set_assertion(17, 32'h2_0000, 1, 0, REPORTING_FILLER_PC);
+    set_assertion(20, 32'h10_0000, 1, 0, 52);
+    arm();
+
+    rounds = 0;
+    while (model.next_fill_slot() >= 0 && rounds < 64) begin
+      int slot;
+      slot = model.next_fill_slot();
+      send_frame(bits_frame(32'h2000), 4);
+      send_frame(bits_frame(32'h0), 8);
+      send_frame(bits_frame(32'h0), 8);
+      if (model.next_fill_slot() != slot) fail($sformatf("bench: slot %0d not free after Y", slot));
+      send_frame(bits_frame(32'h10_0000), 8);
+      repeat (4) send_frame(bits_frame(32'h0), 8);
+      if (model.next_fill_slot() != slot) fail($sformatf("bench: slot %0d not free after X", slot));
+      send_frame(bits_frame(32'h2_0000), 8);
+      rounds++;
+    end
+    send_frame(bits_frame(32'h8000), 8);
+    drain();
+    check_counters(11, 20);
+    $display("merge: every slot ran Y and X, %0d records so far", records_seen[TRACE]);
+  endtask
+
+  // CANCEL IN EVERY SLOT
+  // The free slot S moves through every slot of the pairs that place early. A (assertion 8)
+  // holds L in the last pair, and C and D (assertions 6 and 7) hold slots of pair 0, all
+  // three waiting unbounded at PC 40 for bit 9. A new attempt of A goes to S and must be
+  // cancelled there. It is alone in the pick on even rounds and third behind C and D, which
+  // merge in pair 0, on odd rounds. Bit 9 and bit 15 then release every held slot, so a slot
+  // that the cancel clears by mistake shows as a missing record.
+  task cancel_every_slot();
+    int free_slots[$];
+    int round;
+    disarm();
+    bit_predicates(18, 19);
+    set_assertion(6, 32'h4_0000, 1, 0, 40);
+    set_assertion(7, 32'h8_0000, 1, 0, 40);
+    for (int pair = 0; pair < model.last_pair(); pair++) begin
+      int list[$];
+      model.pair_slots(pair, list);
+      foreach (list[i]) free_slots.push_back(list[i]);
+    end
+
+    round = 0;
+    foreach (free_slots[i]) begin
+      int  held_in_pair_zero;
+      bit  live_placed;
+      bit  free_placed;
+      rearm();
+      held_in_pair_zero = 0;
+      live_placed       = 0;
+      free_placed       = 0;
+      while (model.next_fill_slot() >= 0) begin
+        int slot;
+        slot = model.next_fill_slot();
+        if (slot == free_slots[i]) begin
+          send_frame(bits_frame(32'h800), 8);
+          free_placed = 1;
+        end else if (model.slot_pair(slot) == model.last_pair() && !live_placed) begin
+          send_frame(bits_frame(32'h100), 8);
+          live_placed = 1;
+        end else if (model.slot_pair(slot) == 0 && held_in_pair_zero < 2) begin
+          send_frame(bits_frame(held_in_pair_zero == 0 ? 32'h4_0000 : 32'h8_0000), 8);
+          held_in_pair_zero++;
+        end else begin
+          send_frame(bits_frame(32'h2_0000), 8);
+        end
+      end
+      if (!live_placed || !free_placed || held_in_pair_zero < 2) fail("bench: cancel setup incomplete");
+      send_frame(bits_frame(32'h1000), 8);
+
+      if (round % 2 == 0) begin
+        send_frame(bits_frame(32'h100), 8);
+      end else begin
+        while (model.frames_since_arm % 32 inside {6, 7, 8}) send_frame(bits_frame(32'h0), 8);
+        send_frame(bits_frame(32'hC_0100), 8);
+      end
+      if (model.live_count() != 6 * model.slots_per_group - 1) begin
+        fail($sformatf("bench: the new attempt of A in slot %0d was not cancelled in the model", free_slots[i]));
+      end
+      send_frame(bits_frame(32'h8200), 30);
+      drain();
+      round++;
+    end
+    check_counters(6, 17);
+    $display("merge: cancels in %0d slots, %0d records so far", free_slots.size(), records_seen[TRACE]);
   endtask
 
   // TIME WORDS
@@ -1530,7 +1767,7 @@
       "reset":     watchdog_us = 1500;
       "ahb_reset": watchdog_us = 1500;
       "bus":       watchdog_us = 800;
-      "stall":     watchdog_us = 600;
+      "stall":     watchdog_us = 8000;
       "history":   watchdog_us = 400;
       "merge":     watchdog_us = 500;
       "timewords": watchdog_us = 600;
