@@ -53,3 +53,29 @@ xprop_rtl: $(XPROP_RTL)
 xprop_netlist:
 	tclsh checks/xprop.tcl $(XPROP_NETLIST_DIR) $(XPROP_NETLIST)
 	$(call xprop_run,$(XPROP_NETLIST_DIR),sim_gate)
+
+# BENCH ON A NETLIST
+# Stands in for the sign-off gate-level runs that its own simulator builds
+# wrongly (see signoff/pending): the testbench's runs on a netlist, with the
+# kit's cell models, in the team's simulator.
+BENCH_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/acu.v)
+BENCH_TESTS   ?= bus
+BENCH_DIR      = $(CHECKS_DIR)/bench_$(basename $(notdir $(BENCH_NETLIST)))
+BENCH_FILES   := model/acu_model.sv tb/acu_tb_pins.sv tb/acu_bench.sv tb/acu_tb.sv
+
+.PHONY: bench_netlist
+bench_netlist:
+	mkdir -p $(BENCH_DIR)
+	{ echo -Itb; \
+	  echo $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v; \
+	  echo $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v; \
+	  for macro in $(MACROS); do echo $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$macro.v; done; \
+	  echo $(BENCH_NETLIST); \
+	  for file in $(BENCH_FILES); do echo $$file; done; } > $(BENCH_DIR)/bench.f
+	for test in $(BENCH_TESTS); do \
+	    timeout $(SIM_TIMEOUT) $(call sim_gate,$(BENCH_DIR)/bench.f,acu_tb,+test=$$test) > $(BENCH_DIR)/$$test.log 2>&1 \
+	        || { echo "bench_netlist: FAIL in $$test, see $(BENCH_DIR)/$$test.log"; exit 1; }; \
+	    grep -q '^BENCH PASS$$' $(BENCH_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$test.log \
+	        || { echo "bench_netlist: FAIL in $$test, see $(BENCH_DIR)/$$test.log"; exit 1; }; \
+	    echo "bench_netlist: $$test PASS"; \
+	done

@@ -9,10 +9,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # MODE
 # Scan is off in functional operation. The layout flow sets
-# ACU_TEST_PORTS_FREE so that repair also sees the shift paths.
+# ACU_TEST_PORTS_FREE so that repair also sees the shift paths through the
+# scan enable. test_mode stays held, because freed it times the reset bypass
+# into every asynchronous reset, which no mode uses.
+set_case_analysis 0 [get_ports test_mode]
 if {!([info exists ::env(ACU_TEST_PORTS_FREE)] && $::env(ACU_TEST_PORTS_FREE))} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # DRIVE AND LOAD

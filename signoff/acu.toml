@@ -1,8 +1,13 @@
 include = "signoff/acu.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/acu.v"
+def = "$layout/11_eco.def"
+gds = "$layout/acu.gds"
 
 # MODES
 [[mode]]
@@ -14,11 +19,15 @@ name = "shift"
 sdc = ["constraints/acu_shift.sdc"]
 
 # MACROS
+# The layout's copies of the SRAM LEFs carry a gate area on every input,
+# which the kit's lack, so that antenna repair and its check see those pins.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$layout/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # SRAM PINS
 [[timing.macro_pin]]
