@@ -97,8 +97,14 @@ First review
        or buf_16 misses.
      - medium
      - Each such net ends in an inv_16 at the pin, instantiated in the SRAM
-       wrappers, fed with a slew under 0.08 ns.
-     - sign-off's electrical check at every corner
+       wrappers and fixed beside its pin by the floorplan. The placed design
+       then showed that no kit cell meets 0.04 ns: the macro's view measures
+       slew from 10 to 90% and the cells from 20 to 80%, so the sharpest
+       inv_16 edge reads about 0.043 ns. These pins are listed as ones that
+       no cell meets and held to the constraints' limit. A chain of fixed
+       feed cells in front of each inverter was tried and dropped, because
+       repair could not buffer the net into it (1.94 ns at sign-off).
+     - sign-off's electrical check at every corner (runs/route-1.rst)
 
 Second review
 -------------

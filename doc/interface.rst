@@ -96,14 +96,17 @@ address         name             type  fields
 ==============  ===============  ====  ===========================================
 0x0000          CTRL             rw    0 ARM; 1 TRACE_EN
 0x0004          STATUS           ro    0 ARMED; 1 FROZEN; 2 FIFO_EMPTY;
-                                       3 FIFO_FULL; 25:16 FIFO_LEVEL
+                                       3 FIFO_FULL; 25:16 FIFO_LEVEL (words in
+                                       the FIFO SRAM; up to four more wait in
+                                       the read stages)
 0x0008          OVERRUNS         rc    15:0 frames dropped for spacing
 0x000C          TIME             rw    31:0 cycle counter
 0x0010          UCODE_SELECT     rw    2:0 copy returned by microcode reads
+                                       (6 and 7 read 0)
 0x0014          HIST_STATUS      ro    7:0 NEWEST; 8 FROZEN; 9 EMPTY
 0x0018          HIST_RESTART     wo    any write restarts the history
 0x001C          RECORD           ro    pops one word from the record FIFO
-0x0020          CONFIG           ro    7:0 number of slots
+0x0020          CONFIG           ro    7:0 number of slots (36)
 0x0100 + 8p     PRED_CFG[p]      rw    2:0 FIELD; 5:4 OP
 0x0104 + 8p     PRED_VALUE[p]    rw    15:0 MASK; 31:16 VALUE
 0x0200 + 16a    ANTECEDENT[a]    rw    31:0 predicate mask

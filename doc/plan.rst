@@ -20,7 +20,7 @@ Sizes
 ========================  =======  ==========================================
 item                      value    note
 ========================  =======  ==========================================
-slots                     48       six groups of ``SLOTS_PER_GROUP`` (8)
+slots                     36       six groups of ``SLOTS_PER_GROUP`` (6)
 predicates                32       on eight aligned 16-bit fields of a frame
 assertions                32       up to four new attempts a frame
 frame spacing             4        core cycles, at least
@@ -32,8 +32,11 @@ timestamp                 32       bits, counts core cycles
 ========================  =======  ==========================================
 
 The sizing parameter ``SLOTS_PER_GROUP`` may be 6, 7 or 8 (36 to 48 slots).
-There are always six groups and four slot pairs' worth of schedule; with fewer
-than eight slots in a group the missing slots of the last pairs are absent.
+The first synthesis gave 54,957 cells at 48 slots, 51,386 at 42 and 47,047
+at 36, so the block is built with six slots per group, which comes nearest
+the target of about 38,000 cells. There are always six groups and four slot
+pairs' worth of schedule; with fewer than eight slots in a group the missing
+slots of the last pairs are absent, so at six slots pair 3 has no slot.
 
 Operation
 ---------
@@ -111,7 +114,7 @@ predicate vector ``P``:
 Next sets the PC to ``pc + 1`` modulo 256 and jump to ``TARGET``; both set
 the timer to 0, also where the new PC equals the old. Pass and fail end the
 attempt with that outcome. A bounded wait of ``WINDOW`` = *W* therefore
-examines at most *W* frames, and the timer never exceeds 4093.
+examines at most *W* frames, and the timer never exceeds 4094.
 
 Example: ``req |-> ##[1:16] ack`` is one instruction at the start PC with
 ``PRED`` = ack, ``ON_TRUE`` = pass, ``ON_FALSE`` = wait, ``ON_TIME`` = fail
@@ -130,8 +133,12 @@ at 0.
 * Live attempts. After every step, an attempt whose key equals that of an
   attempt that stepped earlier in the same frame is removed. Within one
   pair (see the schedule) the attempt in the higher-numbered slot is removed.
-  The surviving attempt keeps its own start time. A slot placed in the
-  current frame that has not yet taken its first step takes no part.
+  A slot whose placement is still unconfirmed is removed in place of a
+  confirmed one, so that a placement about to be cancelled never removes
+  the attempt that it duplicates. The surviving attempt keeps its own start
+  time. A slot placed in the current frame that has not yet taken its first
+  step takes no part. A slot removed by a merge is free for placement in the
+  same cycle.
 * New attempts. A new attempt whose key {assertion, ``START_PC``, 0} equals
   the key of a live attempt after its step on the triggering frame is merged
   into it and takes no slot.
@@ -144,8 +151,8 @@ Outcomes and records
 ~~~~~~~~~~~~~~~~~~~~
 
 An attempt that fails always gives a fail record. An attempt that passes
-gives a pass record when its assertion's ``REPORT_PASS`` bit is set, and
-otherwise frees its slot silently. A slot that has ended stays occupied with
+gives a pass record when its assertion's ``REPORT_PASS`` bit was set when
+the attempt started, and otherwise frees its slot silently. A slot that has ended stays occupied with
 its record until its group hands the record on, so the slots buffer bursts.
 When the record FIFO is full, records wait in their slots, slots run out,
 and the loss shows as counted drops of new attempts, never as lost records.
@@ -196,12 +203,14 @@ Arming and microcode load
 
 Frames are accepted only while ``CTRL.ARM`` is 1. Writing ``ARM`` = 0
 disarms at once: every slot is cleared, the frame in progress is abandoned,
-and records already in the FIFO stay. Writing ``ARM`` = 1 while disarmed
+records that a group offered but the FIFO has not taken are lost, and
+records already in the FIFO stay. Writing ``ARM`` = 1 while disarmed
 starts with every slot free and the spawn rotation at 0.
 
 The microcode is loaded while disarmed. A write goes to all six copies; a
 read returns the word of the copy selected by ``UCODE_SELECT``, so each copy
-can be checked. A microcode access while armed gets an ERROR response and
+can be checked (``UCODE_SELECT`` 6 and 7 read 0). A microcode access while
+armed gets an ERROR response and
 changes nothing. Predicate and assertion registers may be written while
 armed. A write takes effect for frames whose predicate or spawn stage comes
 after the core performs it; which frame that is, relative to the bus
@@ -221,7 +230,7 @@ A frame is on the pins in cycle E.
 =====  =========================================  ===========================================
 cycle  hub (front end, spawn, allocator, report)  groups
 =====  =========================================  ===========================================
-E      frame and timestamp registered at the port
+E      frame and timestamp in the port register
 E+1    predicates; P(N) registered in the hub     P(N) registered in every group
        and in every group
 E+2    spawn registers S(N), up to four attempts  pair 0 steps with P(N)
@@ -253,7 +262,8 @@ Placement
 * F3, the number of free slots of pair 3 at the end of E+3, is a lower bound
   for E+7, because only placement fills a slot. Placement keeps that many
   unmerged attempts back for pair 3 and places only the rest early, in pairs
-  0 to 2, in attempt order and in order of slot number.
+  0 to 2, in order of slot number: the first attempts in pick order go
+  early, and the last F3 wait for pair 3.
 * A slot placed early is marked new until its first step, and unconfirmed
   until E+7. An early placement whose attempt a later pair matches is
   cancelled at E+7: the slot is cleared, and the outcome of a first step
@@ -444,7 +454,11 @@ macro area (1.998 mm²), over 0.46, at an aspect ratio of 4:1. With about
 scripts compute it from the netlist.
 
 * The hub (front end, predicates, spawn, allocator and report) sits at the
-  middle of the strip, so that no group is more than 2.3 mm from it.
+  middle of the strip, so that no group is more than 2.3 mm from it. The
+  broadcast nets pull every group toward the hub, so the group logic spreads
+  along the middle band rather than under its own SRAM. Placement runs at a
+  target density of 0.30 with soft blockages round the macros, which keeps
+  global routing near free of overflow.
 * The six microcode SRAMs lie along the north side, groups 0 to 2 west of
   the hub and 3 to 5 east, in orientation N, with port 0 facing the group's
   slots below.
@@ -482,3 +496,12 @@ AHB                                         20 ns        9 ns in, 9 ns out
 
 Static IR drop is held to 3% with 6 mW in each microcode SRAM, 4 mW in each
 FIFO or history SRAM and an estimated 25 mW of logic.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7028a24, the last commit that changed ``rtl/``.
+It synthesizes to 47,047 cells (9,064 flip-flops, 298 clock gates and nine
+SRAMs). The 46% starting utilization gives a die of 4,716.4 by 1,199.5 um
+(5.66 mm2) and a core of 4,688.8 by 1,172.3 um. Later RTL changes need a
+reason from a report, a review or a failing test.
