@@ -34,6 +34,12 @@ lef = "$layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the macro view limits these pins to 0.04 ns, measured from 10 to 90%, and the sharpest kit cell, an inv_16 at the pin fed under 0.08 ns, reads about 0.043 ns there at the slow corner (placement run of 6_detail_place)"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite tells NONSEQ and SEQ from IDLE and BUSY by htrans[1] alone; the slave answers both of each pair alike"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
