@@ -67,3 +67,23 @@ ci-layout: place equiv floorplan_check early
 
 early: $(LAYOUT_DIR)/6_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_detail_place.def -j $(THREADS) --out build/signoff/early
+
+# SIGN-OFF
+# Rebuilds the block to GDS and the hand-off views, runs the sign-off
+# command, then the project's own checks on the final layout: the scan
+# shift through every chain, the four-state reset run, the testbench's bus
+# and latency runs on the routed netlist, clock skew, insertion delay and
+# clock-pin slew, and the floorplan and scan targets. Every check runs, and
+# the target fails if any of them failed.
+OWN_CHECKS := scan_shift xprop bench_netlist clock_report floorplan_check
+
+.PHONY: signoff
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) XPROP_NETLIST=$(FINAL_NETLIST) \
+	        BENCH_NETLIST=$(FINAL_NETLIST) BENCH_TESTS="bus latency" || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
