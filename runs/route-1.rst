@@ -5,7 +5,7 @@ The first run to GDS (commit 1705916 for the flow, RTL at 7028a24) added the
 clock trees, global and detailed routing, fill and two ECO rounds. After the
 tree, with the logic still packed at the middle of the strip, global routing
 overflowed about 8,000 tracks (met1 3,968, met2 2,022, met3 1,972). Three
-changes took it to about 100 tracks:
+changes took it to 168 tracks:
 
 * placement density 0.30 in place of 0.45;
 * a density cap of 20% under the west half of the record FIFO, where the

@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is at the slow corner
+Each row is one run of the flow; cells are those of the synthesized
+netlist, and the area column gives the synthesized area, or the die once a
+layout exists. Slack is at the slow corner
 (ss_100C_1v60) in mode func; hold is at the fast corner (ff_n40C_1v95).
 Records of runs that decided something are beside this file.
 
@@ -41,3 +43,36 @@ Records of runs that decided something are beside this file.
      - 47,047
      - 2,471,320
      - slot-count.rst
+   * - place-1
+     - 8b178bd
+     - detailed placement
+     - +0.647
+     - 0
+     - 
+     - 1,325 (estimate)
+     - 
+     - 47,047
+     - 2,471,320
+     - place-1.rst
+   * - route-1
+     - 1705916
+     - GDS, sign-off
+     - -0.498 (sign-off)
+     - -9.006 (sign-off)
+     - 
+     - 168
+     - 0
+     - 47,047
+     - 5,677,950 (die)
+     - route-1.rst
+   * - route-2
+     - 1bfef82
+     - GDS, sign-off
+     - +0.329 (sign-off)
+     - 0
+     - +0.068
+     - 131
+     - 0
+     - 47,038
+     - 5,657,392 (die)
+     - route-2.rst, signoff-3.rst
