@@ -63,7 +63,7 @@ Records of runs that decided something are beside this file.
      - 168
      - 0
      - 47,047
-     - 5,677,950 (die)
+     - 5,677,963 (die)
      - route-1.rst
    * - route-2
      - 1bfef82
