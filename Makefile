@@ -61,7 +61,7 @@ SIGNOFF_CONFIG := signoff/acu.toml
 ci: ci-function ci-layout
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 ci-layout: place equiv floorplan_check early
 
