@@ -76,3 +76,9 @@ Records of runs that decided something are beside this file.
      - 47,038
      - 5,657,392 (die)
      - route-2.rst, signoff-3.rst
+
+Generated files here: ``signoff.csv`` is written by the sign-off command's
+``--record`` option (run ``signoff-3``). ``congestion.png`` and the README's
+``doc/acu_layout.png`` are drawn from the DEFs of run ``route-2`` by
+``make congestion_picture`` and ``make layout_picture`` (``flow/``), at
+3,000 and 1,200 pixels wide.
