@@ -30,11 +30,14 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-set utilization 0.46
-set aspect_ratio 4.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+# The outline was fixed at the RTL freeze: 46% starting utilization of the
+# scan-replaced cells and the macros at an aspect ratio of 4:1 gave a core
+# of 10,193 sites by 431 rows (the specification's Floorplan section holds
+# the derivation). It stays fixed, so that a netlist change after the
+# freeze does not move the die; the utilization that it gives is printed.
+set core_width [expr {10193 * $site_width}]
+set core_height [expr {431 * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Margins of 30 sites and 5 rows keep the tracks in step with the rows.
 set margin_x [expr {30 * $site_width}]
@@ -44,8 +47,8 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "floorplan: cells %.0f um2 (scan), macros %.0f um2, core %.1f x %.1f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2 (scan), macros %.0f um2, core %.1f x %.1f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 # TRACKS
 make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34

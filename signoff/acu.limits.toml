@@ -90,3 +90,11 @@ max = 4.0
 [[goal]]
 figure = "bench_fail_latency_cycles"
 max = 12
+
+# OUTLINE
+# Fixed at RTL freeze: 46% starting utilization of cells and macros,
+# aspect ratio 4:1, die 4,716.4 x 1,199.5 um.
+[[goal]]
+figure = "die_area_um2"
+min = 5630000
+max = 5685000
