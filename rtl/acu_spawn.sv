@@ -84,19 +84,35 @@ module acu_spawn (
   end
 
   // PICK OF FOUR
-  logic [31:0]     rotated;
-  logic [4*32-1:0] rotated_below;
-  logic [3:0]      rotated_total;
+  // Assertions are taken in order from the rotation upward, then from 0. The
+  // count runs over the upper part followed by the lower one, so every pick
+  // and drop lands on its assertion directly instead of through a rotated
+  // copy, an index and a decoder.
+  logic [31:0]     upper;
+  logic [63:0]     ordered;
+  logic [4*64-1:0] ordered_below;
+  logic [3:0]      ordered_total;
 
-  assign rotated = 32'({triggered, triggered} >> rotation);
+  for (genvar assertion = 0; assertion < 32; assertion++) begin : g_upper
+    assign upper[assertion] = (5'(assertion) >= rotation);
+  end
+
+  assign ordered = {triggered & ~upper, triggered & upper};
 
   acu_prefix_count #(
-    .WIDTH (32)
+    .WIDTH (64)
   ) u_pick_count (
-    .bits  (rotated),
-    .below (rotated_below),
-    .total (rotated_total)
+    .bits  (ordered),
+    .below (ordered_below),
+    .total (ordered_total)
   );
+
+  logic [3:0] below [32];
+
+  for (genvar assertion = 0; assertion < 32; assertion++) begin : g_below
+    assign below[assertion] = upper[assertion] ? ordered_below[4*assertion +: 4]
+                                               : ordered_below[4*(32+assertion) +: 4];
+  end
 
   logic [31:0] rank_hit [4];
   logic [3:0]  pick_valid;
@@ -104,37 +120,46 @@ module acu_spawn (
   logic [7:0]  pick_pc [4];
   logic [3:0]  pick_report_pass;
 
+  // An empty rank keeps the values at the rotation, as the registers that
+  // follow have always held them.
+  logic [7:0] first_pc;
+  logic       first_report_pass;
+
+  assign first_pc          = assertion_start_pc[8*rotation +: 8];
+  assign first_report_pass = assertion_report_pass[rotation];
+
   for (genvar rank = 0; rank < 4; rank++) begin : g_rank
     localparam logic [3:0] BELOW_CODE = 4'((1 << rank) - 1);
 
-    logic [4:0] rotated_index;
+    logic [4:0] hit_assertion;
+    logic [7:0] hit_pc;
 
-    for (genvar position = 0; position < 32; position++) begin : g_hit
-      assign rank_hit[rank][position] = rotated[position] & (rotated_below[4*position +: 4] == BELOW_CODE);
+    for (genvar assertion = 0; assertion < 32; assertion++) begin : g_hit
+      assign rank_hit[rank][assertion] = triggered[assertion] & (below[assertion] == BELOW_CODE);
     end
 
     always_comb begin
-      rotated_index = '0;
-      for (int position = 0; position < 32; position++) begin
-        rotated_index = rotated_index | ({5{rank_hit[rank][position]}} & 5'(position));
+      hit_assertion = '0;
+      hit_pc        = '0;
+      for (int assertion = 0; assertion < 32; assertion++) begin
+        hit_assertion = hit_assertion | ({5{rank_hit[rank][assertion]}} & 5'(assertion));
+        hit_pc        = hit_pc | ({8{rank_hit[rank][assertion]}} & assertion_start_pc[8*assertion +: 8]);
       end
     end
 
-    assign pick_valid[rank]       = rotated_total[rank];
-    assign pick_assertion[rank]   = rotated_index + rotation;
-    assign pick_pc[rank]          = assertion_start_pc[8*pick_assertion[rank] +: 8];
-    assign pick_report_pass[rank] = assertion_report_pass[pick_assertion[rank]];
+    assign pick_valid[rank]       = ordered_total[rank];
+    assign pick_assertion[rank]   = pick_valid[rank] ? hit_assertion : rotation;
+    assign pick_pc[rank]          = pick_valid[rank] ? hit_pc : first_pc;
+    assign pick_report_pass[rank] = pick_valid[rank] ? |(rank_hit[rank] & assertion_report_pass)
+                                                     : first_report_pass;
   end
 
   // DROPS BEYOND FOUR
-  logic [31:0] rotated_drop;
   logic [31:0] spawn_drop;
 
-  for (genvar position = 0; position < 32; position++) begin : g_drop
-    assign rotated_drop[position] = rotated[position] & rotated_below[4*position+3];
+  for (genvar assertion = 0; assertion < 32; assertion++) begin : g_drop
+    assign spawn_drop[assertion] = triggered[assertion] & below[assertion][3];
   end
-
-  assign spawn_drop = 32'({rotated_drop, rotated_drop} >> (6'd32 - {1'b0, rotation}));
 
   // NEWEST SET
   logic        newest_clk;
