@@ -4,6 +4,7 @@ source flow/open.tcl
 set block [ord::get_db_block]
 set max_skew $::env(CLOCK_MAX_SKEW)
 set max_slew $::env(CLOCK_MAX_SLEW)
+set max_latency [dict create slow $::env(CLOCK_MAX_LATENCY_SLOW) fast $::env(CLOCK_MAX_LATENCY_FAST)]
 set corners {slow fast}
 set failures 0
 
@@ -121,6 +122,10 @@ foreach clock {clk hclk} {
         }
         puts [format "%-5s %-5s %6d %9.3f %9.3f %9.3f %8.3f %9s %8.3f" \
             $clock $corner [llength $all] $low $mean $high $skew $macro_offset $worst_slew]
+        if {$clock eq "clk" && $high > [dict get $max_latency $corner]} {
+            puts "clock_report: $clock insertion delay $high ns at $corner is over [dict get $max_latency $corner] ns"
+            incr failures
+        }
         if {$skew > $max_skew} {
             puts "clock_report: $clock skew $skew ns at $corner is over $max_skew ns"
             incr failures
@@ -130,6 +135,47 @@ foreach clock {clk hclk} {
             incr failures
         }
     }
+}
+
+# WORST BRANCH
+# The cells from the port to the latest clk register, with the arrival at
+# each cell's output at both corners.
+set latest ""
+set latest_arrival -1.0
+foreach pin [lindex [clock_network clk] 1] {
+    set arrival [rising_arrival clk slow [string map {\\ {}} $pin]]
+    if {$arrival ne "" && $arrival > $latest_arrival} {
+        set latest $pin
+        set latest_arrival $arrival
+    }
+}
+set branch [list $latest]
+set iterm [$block findITerm $latest]
+while {1} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver $candidate
+        }
+    }
+    if {$driver eq ""} {
+        break
+    }
+    set inst [$driver getInst]
+    lappend branch "[$inst getName]/[[$driver getMTerm] getName]"
+    set iterm [$inst findITerm [expr {[string match *__sdlclkp_* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} {
+        break
+    }
+}
+puts "\nworst clk branch (arrival at ss and ff, ns):"
+foreach pin [lreverse $branch] {
+    set inst [$block findInst [file dirname $pin]]
+    set master [expr {$inst eq "NULL" ? "" : [[$inst getMaster] getName]}]
+    lassign [$inst getLocation] x y
+    puts [format "  %-72s %-28s %7.1f %7.1f %7.3f %7.3f" $pin [string map {sky130_fd_sc_hd__ {}} $master] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+        [rising_arrival clk slow [string map {\\ {}} $pin]] [rising_arrival clk fast [string map {\\ {}} $pin]]]
 }
 
 if {$failures} {

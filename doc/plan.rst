@@ -497,6 +497,35 @@ AHB                                         20 ns        9 ns in, 9 ns out
 Static IR drop is held to 3% with 6 mW in each microcode SRAM, 4 mW in each
 FIFO or history SRAM and an estimated 25 mW of logic.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The top level must balance the ``clk`` pin against the block's insertion
+delay, so the tree is built to a budget. The farthest register lies about
+5.3 mm from the west clock pin (4.7 mm along the strip and 0.6 mm across).
+A clkbuf_16 on the double-width met3 rule drives 780 um in 0.52 ns at ss and
+0.21 ns at ff, which is 0.67 and 0.27 ns per mm. A balanced tree cannot run
+straight to every register, and its branch points add about four stages.
+Below the distribution sit one clock gate and a local tree, because every
+clock gate is copied so that its registers lie within 500 um of each other.
+
+==========================================  ========  ========
+part                                        ss (ns)   ff (ns)
+==========================================  ========  ========
+5.3 mm of buffered met3                     3.6       1.45
+four branch stages of clkbuf_8              1.2       0.45
+one clock gate (sdlclkp_4)                  0.55      0.2
+local tree behind the gate, two stages      0.6       0.25
+routing against placement estimates         0.35      0.25
+**budget for the latest register**          **6.3**   **2.6**
+==========================================  ========  ========
+
+The skew between any two clk registers and macros is held to 0.75 ns at
+both corners, and no register is delayed on purpose. ``make clock_report``
+holds the latest register to the budget and the skew to its limit at both
+corners, and lists the latest branch stage by stage.
+
+
 RTL freeze
 ----------
 

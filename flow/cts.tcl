@@ -8,11 +8,76 @@ proc microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# CLOCK GATES
+# Synthesis gives one gate to each enable, and the registers of one enable
+# can spread over 2 mm of the strip, so the tree behind such a gate was as
+# long as the one in front of it. Each gate is split into copies that serve
+# the registers within 500 um of each other along the strip, and every gate
+# is put at the centre of its registers. All copies share the enable and the
+# test enable of the gate.
+set gate_span 500.0
+set gate_copies 0
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+foreach gate [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list [microns $x] [microns $y] $iterm]
+        }
+    }
+    set sinks [lsort -real -index 0 $sinks]
+
+    set groups {}
+    set group {}
+    foreach sink $sinks {
+        if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $gate_span} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $sink
+    }
+    lappend groups $group
+
+    set copy 0
+    foreach group $groups {
+        if {$copy == 0} {
+            set target $gate
+        } else {
+            set target [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copy"]
+            foreach pin {CLK GATE SCE} {
+                [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$copy"]
+            [$target findITerm GCLK] connect $copy_net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr gate_copies
+        }
+        set xs [lmap sink $group { lindex $sink 0 }]
+        set ys [lmap sink $group { lindex $sink 1 }]
+        set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $target setLocation [expr {round($centre_x * [$block getDbUnitsPerMicron])}] \
+            [expr {round($centre_y * [$block getDbUnitsPerMicron])}]
+        $target setPlacementStatus PLACED
+        incr copy
+    }
+}
+puts "cts: $gate_copies clock gate copies for registers more than $gate_span um apart"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 # CLK TRUNK
 # The trunk runs east from the clk pin along the middle of the strip to the
-# hub under the record FIFO, where the tree proper starts. Buffers are
-# inserted from the hub back toward the pin, each one between the port and
-# the last.
+# hub under the record FIFO. Its first buffer stands at the pin, and the
+# others divide the way to the hub into stages of at most 800 um, which a
+# clkbuf_16 drives on the double-width rule with little wire delay.
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set trunk_y [microns [expr {([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2}]]
 foreach inst [$block getInsts] {
@@ -21,36 +86,37 @@ foreach inst [$block getInsts] {
     }
 }
 set hub_x [microns [expr {([$fifo_box xMin] + [$fifo_box xMax]) / 2}]]
+set pin_x [expr {[microns [[$clock_pin getBBox] xMax]] + 15.0}]
 
-set trunk_step 400.0
+set trunk_stages [expr {int(ceil(($hub_x - $pin_x) / 800.0))}]
 set trunk_buffers {}
-for {set x $hub_x} {$x > 0.5 * $trunk_step} {set x [expr {$x - $trunk_step}]} {
+for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+    set x [expr {$hub_x - $stage * ($hub_x - $pin_x) / $trunk_stages}]
     lappend trunk_buffers [insert_buffer -net clk -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
         -location [list $x $trunk_y] -buffer_name clock_trunk -net_name clock_trunk]
 }
-set hub_net [[[[lindex $trunk_buffers 0] findITerm X] getNet] getName]
-set trunk_nets [list clk]
+set hub_buffer [lindex $trunk_buffers 0]
+set clock_nets [list clk]
 foreach buffer [lrange $trunk_buffers 1 end] {
-    lappend trunk_nets [[[$buffer findITerm X] getNet] getName]
-}
-foreach buffer $trunk_buffers {
-    $buffer setDoNotTouch 1
+    lappend clock_nets [[[$buffer findITerm X] getNet] getName]
 }
 puts "cts: [llength $trunk_buffers] trunk buffers from the clk pin to the hub at x $hub_x um"
+
+set hub_net [[[$hub_buffer findITerm X] getNet] getName]
 
 # The trunk is the one long clock wire, so it gets twice the width and
 # spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net_name $trunk_nets {
+foreach net_name $clock_nets {
     assign_ndr -ndr clock_trunk -net $net_name
 }
 
 # TREES
 # The nets behind the clock gates get their trees first. The hub net and
-# hclk follow in a second call, which then sees the delay behind each gate
-# and balances the gated branches against the free ones. Given all at once,
-# the gated branches came out up to 1.5 ns late.
-set buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# hclk follow in a second call, which then sees the delay behind each gate and
+# balances the gated branches against the free ones. Given all at once, the
+# gated branches came out up to 1.5 ns late.
+set buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
@@ -61,18 +127,6 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $buffers -apply_ndr none {*
 clock_tree_synthesis -clk_nets [list $hub_net hclk] -buf_list $buffers \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -apply_ndr root_only {*}$tree_options
 report_cts
-
-# USEFUL SKEW
-# The spawn's start-PC compare registers end the deepest paths of the hub
-# (predicates to compare_pc, about 12.9 ns of logic at the slow corner) and
-# keep over 2 ns on their own outputs. Two clock buffers after their clock
-# gate delay them by about 0.4 ns, which those paths need.
-set spawn_gate [$block findInst u_threads.u_spawn.u_newest_gate.u_gate]
-set spawn_clock [[[$spawn_gate findITerm GCLK] getNet] getName]
-foreach step {1 2} {
-    insert_buffer -net $spawn_clock -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
-        -buffer_name spawn_skew -net_name spawn_skew
-}
 
 # LEGALIZE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -98,7 +98,7 @@ $(GDS_FILE): flow/gds.py $(LAYOUT_DIR)/11_eco.odb
 	tail -n 2 $(LAYOUT_DIR)/gds.log
 
 .PHONY: floorplan pdn scan_swap global_place scan_stitch place cts global_route detail_route finish eco gds
-.PHONY: floorplan_check layout_picture congestion_picture clock_report
+.PHONY: floorplan_check layout_picture congestion_picture clock_report worst_paths
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 scan_swap: $(LAYOUT_DIR)/3_scan_swap.odb
@@ -120,19 +120,34 @@ floorplan_check: $(CHECK_DB) checks/floorplan_check.tcl
 	$(LAYOUT_ENV) CHECK_DB=$(CHECK_DB) $(LAYOUT) checks/floorplan_check.tcl
 
 # CLOCKS
-# Skew and insertion delay of each clock at both corners, and the slew at
-# every pin of its tree, on the final database by default. The skew limit
-# of 0.75 ns includes the 0.4 ns by which the clock tree stage delays the
-# spawn's compare registers on purpose. The slew limit is half of the
-# 1.5 ns that the cell library allows.
+# Skew, insertion delay and the slew at every pin of each clock's tree at
+# both corners, on the final database by default, with the latest clk
+# branch listed stage by stage. The skew limit and the insertion-delay
+# budgets are the specification's (Budgets, clock insertion delay). The
+# slew limit is half of the 1.5 ns that the cell library allows.
 CLOCK_DB ?= $(LAYOUT_DIR)/11_eco.odb
 CLOCK_MAX_SKEW ?= 0.75
 CLOCK_MAX_SLEW ?= 0.75
+CLOCK_MAX_LATENCY_SLOW ?= 6.3
+CLOCK_MAX_LATENCY_FAST ?= 2.6
 clock_report: $(CLOCK_DB) checks/clock_report.tcl
 	$(LAYOUT_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
+		CLOCK_MAX_LATENCY_SLOW=$(CLOCK_MAX_LATENCY_SLOW) CLOCK_MAX_LATENCY_FAST=$(CLOCK_MAX_LATENCY_FAST) \
 		$(LAYOUT) checks/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1 \
-		|| { tail -n 30 $(LAYOUT_DIR)/clock_report.log; exit 1; }
+		|| { tail -n 40 $(LAYOUT_DIR)/clock_report.log; exit 1; }
 	sed -n '/^clock /,$$p' $(LAYOUT_DIR)/clock_report.log
+
+# WORST PATHS
+# The few worst setup paths of each group at the slow corner and hold paths
+# at the fast one, with their depth in cells, for the run records.
+PATHS_DB ?= $(LAYOUT_DIR)/11_eco.odb
+PATHS_COUNT ?= 5
+worst_paths: $(PATHS_DB) checks/worst_paths.tcl
+	$(LAYOUT_ENV) PATHS_DB=$(PATHS_DB) PATHS_COUNT=$(PATHS_COUNT) \
+		PATHS_TREE_BUILT=$(if $(filter %6_detail_place.odb,$(PATHS_DB)),0,1) \
+		$(LAYOUT) checks/worst_paths.tcl > $(LAYOUT_DIR)/worst_paths.log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_DIR)/worst_paths.log; exit 1; }
+	sed -n '/^group /,$$p' $(LAYOUT_DIR)/worst_paths.log
 
 # PICTURES
 # The router's database is not readable by OpenROAD, so the picture is drawn
