@@ -61,6 +61,7 @@ proc clock_network {port} {
             set inst [$iterm getInst]
             set master [$inst getMaster]
             set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[string match *__diode_* [$master getName]]} continue
             lappend pins $pin_name
             if {[$master isBlock]} {
                 lappend macros $pin_name

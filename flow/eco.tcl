@@ -35,7 +35,7 @@ proc repair_round {round} {
     set before [cell_states]
     global_route -start_incremental
     repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup
+    repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
 
     foreach inst [$block getInsts] {
@@ -94,10 +94,35 @@ proc repair_round {round} {
     return [list $violations $antennas]
 }
 
+# Returns the worst setup slack at the slow corner and the worst hold
+# slack at the fast one over both clocks, in ns, on the extraction that
+# the last round read.
+proc worst_slacks {} {
+    set setup 1e9
+    set hold 1e9
+    foreach clock {clk hclk} {
+        set path [lindex [find_timing_paths -path_group $clock -path_delay max -corner slow -group_path_count 1] 0]
+        set setup [expr {min($setup, [$path slack] * 1e9)}]
+        set path [lindex [find_timing_paths -path_group $clock -path_delay min -corner fast -group_path_count 1] 0]
+        set hold [expr {min($hold, [$path slack] * 1e9)}]
+    }
+    return [list $setup $hold]
+}
+
 # REPAIR
 # A second round takes the slew that the first round's new wires bring.
-repair_round 1
-lassign [repair_round 2] violations antennas
+# Further rounds follow, up to five, until the routed block meets setup and
+# hold on its own extraction, so that the margin is not sign-off's alone.
+set round 0
+while {1} {
+    incr round
+    lassign [repair_round $round] violations antennas
+    extract_for_timing $layout_dir/11_eco_check
+    lassign [worst_slacks] setup hold
+    puts [format "eco: after round %d, setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" $round $setup $hold]
+    if {$round >= 2 && $setup >= 0.0 && $hold >= 0.0} break
+    if {$round >= 5} break
+}
 
 # FILL
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
@@ -117,4 +142,8 @@ extract_for_timing $layout_dir/11_eco
 report_stage_timing eco
 if {$violations > 0 || $antennas > 0} {
     error "eco: $violations DRC and $antennas antenna violations left"
+}
+lassign [worst_slacks] setup hold
+if {$setup < 0.0 || $hold < 0.0} {
+    error [format "eco: setup WNS %.3f ns, hold WNS %.3f ns after %d rounds" $setup $hold $round]
 }

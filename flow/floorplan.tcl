@@ -156,6 +156,26 @@ foreach left [lrange $north_row 0 end-1] right [lrange $north_row 1 end] {
     create_blockage -region [list $x1 $y1 $x2 $y2] -soft
 }
 
+# DEAD ENDS
+# Beside and under each history SRAM, and over the north row, the strip
+# leads nowhere but to the outer edges, so every wire of a cell placed there
+# crosses one of the narrow bands at the SRAMs' corners, where their port-0
+# pins already meet their drivers. Global routing overflowed in those bands
+# once such areas filled, so global placement keeps the logic between the
+# history SRAMs and under the north row. Taps and the fixed pin drivers
+# stay, which a partial blockage would not allow.
+set north_bottom $core_top
+set north_top_edge $core_bottom
+foreach inst $north_row {
+    set north_bottom [expr {min($north_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+    set north_top_edge [expr {max($north_top_edge, [[$inst getBBox] yMax] / double($dbu))}]
+}
+set west_edge [expr {[[$history_west getBBox] xMax] / double($dbu)}]
+set east_edge [expr {[[$history_east getBBox] xMin] / double($dbu)}]
+create_blockage -soft -region [list $core_left $core_bottom $west_edge $north_bottom]
+create_blockage -soft -region [list $east_edge $core_bottom $core_right $north_bottom]
+create_blockage -soft -region [list $core_left $north_top_edge $core_right $core_top]
+
 # TAPS
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
