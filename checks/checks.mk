@@ -79,3 +79,31 @@ bench_netlist:
 	        || { echo "bench_netlist: FAIL in $$test, see $(BENCH_DIR)/$$test.log"; exit 1; }; \
 	    echo "bench_netlist: $$test PASS"; \
 	done
+
+# EXCEPTIONS
+# Counts the endpoints that each exception and case analysis covers in the
+# two sign-off modes, on the final database unless EXCEPTIONS_DB names
+# another. It fails on a name that matches nothing, a bound that reaches a
+# path inside one clock or a pin of no register, a check_setup warning that
+# no bound explains, and a register path that case analysis removes in one
+# mode while the other leaves it untimed. The shift run compares with the
+# func run, so the two run in that order.
+EXCEPTIONS_DB  ?= $(LAYOUT_DIR)/11_eco.odb
+EXCEPTIONS_DIR ?= $(CHECKS_DIR)/exceptions
+EXCEPTIONS_ENV  = LAYOUT_THREADS=$(LAYOUT_THREADS) SRAM_LIB_DIR=$(SRAM_LIB_DIR) SETUP_DIR=$(SETUP_DIR) \
+	EXCEPTIONS_DB=$(EXCEPTIONS_DB) EXCEPTIONS_DIR=$(EXCEPTIONS_DIR)
+
+.PHONY: exceptions
+exceptions:
+	mkdir -p $(EXCEPTIONS_DIR)
+	rm -f $(EXCEPTIONS_DIR)/*.timed $(EXCEPTIONS_DIR)/*.removed
+	status=0; other=""; \
+	for run in func:$(FUNC_SDC) shift:$(SHIFT_SDC); do \
+	    mode=$${run%%:*}; \
+	    $(EXCEPTIONS_ENV) EXCEPTIONS_MODE=$$mode EXCEPTIONS_OTHER=$$other SDC=$${run#*:} \
+	        $(LAYOUT) checks/exceptions.tcl > $(EXCEPTIONS_DIR)/$$mode.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|timed|covered|check_setup|EXCEPTIONS)' $(EXCEPTIONS_DIR)/$$mode.log; \
+	    grep -q '^EXCEPTIONS PASS' $(EXCEPTIONS_DIR)/$$mode.log || status=1; \
+	    other=$$mode; \
+	done; \
+	exit $$status

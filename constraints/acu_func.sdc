@@ -69,23 +69,39 @@ set_input_delay {*}$bus -max 8.0 -add_delay $test_inputs
 set_input_delay {*}$bus -min 0.0 -add_delay $test_inputs
 
 # RESETS
-# rst_n and hresetn are asynchronous and reach only reset synchronizers,
-# so each gets a bound of one clk period in place of a clocked budget,
-# and no hold check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+# rst_n and hresetn are asynchronous. In function each reaches the reset
+# pins of its two-flop synchronizer, and hresetn also the first flop of the
+# bridge's reset copy, which samples it on clk. Those pins get a bound of
+# one clk period in place of a clocked budget, and no hold check. The bypass
+# mux inputs that test_mode shuts off are left out.
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.stage*/RESET_B}]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.stage*/RESET_B}]
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins {u_bus_reset_sync.stage*/RESET_B u_bridge_reset_sync.stage[0]*/D}]
+set_false_path -hold -from [get_ports hresetn] -to [get_pins {u_bus_reset_sync.stage*/RESET_B u_bridge_reset_sync.stage[0]*/D}]
 
 # CLOCK CROSSINGS
-# clk and hclk are asynchronous. Every path between them is a bridge
-# toggle into a two-flop synchronizer or data held stable until such a
-# toggle arrives, so it is bounded to one period of the capturing clock
-# and has no hold check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# clk and hclk are asynchronous, and only the bridge crosses between them.
+# Each toggle enters the first flop of its synchronizer, and the held
+# address, write data and response are captured only after such a toggle
+# has arrived. Those capture pins are bounded to one period of the
+# capturing clock and have no hold check. A new path between the clocks is
+# then timed against the two periods and shows up, rather than passing
+# under the bound.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {u_regs.u_request_sync.stage[0]*/D u_regs.access_address*/D u_regs.access_write*/D u_regs.access_data*/D}]
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_regs.u_request_sync.stage[0]*/D u_regs.access_address*/D u_regs.access_write*/D u_regs.access_data*/D}]
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ahb.u_acknowledge_sync.stage[0]*/D u_ahb.state*/D u_ahb.ahb_hreadyout*/D u_ahb.ahb_hresp*/D u_ahb.ahb_hrdata*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ahb.u_acknowledge_sync.stage[0]*/D u_ahb.state*/D u_ahb.ahb_hreadyout*/D u_ahb.ahb_hresp*/D u_ahb.ahb_hrdata*/D}]
+
+# Where the layout flow frees scan_en, its delay against each clock also
+# reaches the registers of the other. The same pins are timed against their
+# own clock, and the two clocks have no common period to time these copies
+# against, so they get the bounds of the bridge.
+if {[info exists ::env(ACU_TEST_PORTS_FREE)] && $::env(ACU_TEST_PORTS_FREE)} {
+    set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+    set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+}
 
 # DERATES
 set_timing_derate -early 0.95

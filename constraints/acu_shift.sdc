@@ -50,22 +50,24 @@ set_input_delay {*}$bus -max 16.0 -add_delay $test_inputs
 set_input_delay {*}$bus -min 0.0 -add_delay $test_inputs
 
 # RESETS
-# With the synchronizers bypassed, rst_n and hresetn clear the registers
-# asynchronously. They get a bound of one shift period in place of a
-# clocked budget, and no hold check.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+# With the synchronizers bypassed, rst_n and hresetn clear and set the
+# registers asynchronously, and the bridge's two reset copies sample them
+# on clk. Those pins get a bound of one shift period in place of a clocked
+# budget, and no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {*/RESET_B */SET_B u_regs.u_core_sync.stage[0]*/D}]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {*/RESET_B */SET_B u_regs.u_core_sync.stage[0]*/D}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins {*/RESET_B u_bridge_reset_sync.stage[0]*/D}]
+set_false_path -hold -from [get_ports hresetn] -to [get_pins {*/RESET_B u_bridge_reset_sync.stage[0]*/D}]
 
 # CLOCK CROSSINGS
-# clk and hclk stay asynchronous during shift. Chains never cross between
-# them, so the only paths across are the bridge's synchronized toggles
-# and held data, bounded to one period and without a hold check.
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# clk and hclk stay asynchronous during shift, and no chain crosses
+# between them. The only paths across are those of the bridge, whose
+# capture pins are bounded to one period without a hold check, as in
+# function.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_pins {u_regs.u_request_sync.stage[0]*/D u_regs.access_address*/D u_regs.access_write*/D u_regs.access_data*/D}]
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_regs.u_request_sync.stage[0]*/D u_regs.access_address*/D u_regs.access_write*/D u_regs.access_data*/D}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ahb.u_acknowledge_sync.stage[0]*/D u_ahb.state*/D u_ahb.ahb_hreadyout*/D u_ahb.ahb_hresp*/D u_ahb.ahb_hrdata*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ahb.u_acknowledge_sync.stage[0]*/D u_ahb.state*/D u_ahb.ahb_hreadyout*/D u_ahb.ahb_hresp*/D u_ahb.ahb_hrdata*/D}]
 
 # DERATES
 set_timing_derate -early 0.95

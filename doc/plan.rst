@@ -373,6 +373,99 @@ Clocks and test
   (sdlclkp): configuration banks, slot pairs, counters and the history
   staging copy.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Each mode has two case analyses and four bounds. A bound is a
+``set_max_delay -ignore_clock_latency`` of one period with a
+``set_false_path -hold`` over the same pins. Only the asynchronous reset
+inputs and the bridge get one, and each names the pins that it is meant
+for: the reset pins of the synchronizers, their first flops and the
+bridge's capture registers. A new path from a reset port then has no
+bound, and one between the clocks is timed against the two periods, so
+that neither is hidden by a bound written for other pins.
+
+The counts below come from ``make exceptions`` (folder
+build/exceptions/make), run on the routed database of the third sign-off
+run, whose layout was built at commit 1bfef82, with the constraints of
+commit eae3367 narrowed as described here. A bound covers an endpoint when
+the timer finds a path to it under the bound's ``-from`` and ``-to``, and
+its hold false path covers the same endpoints. A case analysis covers the
+endpoints in the fan-out of the port that it holds, counted with the port
+released. The last column shows that no exception covers a data path
+launched and captured by the same clock, with the number of such
+endpoints that the timer found.
+
+Mode ``func``:
+
+==================  ======  ====================================  ====================================
+exception           covers  reason                                paths inside one clock
+==================  ======  ====================================  ====================================
+test_mode = 0       8,197   scan test is off, and every reset     none removed, since only the bypass
+                            comes from its synchronizer           from the port is shut off
+scan_en = 0         9,380   scan shift is off (scan enables of    none removed, since the scan enable
+                            9,362 flops and clock gates, and 18   is a port
+                            SRAM chip selects)
+rst_n, 13.333 ns    2       asynchronous, to the reset pins of    0, since the port has no clock
+                            ``u_core_reset_sync``
+hresetn, 13.333 ns  3       asynchronous, to the reset pins of    0, since the port has no clock
+                            ``u_bus_reset_sync`` and the first
+                            flop of ``u_bridge_reset_sync``
+hclk to clk,        48      the request toggle into the first     0, launched by hclk and captured
+13.333 ns                   flop of ``u_request_sync``, and the   by clk
+                            held address, write and write data
+                            into their capture registers
+clk to hclk, 20 ns  36      the acknowledge toggle into the       0, launched by clk and captured by
+                            first flop of                         hclk
+                            ``u_acknowledge_sync``, and the
+                            response error and data into the
+                            slave's state and port registers
+==================  ======  ====================================  ====================================
+
+Mode ``shift``:
+
+==================  ======  ====================================  ====================================
+exception           covers  reason                                paths inside one clock
+==================  ======  ====================================  ====================================
+scan_en = 1         9,380   shift opens every clock gate and      18 removed (the SRAM chip selects),
+                            holds the SRAM chip selects off       every one timed in ``func``
+test_mode = 1       8,197   the tester bypasses the reset         8,197 removed (the synchronized
+                            synchronizers                         release into every reset and set
+                                                                  pin, and into ``u_core_sync``),
+                                                                  every one timed in ``func``
+rst_n, 40 ns        8,147   asynchronous, to the reset and set    0, since the port has no clock
+                            pins of the clk registers and the
+                            first flop of ``u_core_sync``
+hresetn, 40 ns      55      asynchronous, to the reset pins of    0, since the port has no clock
+                            the 43 hclk registers and the 11
+                            bridge registers on clk, and the
+                            first flop of
+                            ``u_bridge_reset_sync``
+hclk to clk, 40 ns  48      as in ``func``                        0, launched by hclk and captured
+                                                                  by clk
+clk to hclk, 40 ns  36      as in ``func``                        0, launched by clk and captured by
+                                                                  hclk
+==================  ======  ====================================  ====================================
+
+Summed over both lines of each bound, as the sign-off command counts them,
+the bounds cover 178 endpoints in ``func`` and 16,572 in ``shift``. Nearly
+all of the latter are the reset and set pins that the bypass reaches,
+which is what the bound is for.
+
+A few things are left to note:
+
+* The timer reports ``rst_n`` and ``hresetn`` as inputs without a delay,
+  and the first flops of ``u_bridge_reset_sync`` (both modes) and
+  ``u_core_sync`` (``shift``) as unconstrained. Each of them is covered by
+  a reset bound.
+* The layout flow leaves ``scan_en`` free, and its delay against each clock
+  then also reaches the registers of the other clock (9,288 endpoints from
+  hclk into clk and 92 back). These copies get bounds of their own, which
+  only the layout flow reads, because the same pins are timed against
+  their own clock.
+* Since the scan enable is held in both sign-off modes, its own timing into
+  the scan flops and clock gates is checked only in the layout flow.
+
 Units
 -----
 
