@@ -1,7 +1,11 @@
 # TREE BUILDER
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds
-# it. The bound is 150 ps on every tree.
-set tree_options {-max_skew 0.15}
+# it, and -may_skew 0 keeps it from putting skew on purpose on any
+# register. The bound of 450 ps covers the tree's own skew and its reserve
+# for routing. At 150 ps the builder delayed every branch to the latest
+# one, and the latest clk register came 0.8 ns later at ss (6.1 against
+# 5.35 ns at the tree stage of the same placement).
+set tree_options {-max_skew 0.45 -may_skew 0}
 
 # TIE CELLS
 # The SRAM pin drivers are under dont_touch, and their constant inputs get
