@@ -6,72 +6,229 @@ the debug fabric tap (south) and the trace buffer (north). These notes cover
 what the top level needs from it. The ports and registers are in the
 interface description, and the behaviour in the specification.
 
+Figures marked *views-1* come from the views of the routed layout of run
+``route-2`` (run record views-1). They will change when the layout is
+rebuilt, and ``make views`` then gives the new ones.
+
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the final
-database of the layout (stage ``11_eco``).
+database of the layout (stage ``11_eco``). ``make views_check`` checks them,
+and ``make views_model`` compares the timing models with the netlist.
 
-=================  =========================================================
-file               content
-=================  =========================================================
-``acu.gds``        the layout, merged with the kit's cell and SRAM GDS; pin
-                   shapes are on datatypes 16 and 20
-``acu.lef``        abstract with pins and obstructions on met1 to met5
-``acu_slow.lib``   timing model at ss_100C_1v60, from extracted parasitics
-``acu_fast.lib``   timing model at ff_n40C_1v95, written in its own session
-``acu.v``          routed netlist, without taps, decaps and fill
-``acu_slow.spef``  parasitics with the kit's largest extraction rules
-``acu_fast.spef``  parasitics with the smallest rules
-``acu.sdc``        the functional constraints of the block
-=================  =========================================================
+==================  =========================================================
+file                content
+==================  =========================================================
+``acu.gds``         the layout, merged with the kit's cell and SRAM GDS, with
+                    the pin shapes on datatypes 16 and 20
+``acu.lef``         abstract with pins, antenna figures and obstructions
+``acu_slow.lib``    timing model at ss_100C_1v60, written in its own session
+``acu_fast.lib``    timing model at ff_n40C_1v95, written in its own session
+``acu.v``           routed netlist, without taps, decaps and fill
+``acu_slow.spef``   parasitics with the kit's largest extraction rules
+``acu_fast.spef``   parasitics with the smallest rules
+``acu_slow.sdc``    the functional constraints for the slow corner, standalone
+``acu_fast.sdc``    the same for the fast corner
+==================  =========================================================
+
+The parasitics are extracted from the final DEF by OpenROAD with the cut
+resistances of the kit's nominal technology LEF, as sign-off extracts them,
+so the netlist with these files times as sign-off does.
 
 The SRAMs have a typical timing view only. Every figure that runs through
-them, in the timing models too, is an estimate; sign-off derates those
-macros by 10%. The timing models leave out the exceptions that name inner
-pins (the bounded clock crossings), so they can be slightly tight.
+them, in the timing models too, is an estimate, and sign-off derates those
+macros by 10%.
 
 Outline and pins
 ----------------
 
-* Die 4,716.4 by 1,199.5 um (5.66 mm2), long side east-west.
-* The probe pins (``probe_valid``, ``probe_data``) are on the south edge
-  under the middle of the block, the trace and cross-trigger pins on the
-  north edge above the record FIFO, and the clocks, resets, AHB and test
-  pins on the west edge, with ``clk`` at the middle of that edge.
-* Signal pins are on met2 (north and south) and met3 (west). Signals inside
-  use met1 to met4 only; met5 carries the power grid.
-* Supply pins (``VPWR``, ``VGND``) are the ends of the met5 straps on the
-  west and east edges, where the chip grid must join them. The static drop
-  inside the block is judged with the supply fed there alone, so the chip
-  grid's own drop adds to it.
+The die is 4,716.38 by 1,199.52 um (5.66 mm2), long side east-west. The
+probe pins are on the south edge under the middle of the block, the trace
+and cross-trigger pins on the north edge above the record FIFO, and the
+clocks, resets, AHB and test pins on the west edge, with ``clk`` at the
+middle of that edge. Signal pins are on met2 (north and south) and met3
+(west). Inside, signals use met1 to met4 and the power grid met4 and met5.
 
-Clocks and resets
------------------
+The table is printed by ``make pin_table`` (``flow/pin_table.tcl``) from the
+LEF of views-1. Positions are the centres of the pin shapes, from the
+block's lower left corner.
 
-* ``clk`` is 75 MHz and ``hclk`` 50 MHz; they are asynchronous, and only
-  the AHB bridge crosses between them. Both enter from the west.
-* The clk tree has an insertion delay of about 8.1 ns at the slow corner and
-  2.9 ns at the fast corner (mean at the registers), and hclk about 1.2 ns
-  and 0.43 ns. The port budgets of the block count from the mean arrival at
-  its registers, so the top level should balance the block's clock pin to
-  that arrival.
-* ``rst_n`` and ``hresetn`` are asynchronous, active low, and each has its
-  own synchronizer inside. Their minimum lengths are in the specification.
+=================  =========  =============  =====  =============================
+pin                direction  edge           layer  position (um)
+=================  =========  =============  =====  =============================
+scan_in[7:0]       input      west           met3   y 20.74 to 1176.74
+ahb_hrdata[31:0]   output     west           met3   y 68.34 to 537.54
+ahb_haddr[15:0]    input      west           met3   y 345.78 to 480.42
+hclk               input      west           met3   y 445.06
+rst_n              input      west           met3   y 455.94
+test_mode          input      west           met3   y 458.66
+hresetn            input      west           met3   y 461.38
+ahb_hsel           input      west           met3   y 468.18
+ahb_hready         input      west           met3   y 469.54
+ahb_htrans[1:0]    input      west           met3   y 470.90 to 1178.10
+ahb_hreadyout      output     west           met3   y 474.98
+ahb_hsize[2:0]     input      west           met3   y 476.34 to 483.14
+ahb_hwrite         input      west           met3   y 479.06
+ahb_hresp          output     west           met3   y 487.22
+ahb_hwdata[31:0]   input      west           met3   y 489.94 to 548.42
+clk                input      west           met3   y 600.10
+scan_en            input      west           met3   y 604.18
+scan_out[7:0]      output     west           met3   y 657.22 to 668.10
+xtrig_out[3:0]     output     north          met2   x 2016.87 to 2019.63
+trace_ready        input      north          met2   x 2075.75
+trace_valid        output     north          met2   x 2077.59
+trace_data[31:0]   output     north          met2   x 2100.59 to 2244.11
+probe_data[127:0]  input      south          met2   x 1876.11 to 2132.79
+probe_valid        input      south          met2   x 1973.63
+VGND               inout      east and west  met5   y 27.20 to 1169.60, 86 shapes
+VPWR               inout      east and west  met5   y 40.80 to 1183.20, 86 shapes
+=================  =========  =============  =====  =============================
+
+Keep-out
+~~~~~~~~
+
+The LEF closes met1 to met4 over the whole outline, and met5 over the 86
+supply straps, so the top can route across the block only on met5 between
+the straps. Our own cells and rails stop 13.8 um (west, east) and 13.6 um
+(north, south) inside the outline, so no rule asks for space between the
+top's rows and the block.
+
+We ask for a placement halo of 10 um on every side. On the west edge the
+densest 100 um holds 74 pins, half the met3 tracks, and the halo leaves the
+top's router room to turn them before its own cells. On the east and west
+edges it also keeps the strap ends free for the chip grid.
+
+Supply and IR drop
+------------------
+
+``VPWR`` and ``VGND`` are the ends of the met5 straps on the west and east
+edges, 3.2 um wide at a pitch of 27.2 um per net, 43 straps each. The chip
+grid must join every strap end on both edges. Placing the block so that its
+straps continue the chip's met5 straps at the same pitch does that without
+extra shapes.
+
+The static drop inside the block was 0.43% (7.7 mV) at sign-off (run
+``signoff-3``), with the supply fed only at the strap ends and the SRAM
+power taken from the specification's figures, so it is an estimate. The
+drops of the two levels add up against the 3% per rail of the
+specification. We claim 1% (18 mV) for the block, which leaves 2% (36 mV)
+for the chip grid from its pads to the strap ends.
+
+Clocks
+------
+
+``clk`` is 75 MHz and ``hclk`` 50 MHz. They are asynchronous, and only the
+AHB bridge crosses between them. Both enter from the west.
+
+The insertion delay is the mean clock arrival at the registers, taken
+midway between the early and late arrival under the 5% derates. Sign-off
+counts the port budgets from the register nearest that mean, with its late
+arrival for a ``-max`` delay and its early arrival for a ``-min`` delay, and
+the standalone SDCs carry those figures.
+
+=====  ======  =============  ===========================
+clock  corner  mean (ns)      reference register (ns)
+=====  ======  =============  ===========================
+clk    ss      8.070          7.666 early, 8.473 late
+clk    ff      2.968          2.819 early, 3.116 late
+hclk   ss      1.195          1.139 early, 1.259 late
+hclk   ff      0.435          0.402 early, 0.444 late
+=====  ======  =============  ===========================
+
+The table gives the figures of views-1. That layout predates the clock
+tree that is built to the budget in the specification (Clock insertion
+delay), 6.3 ns at ss and 2.6 ns at ff for the latest register, so its
+delays lie above that budget.
+
+The top should clock its own registers that talk to the block at the
+block's mean arrival. Its tree therefore reaches the block's ``clk`` pin
+8.07 ns (ss) or 2.97 ns (ff) before those registers, and the ``hclk`` pin
+1.20 ns or 0.44 ns before. The
+timing models carry the insertion delay as clock-tree arcs (min and max
+over the registers, 7.40 and 8.35 ns for ``clk`` at ss without derates) for
+a tree builder that reads them. The block's delay scales by 2.7 between the
+corners, which the top's tree will not match exactly. We balance at the slow
+corner and check hold at the fast corner, because every ``-min`` budget is 0
+and a top register clocked after the block's mean arrival loses that much
+hold at the port.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget counts from the mean clock arrival at the block's registers.
+Every ``-min`` delay is 0.
+
+======================================  =====  ==================  ===================
+ports                                   clock  input max (ns)      output max (ns)
+======================================  =====  ==================  ===================
+probe_valid, probe_data                 clk    5.3
+trace_ready                             clk    6.0
+trace_valid, trace_data                 clk                        6.0
+xtrig_out                               clk                        7.3
+AHB inputs and outputs                  hclk   9.0                 9.0
+scan_in[7:1], scan_out[7:1]             clk    5.333               5.333
+scan_in[0], scan_out[0]                 hclk   8.0                 8.0
+======================================  =====  ==================  ===================
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asynchronous, active low, and each has its own
+two-flop synchronizer inside. ``rst_n`` must be held low for at least 4 clk
+cycles (54 ns) and ``hresetn`` for 4 hclk cycles (80 ns). When both are
+asserted together, the longer of the two applies. The block bounds each
+from its pin to its synchronizer at 13.333 ns and has no hold check on
+them, so the top needs no timing of its own for them beyond the minimum
+lengths.
 
 Test
 ----
 
 * Eight scan chains, ``scan_in[i]`` to ``scan_out[i]``: chain 0 holds the 90
-  hclk flops, chains 1 to 7 about 1,282 clk flops each. Hold ``test_mode``
-  at 1 and ``scan_en`` at 1 to shift; both clocks then run at 25 MHz.
-* ``test_mode`` bypasses the reset synchronizers; ``scan_en`` opens every
-  clock gate and holds the SRAM chip selects off.
+  hclk flops, chains 1 to 7 hold 1,282 clk flops each. Hold ``test_mode``
+  at 1 and ``scan_en`` at 1 to shift. Both clocks then run at 25 MHz.
+* ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` opens
+  every clock gate and holds the SRAM chip selects off.
+* In function both are held at 0. The SDCs hold them there by case
+  analysis, so the shift paths are not in the timing models.
 
-Constraints at the top
-----------------------
+Constraints and timing models
+-----------------------------
 
-``acu.sdc`` uses the helper ``at_mean_arrival`` of the sign-off command
-(``/opt/signoff/sdc.tcl``) to count port delays from the mean clock
-arrival. A top level that does not have it must replace those lines with
-``-clock`` and the block's measured insertion delay.
+``acu_slow.sdc`` and ``acu_fast.sdc`` are generated by ``flow/views.tcl``
+from the functional constraints as they stand, with their comments, and
+need nothing outside the file. The functional constraints count port
+delays from the mean clock arrival through at_mean_arrival, a procedure of the sign-off
+command. The generated files write the arrival into each port delay as a
+number instead, so each corner has its own file. Read back with
+the netlist and parasitics of the same corner, they gave the port-path
+slack of sign-off within 1.5 ps (views-1). The clocks are propagated.
+
+The timing models were compared with the netlist at every port under the
+same SDC (``make views_model``). They agree within 22.6 ps at ss and
+4.4 ps at ff (views-1). The comparison also shows what the models hold.
+
+* The setup and hold arcs at the inputs carry the block's derates.
+* The clock-to-output and clock-tree arcs are nominal, so the top's own 5%
+  derates must reach the ``acu`` instance, as they do unless excluded.
+* No arc holds clock uncertainty, so the top's own applies.
+
+The models leave out every exception that names inner pins: the bounds of
+``rst_n`` and ``hresetn`` to their synchronizers and the bounds of the
+clock crossings, which lie inside the block. At the top ``rst_n`` and
+``hresetn`` therefore have no timed path through the models. The
+crossings stay inside the block, so they do not affect the top.
+
+Not checked
+-----------
+
+* DRC density was not checked by sign-off, and the SRAMs are black boxes to
+  DRC and LVS, so their interiors are not checked.
+* The SRAMs have a typical view only. Every timing figure that runs through
+  them is an estimate, and so is the IR drop, which rests on their power
+  from the specification.
+* No top level has been built with these views, so the keep-out, the
+  supply connection and the clock balance above are not yet tried.
+* The antenna figures of the LEF come from the abstract writer and were not
+  checked against the GDS.

@@ -169,25 +169,4 @@ congestion_picture: $(CONGESTION_DEF) $(LAYOUT_DIR)/congestion.rpt flow/congesti
 		$(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/congestion_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 		|| { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
 
-# HAND-OFF VIEWS
-# GDS, abstract LEF, a Liberty timing model for each corner, the routed
-# netlist, its parasitics and the functional constraints. The SDC is read
-# without ACU_TEST_PORTS_FREE, so scan stays off as the top level sees it.
-VIEWS_DIR ?= build/views
-VIEW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC=$(LAYOUT_SDC) \
-	SRAM_LIB_DIR=$(SRAM_LIB_DIR) VIEWS_DIR=$(VIEWS_DIR)
-
-.PHONY: views
-views: $(LAYOUT_DIR)/11_eco.odb $(GDS_FILE) flow/views.tcl
-	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	for corner in slow fast; do \
-	    $(VIEW_ENV) VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -n 20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(GDS_FILE) $(VIEWS_DIR)/acu.gds
-	cp $(FINAL_NETLIST) $(VIEWS_DIR)/acu.v
-	cp $(LAYOUT_DIR)/11_eco.slow.spef $(VIEWS_DIR)/acu_slow.spef
-	cp $(LAYOUT_DIR)/11_eco.fast.spef $(VIEWS_DIR)/acu_fast.spef
-	cp $(LAYOUT_SDC) $(VIEWS_DIR)/acu.sdc
-	ls $(VIEWS_DIR)
+include flow/views.mk
