@@ -73,9 +73,10 @@ early: $(LAYOUT_DIR)/6_detail_place.def
 # command, then the project's own checks on the final layout: the scan
 # shift through every chain, the four-state reset run, the testbench's bus
 # and latency runs on the routed netlist, clock skew, insertion delay and
-# clock-pin slew, and the floorplan and scan targets. Every check runs, and
-# the target fails if any of them failed.
-OWN_CHECKS := scan_shift xprop bench_netlist clock_report floorplan_check
+# clock-pin slew, global-route overflow, the floorplan and scan targets,
+# the timing exceptions' counts, and the hand-off views against sign-off.
+# Every check runs, and the target fails if any of them failed.
+OWN_CHECKS := scan_shift xprop bench_netlist clock_report route_overflow floorplan_check exceptions views_check
 
 .PHONY: signoff
 signoff: gds views

@@ -37,9 +37,13 @@ proc path_depth {path} {
     return [list $cells $buffers]
 }
 
-proc show_paths {group delay corner count} {
-    set paths [find_timing_paths -path_group $group -path_delay $delay -corner $corner \
-        -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+proc show_paths {group delay corner count {from {}}} {
+    set options [list -path_delay $delay -corner $corner -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $from]} {
+        set paths [find_timing_paths -from $from {*}$options]
+    } else {
+        set paths [find_timing_paths -path_group $group {*}$options]
+    }
     foreach path $paths {
         lassign [path_depth $path] cells buffers
         set start [get_full_name [[$path startpoint] instance]]
@@ -57,3 +61,7 @@ foreach group {clk hclk asynchronous {path delay}} {
 foreach group {clk hclk} {
     show_paths $group min fast $count
 }
+
+# The microcode SRAMs give their read data after the falling edge, so the
+# read into the instruction registers has half a cycle.
+show_paths ucode max slow $count [get_cells -hierarchical *u_microcode.u_macro]

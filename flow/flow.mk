@@ -98,7 +98,7 @@ $(GDS_FILE): flow/gds.py $(LAYOUT_DIR)/11_eco.odb
 	tail -n 2 $(LAYOUT_DIR)/gds.log
 
 .PHONY: floorplan pdn scan_swap global_place scan_stitch place cts global_route detail_route finish eco gds
-.PHONY: floorplan_check layout_picture congestion_picture clock_report worst_paths
+.PHONY: floorplan_check layout_picture congestion_picture clock_report worst_paths route_overflow
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 scan_swap: $(LAYOUT_DIR)/3_scan_swap.odb
@@ -136,6 +136,17 @@ clock_report: $(CLOCK_DB) checks/clock_report.tcl
 		$(LAYOUT) checks/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1 \
 		|| { tail -n 40 $(LAYOUT_DIR)/clock_report.log; exit 1; }
 	sed -n '/^clock /,$$p' $(LAYOUT_DIR)/clock_report.log
+
+# OVERFLOW
+# Global routing must end with no overflow; the count is the one that the
+# global route stage prints from the router's final congestion table.
+route_overflow: $(LAYOUT_DIR)/8_global_route.odb
+	@line=$$(grep -E '^global_route: overflow [0-9]+ tracks' $(LAYOUT_DIR)/8_global_route.log) \
+		|| { echo "route_overflow: no overflow count in $(LAYOUT_DIR)/8_global_route.log"; exit 1; }; \
+	echo "$$line"; \
+	tracks=$$(echo "$$line" | sed -E 's/^global_route: overflow ([0-9]+) tracks.*/\1/'); \
+	if [ "$$tracks" -ne 0 ]; then echo "route_overflow: FAIL, $$tracks tracks"; exit 1; fi; \
+	echo "route_overflow: PASS"
 
 # WORST PATHS
 # The few worst setup paths of each group at the slow corner and hold paths
