@@ -1,11 +1,10 @@
 # TREE BUILDER
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds
 # it, and -may_skew 0 keeps it from putting skew on purpose on any
-# register. The bound of 450 ps covers the tree's own skew and its reserve
-# for routing. At 150 ps the builder delayed every branch to the latest
-# one, and the latest clk register came 0.8 ns later at ss (6.1 against
-# 5.35 ns at the tree stage of the same placement).
-set tree_options {-max_skew 0.45 -may_skew 0}
+# register. The bound is 150 ps on every tree. On the same placement a
+# bound of 450 ps gave a later tree, not an earlier one (latest clk
+# register at ss 6.50 against 5.84 ns at the tree stage).
+set tree_options {-max_skew 0.15 -may_skew 0}
 
 # TIE CELLS
 # The SRAM pin drivers are under dont_touch, and their constant inputs get
