@@ -9,13 +9,24 @@ source flow/stage.tcl
 extract_for_timing $layout_dir/11_eco_before
 report_stage_timing eco_before
 
-# The fill of the finish stage goes first, decaps too, which remove_fillers
+# FILL
+# The fill comes out before each round, decaps too, which remove_fillers
 # leaves in place and which took all the room the repair needed.
-foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-        odb::dbInst_destroy $inst
+proc remove_fill {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
     }
 }
+
+proc place_fill {} {
+    filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+        sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    global_connect
+}
+
+remove_fill
 
 # Records each cell's master and place, to find what a repair changed.
 proc cell_states {} {
@@ -29,13 +40,13 @@ proc cell_states {} {
 # One round of repair on extracted wires. Only new and resized cells may
 # move, every other cell being locked while they are legalized, and the
 # nets of every changed cell are routed again.
-proc repair_round {round} {
+proc repair_round {round margin} {
     global block layout_dir
     extract_for_timing $layout_dir/11_eco_round$round
     set before [cell_states]
     global_route -start_incremental
     repair_design -slew_margin 15 -cap_margin 15
-    repair_timing -setup -setup_margin 0.05
+    repair_timing -setup -setup_margin $margin
     repair_timing -hold -hold_margin 0.05
 
     foreach inst [$block getInsts] {
@@ -111,23 +122,23 @@ proc worst_slacks {} {
 
 # REPAIR
 # A second round takes the slew that the first round's new wires bring.
-# Further rounds follow, up to five, until the routed block meets setup and
-# hold on its own extraction, so that the margin is not sign-off's alone.
+# Further rounds follow, up to five, until the routed block with its fill
+# meets setup and hold on its own extraction, so that the margin is not
+# sign-off's alone. The fill's decaps took up to 0.12 ns of setup slack, so
+# repair, which runs without them, aims 0.2 ns above zero and 0.1 ns more
+# in each further round.
 set round 0
 while {1} {
     incr round
-    lassign [repair_round $round] violations antennas
+    lassign [repair_round $round [expr {0.1 * ($round + 1)}]] violations antennas
+    place_fill
     extract_for_timing $layout_dir/11_eco_check
     lassign [worst_slacks] setup hold
-    puts [format "eco: after round %d, setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" $round $setup $hold]
+    puts [format "eco: after round %d with fill, setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" $round $setup $hold]
     if {$round >= 2 && $setup >= 0.0 && $hold >= 0.0} break
     if {$round >= 5} break
+    remove_fill
 }
-
-# FILL
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
 
 # SAVE
 # Extraction adds to the database, so the database, DEF and netlist are
