@@ -42,7 +42,7 @@ proc show_paths {group delay corner count {from {}}} {
     if {[llength $from]} {
         set paths [find_timing_paths -from $from {*}$options]
     } else {
-        set paths [find_timing_paths -path_group $group {*}$options]
+        set paths [find_timing_paths -path_group [list $group] {*}$options]
     }
     foreach path $paths {
         lassign [path_depth $path] cells buffers

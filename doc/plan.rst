@@ -622,8 +622,19 @@ corners, and lists the latest branch stage by stage.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7028a24, the last commit that changed ``rtl/``.
-It synthesizes to 47,047 cells (9,064 flip-flops, 298 clock gates and nine
-SRAMs). The 46% starting utilization gives a die of 4,716.4 by 1,199.5 um
-(5.66 mm2) and a core of 4,688.8 by 1,172.3 um. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit 7028a24. It synthesized to 47,047 cells
+(9,064 flip-flops, 298 clock gates and nine SRAMs). The 46% starting
+utilization gave a die of 4,716.4 by 1,199.5 um (5.66 mm2) and a core of
+4,688.8 by 1,172.3 um (10,193 sites by 431 rows). The outline is now fixed
+at those figures in the floorplan, so that a later netlist does not move
+it. Later RTL changes need a reason from a report, a review or a failing
+test.
+
+One change followed, with a report as its reason. The spawn path from the
+predicate register to ``compare_pc`` closed only with 0.4 ns of delay put
+on its capture registers in the clock tree. Commit 81170ec selects the
+picks in place instead of through a rotated copy (``runs/spawn-1.rst``).
+The registers and the frame schedule are unchanged, and a proof shows the
+module equal to the frozen one. The netlist now has 47,797 cells and
+2,473,780 um2, and the starting utilization in the fixed core is still
+46.0%.

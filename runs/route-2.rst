@@ -25,5 +25,5 @@ The flow's timer uses the kit's largest extraction rules and reads about
 layout. Before these fixes the first routed layout read -0.694 ns after its
 ECO, and sign-off -0.498 ns.
 
-The congestion picture of the global route is ``congestion.png`` beside
+The congestion picture of the global route is ``congestion-route-2.png`` beside
 this file. Every stage's DEF passed the approved-cell check (11 of 11).
