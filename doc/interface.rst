@@ -96,13 +96,11 @@ address         name             type  fields
 ==============  ===============  ====  ===========================================
 0x0000          CTRL             rw    0 ARM; 1 TRACE_EN
 0x0004          STATUS           ro    0 ARMED; 1 FROZEN; 2 FIFO_EMPTY;
-                                       3 FIFO_FULL; 25:16 FIFO_LEVEL (words in
-                                       the FIFO SRAM; up to four more wait in
-                                       the read stages)
+                                       3 FIFO_FULL; 25:16 FIFO_LEVEL
 0x0008          OVERRUNS         rc    15:0 frames dropped for spacing
 0x000C          TIME             rw    31:0 cycle counter
-0x0010          UCODE_SELECT     rw    2:0 copy returned by microcode reads
-                                       (6 and 7 read 0)
+0x0010          UCODE_SELECT     rw    2:0 copy returned by microcode reads;
+                                       with 6 or 7 they return 0
 0x0014          HIST_STATUS      ro    7:0 NEWEST; 8 FROZEN; 9 EMPTY
 0x0018          HIST_RESTART     wo    any write restarts the history
 0x001C          RECORD           ro    pops one word from the record FIFO
@@ -125,6 +123,24 @@ the table.
 CTRL
   ``ARM`` arms the block (see the specification, arming). ``TRACE_EN`` lets
   the trace stream drain the FIFO. ``STATUS.ARMED`` follows ``ARM``.
+
+STATUS
+  ``FIFO_LEVEL`` is the number of words in the FIFO SRAM. These are the pass
+  and fail words, and the time words that the write side stores. It stores
+  one ahead of a record whose start time bits 31:25 differ from those of the
+  record that it stored last, and ahead of the first record after a core
+  reset. A word counts from the cycle after the report unit writes it (E+8
+  for the failure in the latency example of the specification, records and
+  latency) up to and including the cycle in which a reader takes it out. The
+  trace stream takes words out as soon as its read stages have room, and
+  they hold four words: a two-word queue that includes the read in flight,
+  the skid register and the port register. While ``trace_ready`` is low the
+  stages therefore fill up with four words and the rest stay counted. While
+  ``TRACE_EN`` is 0 no word leaves for the stream. A ``RECORD`` read takes
+  out the word that it returns, except a time word that the bus reader makes
+  for itself, which takes nothing out. Time words that a reader makes for
+  itself are never counted. ``FIFO_EMPTY`` is 1 when the level is 0, and
+  ``FIFO_FULL`` when it is 512.
 
 TIME
   The cycle counter runs in every core cycle from reset. A write loads it;
@@ -157,7 +173,10 @@ history read against history write       reads are answered only while frozen or
 records of twelve slots in one cycle     every record is delivered; failures are taken before
                                          passes; otherwise the order among records is free
 merges of several slots in one cycle     the slot that stepped first survives (lower pair,
-                                         then lower slot number); exactly one survives
+                                         then lower slot number), except that within a pair
+                                         an unconfirmed step gives way (see the
+                                         specification, merging); exactly one survives,
+                                         with its own start time
 two new attempts and one free slot       the earlier attempt in the pick order is placed
 configuration write while armed          takes effect from a frame whose stage follows the
                                          write; which frame is free

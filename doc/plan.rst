@@ -131,21 +131,27 @@ timers at 0; the comparison is therefore on {assertion, PC} with both timers
 at 0.
 
 * Live attempts. After every step, an attempt whose key equals that of an
-  attempt that stepped earlier in the same frame is removed. Within one
-  pair (see the schedule) the attempt in the higher-numbered slot is removed.
-  A slot whose placement is still unconfirmed is removed in place of a
+  attempt that stepped earlier in the same frame is removed. The attempt in
+  the lower pair (see the schedule) therefore survives, and within one pair
+  the one in the lower-numbered slot. The exception is a step taken before
+  E+7 of the frame that placed the slot, while the placement is still
+  unconfirmed. Within its pair such a step is removed in place of a
   confirmed one, so that a placement about to be cancelled never removes
-  the attempt that it duplicates. The surviving attempt keeps its own start
-  time. A slot placed in the current frame that has not yet taken its first
-  step takes no part. A slot removed by a merge is free for placement in the
+  the attempt that it duplicates. Only the first step of a pair 0
+  placement can be unconfirmed, at E+6 when the next frame is accepted
+  four cycles later. It still survives a slot of a later pair, whose keys
+  are compared after E+7. The surviving attempt keeps its own start time. A
+  slot placed in the current frame that has not yet taken its first step
+  takes no part. A slot removed by a merge is free for placement in the
   same cycle.
 * New attempts. A new attempt whose key {assertion, ``START_PC``, 0} equals
   the key of a live attempt after its step on the triggering frame is merged
   into it and takes no slot.
 
-The start time that a merged record carries is therefore the start time of
-one of the attempts that were merged, the one whose slot stepped first. The
-testbench accepts any of them.
+A merged record therefore carries the start time of the attempt whose slot
+survived. Which slot each attempt holds follows from placement, except where
+a slot is freed in a cycle that the report unit's order leaves open (see
+records and latency). There the surviving start time is open as well.
 
 Outcomes and records
 ~~~~~~~~~~~~~~~~~~~~
@@ -209,8 +215,8 @@ starts with every slot free and the spawn rotation at 0.
 
 The microcode is loaded while disarmed. A write goes to all six copies; a
 read returns the word of the copy selected by ``UCODE_SELECT``, so each copy
-can be checked (``UCODE_SELECT`` 6 and 7 read 0). A microcode access while
-armed gets an ERROR response and
+can be checked. With ``UCODE_SELECT`` at 6 or 7 a read returns 0.
+A microcode access while armed gets an ERROR response and
 changes nothing. Predicate and assertion registers may be written while
 armed. A write takes effect for frames whose predicate or spawn stage comes
 after the core performs it; which frame that is, relative to the bus
@@ -298,6 +304,13 @@ group offers it at E+6, the report unit writes it at E+7, and it is on
 ``trace_data`` at E+10, or at E+11 behind a time word, against the limit of
 12 cycles. The testbench measures the worst case as ``FIGURE
 fail_latency_cycles``.
+
+A group that offers nothing hands a confirmed slot's record on in the cycle
+of the step that ended it, so a slot of pair *k* that ends this way is free
+for the placement of the same frame at E+4+\ *k*. Any other record waits
+in its slot until the report unit has taken the group's offer. The report
+unit's order among the groups is free, so the cycle in which such a slot
+becomes free is free too.
 
 The sustained rate is one record a cycle, four a frame, which matches four
 new attempts a frame. The testbench measures ``FIGURE frame_cycles``, the
@@ -617,7 +630,6 @@ The skew between any two clk registers and macros is held to 0.75 ns at
 both corners, and no register is delayed on purpose. ``make clock_report``
 holds the latest register to the budget and the skew to its limit at both
 corners, and lists the latest branch stage by stage.
-
 
 RTL freeze
 ----------

@@ -123,7 +123,8 @@ package acu_model_pkg;
     return REG_NONE;
   endfunction
 
-  // One expected pass or fail record. Merged attempts leave several acceptable start frames.
+  // One expected pass or fail record. Its start is the frame that started the surviving attempt;
+  // further starts are accepted only where the model could not tell which slot held which attempt.
   class acu_record;
     int kind;
     int assertion;
@@ -153,12 +154,33 @@ package acu_model_pkg;
     int frames_since_arm;
 
     // SLOTS
-    bit slot_live[48];
-    bit slot_pending[48];
-    int slot_assertion[48];
-    int slot_pc[48];
-    int slot_timer[48];
-    int slot_starts[48][$];
+    bit     slot_live[48];
+    bit     slot_pending[48];      // ended, record not surely handed on
+    int     slot_assertion[48];
+    int     slot_pc[48];
+    int     slot_timer[48];
+    bit     slot_report_pass[48];  // REPORT_PASS when the attempt started
+    int     slot_starts[48][$];
+    int     slot_early_frame[48];  // frame that placed the slot in pairs 0 to 2, else -1
+    bit     slot_new_record[48];   // ended with a record in this frame
+    int     slot_end_frame[48];
+    bit     slot_failed[48];
+    longint slot_ready[48];        // cycle from which the group can hand the record on
+    longint slot_free_at[48];      // pending slot is free from this cycle, 0 when not known
+    longint slot_free_early[48];   // pending slot is not free before this cycle
+
+    // RECORD HAND-OFF
+    // A group hands a record on in the cycle in which its slot ends when the group offers
+    // nothing else. Otherwise the cycle depends on the report unit's order among the groups,
+    // which is free, so the model only bounds it and takes the slot as free from the next
+    // frame on. While a placement could depend on such a slot, the model's slots may hold
+    // other attempts than the block's, and merges then accept the start time of any attempt
+    // that they joined.
+    longint   report_done;         // every record so far is taken before this cycle
+    bit [5:0] busy_groups;         // groups that may still offer a record
+    bit       report_blocked;      // the record FIFO may be full, which no bound covers
+    bit       map_sure;            // the model's slots hold the block's attempts
+    longint   last_frame_cycle;
 
     // HISTORY
     logic [127:0] history[256];
@@ -171,6 +193,8 @@ package acu_model_pkg;
     int          picks[$];
     int          pick_slot[$];         // slot placed, -1 merged, -2 dropped
     int          pick_merge_slot[$];   // survivor that a merged pick joined
+    int          exact_merges;         // live merges whose survivor the model knew
+    int          loose_merges;
     bit          tight;                // few free slots: placement depends on record drain timing
     int          watch = -1;           // assertion whose steps are printed
 
@@ -200,13 +224,19 @@ package acu_model_pkg;
       clear_slots();
     endfunction
 
+    // A disarm loses the records that groups offer, so no hand-off is left to wait for.
     function void clear_slots();
       foreach (slot_live[s]) begin
-        slot_live[s]    = 0;
-        slot_pending[s] = 0;
-        slot_starts[s]  = {};
+        slot_live[s]        = 0;
+        slot_pending[s]     = 0;
+        slot_early_frame[s] = -1;
+        slot_starts[s]      = {};
       end
       frames_since_arm = 0;
+      report_done      = 0;
+      busy_groups      = '0;
+      map_sure         = 1;
+      last_frame_cycle = -1000;
     endfunction
 
     function bit armed();
@@ -242,12 +272,17 @@ package acu_model_pkg;
       return (slots_per_group - 1) / 2;
     endfunction
 
+    // Between frames every slot that has ended counts as free for the next frame.
+    function bit slot_free(int slot);
+      return !slot_live[slot];
+    endfunction
+
     function int free_in_pair(int pair);
       int list[$];
       int count;
       pair_slots(pair, list);
       count = 0;
-      foreach (list[i]) if (!slot_live[list[i]] && !slot_pending[list[i]]) count++;
+      foreach (list[i]) if (slot_free(list[i])) count++;
       return count;
     endfunction
 
@@ -266,7 +301,7 @@ package acu_model_pkg;
       if (free_in_pair(3) == 0) order = '{0, 1, 2, 3};
       foreach (order[i]) begin
         pair_slots(order[i], list);
-        foreach (list[j]) if (!slot_live[list[j]] && !slot_pending[list[j]]) return list[j];
+        foreach (list[j]) if (slot_free(list[j])) return list[j];
       end
       return -1;
     endfunction
@@ -336,7 +371,7 @@ package acu_model_pkg;
         REG_ANTECEDENT:   return antecedent[index];
         REG_ASSERT_CFG:   return assert_cfg[index];
         REG_DROPS:        return 32'(drops[index]);
-        REG_UCODE:        return ucode[ucode_select][index];
+        REG_UCODE:        return (ucode_select < 6) ? ucode[ucode_select][index] : '0;
         REG_HIST: begin
           if (armed() && !history_frozen) return '0;
           return history[index / 4][32 * (index % 4) +: 32];
@@ -371,11 +406,93 @@ package acu_model_pkg;
       if (overruns < 16'hFFFF) overruns++;
     endfunction
 
+    // A step before E+7 of the frame that placed the slot is an unconfirmed one. Pair k steps
+    // at E'+2+k of the next frame E', so only a pair 0 placement's first step on a frame four
+    // cycles later is affected.
+    function bit step_unconfirmed(int slot, int index, int spacing);
+      return slot_early_frame[slot] == index - 1 && spacing + slot_pair(slot) < 5;
+    endfunction
+
+    // Free slots of a pair at a placement in the given cycle, for the given number of attempts.
+    // A slot that ended in an earlier frame is taken as free, and one that ended in this frame
+    // as occupied, unless its hand-off cycle is known. Where it is not known and the slot is
+    // among the first that the attempts could take, the slot map becomes unsure.
+    function void free_slots(int pair, longint place_cycle, int index, int attempts, ref int list[$]);
+      int all[$];
+      pair_slots(pair, all);
+      list.delete();
+      foreach (all[i]) begin
+        int slot;
+        bit unknown;
+        slot    = all[i];
+        unknown = 0;
+        if (slot_live[slot]) continue;
+        if (!slot_pending[slot]) begin
+          list.push_back(slot);
+        end else if (slot_free_at[slot] != 0) begin
+          if (slot_free_at[slot] <= place_cycle) list.push_back(slot);
+        end else if (slot_end_frame[slot] != index) begin
+          unknown = 1;
+          list.push_back(slot);
+        end else if (slot_free_early[slot] <= place_cycle) begin
+          unknown = 1;
+        end
+        if (unknown && (slot_end_frame[slot] != index ? list.size() - 1 : list.size()) < attempts) map_sure = 0;
+      end
+    endfunction
+
+    // HAND-OFF
+    // Bounds the cycle in which each record of this frame leaves its slot. Within a group the
+    // records go in the order of the cycle in which they can go, then failures, then slot
+    // number. Every record costs the report unit at most three cycles, two when one group
+    // offers alone and one more for a time word, so the work left falls by one record every
+    // three cycles whatever the order.
+    function void hand_off(longint cycle);
+      int fresh;
+      fresh = 0;
+      for (int group = 0; group < groups; group++) begin
+        int     members[$];
+        bit     idle;
+        longint first_ready;
+        for (int i = 0; i < 8; i++) begin
+          if (slot_new_record[8 * group + i]) members.push_back(8 * group + i);
+        end
+        if (members.size() == 0) continue;
+        members.sort() with (slot_ready[item] * 64 + (slot_failed[item] ? 0 : 32) + item % 8);
+        idle = !busy_groups[group];
+        for (int i = 0; i < 8; i++) begin
+          if (slot_pending[8 * group + i] && !slot_new_record[8 * group + i]) idle = 0;
+        end
+        first_ready = slot_ready[members[0]];
+        foreach (members[m]) begin
+          int     slot;
+          int     ahead;
+          longint earliest;
+          slot  = members[m];
+          ahead = 0;
+          for (int other = 0; other < m; other++) begin
+            if (slot_ready[members[other]] == slot_ready[slot]) ahead++;
+          end
+          earliest = slot_ready[slot];
+          if (idle && m > 0 && earliest < first_ready + 2) earliest = first_ready + 2;
+          earliest += 2 * ahead;
+          slot_free_early[slot] = earliest + 1;
+          slot_free_at[slot]    = (idle && m == 0) ? earliest + 1 : 0;
+          slot_new_record[slot] = 0;
+          fresh++;
+        end
+        busy_groups[group] = 1;
+      end
+      if (fresh > 0) begin
+        if (report_done < cycle + 6) report_done = cycle + 6;
+        report_done += 3 * fresh;
+      end
+    endfunction
+
     // FRAME
     // Steps every live slot in schedule order, merges equal keys, spawns and places the new
-    // attempts, and writes the history. Ended slots are taken to hand on their records
-    // before the next frame, which holds while the record FIFO drains.
-    function void frame(logic [127:0] data, int index);
+    // attempts, and writes the history. cycle is the frame's cycle E on the pins.
+    function void frame(logic [127:0] data, int index, longint cycle);
       logic [31:0] vector;
       int          survivor[int];
       int          order[$];
@@ -383,6 +500,7 @@ package acu_model_pkg;
       int          rotation;
       int          free3;
       int          merged_pair[$];
+      int          spacing;
       bit          any_fail;
 
       records.delete();
@@ -391,8 +509,22 @@ package acu_model_pkg;
       pick_merge_slot.delete();
       foreach (fail_by_pair[k]) fail_by_pair[k] = '0;
       any_fail = 0;
+      spacing  = (cycle - last_frame_cycle > 1000) ? 1000 : int'(cycle - last_frame_cycle);
+      last_frame_cycle = cycle;
 
-      foreach (slot_pending[s]) slot_pending[s] = 0;
+      // RECORDS OF EARLIER FRAMES
+      // Once the report unit has surely taken every record before E+2, every group is idle.
+      if (!report_blocked && report_done <= cycle + 2) begin
+        busy_groups = '0;
+        foreach (slot_pending[s]) slot_pending[s] = 0;
+      end
+      foreach (slot_pending[s]) begin
+        if (slot_pending[s] && slot_free_at[s] != 0 && slot_free_at[s] <= cycle + 3) slot_pending[s] = 0;
+      end
+      if (report_blocked) map_sure = 0;
+      else if (!map_sure && live_count() == 0 && !(slot_pending.or())) map_sure = 1;
+
+      // Pair 3's free slots are counted at the end of E+3, before it steps.
       free3 = free_in_pair(3);
 
       vector = predicates(data);
@@ -441,6 +573,8 @@ package acu_model_pkg;
               slot_timer[slot] = 0;
             end
             default: begin
+              // An unconfirmed slot offers its record only after E+7 of the frame that placed it.
+              slot_ready[slot] = step_unconfirmed(slot, index, spacing) ? cycle + 4 : cycle + 2 + slot_pair(slot);
               end_attempt(slot, action == FAIL, index);
               if (action == FAIL) any_fail = 1;
             end
@@ -452,21 +586,38 @@ package acu_model_pkg;
                    index, slot, watch, slot_pc[slot], slot_timer[slot], slot_live[slot], slot_starts[slot]);
         end
 
-        // Live keys can only meet with both timers at 0.
+        // Live keys can only meet with both timers at 0. The slot that stepped first survives,
+        // except that within a pair an unconfirmed step ranks after a confirmed one.
         if (slot_live[slot] && slot_timer[slot] == 0) begin
           int key;
           key = slot_assertion[slot] * 256 + slot_pc[slot];
           if (survivor.exists(key)) begin
             int keeper;
-            keeper = survivor[key];
-            if (slot_assertion[slot] == watch) $display("model: frame %0d slot %0d merges into slot %0d", index, slot, keeper);
-            join_starts(keeper, slot);
-            slot_live[slot] = 0;
+            int removed;
+            keeper  = survivor[key];
+            removed = slot;
+            if (slot_pair(keeper) == slot_pair(slot) && step_unconfirmed(keeper, index, spacing) &&
+                !step_unconfirmed(slot, index, spacing)) begin
+              removed       = keeper;
+              keeper        = slot;
+              survivor[key] = slot;
+            end
+            if (slot_assertion[slot] == watch) $display("model: frame %0d slot %0d merges into slot %0d", index, removed, keeper);
+            if (map_sure) begin
+              exact_merges++;
+            end else begin
+              join_starts(keeper, removed);
+              loose_merges++;
+            end
+            slot_live[removed]   = 0;
+            slot_starts[removed] = {};
           end else begin
             survivor[key] = slot;
           end
         end
       end
+
+      if (records.size() > 0) hand_off(cycle);
 
       // SPAWN
       rotation = frames_since_arm % 32;
@@ -495,66 +646,62 @@ package acu_model_pkg;
       end
 
       // PLACE
+      // Pair k is placed at E+4+k.
       if (picks.size() > 0) begin
         int free_early;
-        free_early = free_in_pair(0) + free_in_pair(1) + free_in_pair(2);
-        if (free_early < 4 || free_early + free_in_pair(3) < 8) tight = 1;
+        free_early = 0;
+        for (int pair = 0; pair < 3; pair++) begin
+          free_slots(pair, cycle + 4 + pair, index, 0, list);
+          free_early += list.size();
+        end
+        if (free_early < 4 || free_early + free3 < 8) tight = 1;
       end
 
       for (int pair = 0; pair < 3; pair++) begin
         int waiting[$];
         int early;
-        pair_slots(pair, list);
         foreach (picks[i]) begin
           if (pick_slot[i] == -3 && merged_pair[i] > pair) waiting.push_back(i);
         end
         early = waiting.size() - free3;
+        if (early <= 0) continue;
+        free_slots(pair, cycle + 4 + pair, index, early, list);
         foreach (waiting[w]) begin
-          if (w >= early) break;
-          foreach (list[j]) begin
-            int slot;
-            slot = list[j];
-            if (!slot_live[slot] && !slot_pending[slot]) begin
-              place(slot, picks[waiting[w]], index);
-              pick_slot[waiting[w]] = slot;
-              break;
-            end
-          end
+          if (w >= early || w >= list.size()) break;
+          place(list[w], picks[waiting[w]], index);
+          pick_slot[waiting[w]] = list[w];
         end
       end
 
       // PAIR 3
-      pair_slots(3, list);
+      begin
+        int remaining;
+        remaining = 0;
+        foreach (picks[i]) if (pick_merge_slot[i] < 0 && pick_slot[i] == -3) remaining++;
+        free_slots(3, cycle + 7, index, remaining, list);
+      end
       foreach (picks[i]) begin
         if (pick_merge_slot[i] >= 0) continue;
         if (pick_slot[i] != -3) continue;
-        foreach (list[j]) begin
-          int slot;
-          slot = list[j];
-          if (!slot_live[slot] && !slot_pending[slot]) begin
-            place(slot, picks[i], index);
-            pick_slot[i] = slot;
-            break;
-          end
-        end
-        if (pick_slot[i] == -3) begin
+        if (list.size() > 0) begin
+          place(list[0], picks[i], index);
+          pick_slot[i] = list.pop_front();
+        end else begin
           pick_slot[i] = -2;
           count_drop(picks[i]);
         end
       end
 
-      // CANCEL AND MERGE
+      // CANCEL
       // An early placement that a later pair matched is cleared only now, so its slot was
-      // not free for pair 3.
+      // not free for pair 3. The live slot that it matched keeps its own start.
       foreach (picks[i]) begin
         if (pick_merge_slot[i] >= 0) begin
-          int keeper;
-          keeper = pick_merge_slot[i];
           if (pick_slot[i] >= 0) begin
-            slot_live[pick_slot[i]]   = 0;
-            slot_starts[pick_slot[i]] = {};
+            slot_live[pick_slot[i]]        = 0;
+            slot_early_frame[pick_slot[i]] = -1;
+            slot_starts[pick_slot[i]]      = {};
           end
-          slot_starts[keeper] = {slot_starts[keeper], index};
           pick_slot[i] = -1;
         end
       end
@@ -571,22 +718,24 @@ package acu_model_pkg;
     // of an array of queues loses the old contents in Verilator 5.046.
     function void join_starts(int keeper, int slot);
       slot_starts[keeper] = {slot_starts[keeper], slot_starts[slot]};
-      slot_starts[slot]   = {};
     endfunction
 
     function void place(int slot, int assertion, int index);
-      slot_live[slot]      = 1;
-      slot_assertion[slot] = assertion;
-      slot_pc[slot]        = assert_cfg[assertion][15:8];
-      slot_timer[slot]     = 0;
-      slot_starts[slot]    = '{index};
+      slot_live[slot]        = 1;
+      slot_pending[slot]     = 0;
+      slot_assertion[slot]   = assertion;
+      slot_pc[slot]          = assert_cfg[assertion][15:8];
+      slot_timer[slot]       = 0;
+      slot_report_pass[slot] = assert_cfg[assertion][1];
+      slot_starts[slot]      = '{index};
+      slot_early_frame[slot] = (slot_pair(slot) < 3) ? index : -1;
     endfunction
 
     function void end_attempt(int slot, bit failed, int index);
       int assertion;
       assertion       = slot_assertion[slot];
       slot_live[slot] = 0;
-      if (failed || assert_cfg[assertion][1]) begin
+      if (failed || slot_report_pass[slot]) begin
         acu_record entry;
         entry           = new();
         entry.kind      = failed ? KIND_FAIL : KIND_PASS;
@@ -595,7 +744,10 @@ package acu_model_pkg;
         entry.frame     = index;
         entry.slot      = slot;
         records.push_back(entry);
-        slot_pending[slot] = 1;
+        slot_pending[slot]    = 1;
+        slot_new_record[slot] = 1;
+        slot_end_frame[slot]  = index;
+        slot_failed[slot]     = failed;
       end
       if (failed) fail_by_pair[slot_pair(slot)][assertion] = 1;
       slot_starts[slot] = {};

@@ -52,6 +52,7 @@ package acu_bench_pkg;
     endfunction
 
     function void finish_run();
+      $display("merges: %0d with a known survivor, %0d with any start time accepted", model.exact_merges, model.loose_merges);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin

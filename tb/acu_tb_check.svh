@@ -49,6 +49,8 @@
   bit         measure_latency    = 0;
   int         worst_fail_latency = 0;
   bit         loose_records      = 0;   // records may be missing, as attempts may be dropped
+  bit         written_valid      = 0;   // a record was seen since the last core reset
+  logic [6:0] written_epoch;            // start time bits 31:25 of the last record seen
   int         trace_kinds[$];           // kind and assertion of every trace record, in order
 
   function void reset_readers();
@@ -56,6 +58,7 @@
       reader_has_time[r] = 0;
       reader_fresh[r]    = 1;
     end
+    written_valid = 0;
   endfunction
 
   function string reader_name(int reader);
@@ -96,6 +99,8 @@
     end
     reader_fresh[reader] = 0;
     start                = {reader_upper[reader], word[24:0]};
+    written_epoch        = start[31:25];
+    written_valid        = 1;
     records_seen[reader]++;
     if (reader == TRACE) trace_kinds.push_back(kind * 32 + assertion);
     match_record(reader, kind, assertion, start);
@@ -228,7 +233,7 @@
 
   function string describe(acu_record entry);
     string text;
-    text = $sformatf("%s of assertion %0d ended by frame %0d (cycle %0d), start times",
+    text = $sformatf("%s of assertion %0d ended by frame %0d (cycle %0d), start time",
                      entry.kind == KIND_FAIL ? "fail" : "pass", entry.assertion, entry.frame,
                      frames[entry.frame].cycle);
     foreach (entry.starts[j]) begin
@@ -238,6 +243,41 @@
     end
     return text;
   endfunction
+
+  // FIFO LEVEL
+  // Words that the records still to come take in the FIFO: one each, and a time word ahead of
+  // them when their start times leave the epoch of the last record written. The records must
+  // share one epoch, or the write order would decide the number of time words.
+  function int waiting_words();
+    int         words;
+    logic [6:0] epoch;
+    words = expected.size();
+    foreach (expected[i]) begin
+      logic [31:0] start;
+      start = frame_time(expected[i].starts[0]);
+      if (i > 0 && start[31:25] != epoch) begin
+        fail("bench: the records that wait span two epochs");
+        break;
+      end
+      epoch = start[31:25];
+    end
+    if (words > 0 && (!written_valid || epoch != written_epoch)) words++;
+    return words;
+  endfunction
+
+  // Reads STATUS once the block is quiet. held is the number of words that the trace stream's
+  // read stages hold, which FIFO_LEVEL leaves out.
+  task check_fifo_level(int held);
+    logic [31:0] value;
+    int          level;
+    level = waiting_words() - held;
+    if (level < 0) level = 0;
+    bus_read(ADDR_STATUS, value);
+    if (int'(value[25:16]) != level || value[2] !== (level == 0) || value[3] !== (level == 512)) begin
+      fail($sformatf("STATUS reads 0x%08h with %0d records waiting, expected FIFO_LEVEL %0d", value,
+                     expected.size(), level));
+    end
+  endtask
 
   // TRACE MONITOR
   // trace_ready is set and the stream sampled at the falling edge of clk; a word moves at
@@ -381,7 +421,7 @@
     end
     last_accepted = pins.cycle;
     frames.push_back('{cycle: pins.cycle, epoch: current_epoch(), data: data});
-    model.frame(data, frames.size() - 1);
+    model.frame(data, frames.size() - 1, pins.cycle);
     foreach (model.records[i]) expected.push_back(model.records[i]);
     expect_xtrig(pins.cycle);
   endfunction

@@ -112,6 +112,12 @@
     new_epoch(value - 32'(bus_end_cycle) - 3, value - 32'(bus_start_cycle) + 2);
   endtask
 
+  // TIME in the current cycle, once a record has fixed the epoch's offset.
+  function logic [31:0] time_now();
+    if (!epoch_known[current_epoch()]) fail("bench: TIME is not known yet");
+    return 32'(pins.cycle) + epoch_offset[current_epoch()];
+  endfunction
+
   task check_time();
     logic [31:0] value;
     logic [31:0] low;
@@ -1008,6 +1014,14 @@
       bus_check(ADDR_UCODE + 16'h3FC);
     end
 
+    // UCODE_SELECT 6 and 7 hold their value, and microcode reads then return 0.
+    for (int copy = 6; copy < 8; copy++) begin
+      bus_write(ADDR_UCODE_SELECT, copy);
+      bus_check(ADDR_UCODE_SELECT);
+      for (int w = 0; w < 256; w += 7) bus_check(ADDR_UCODE + 16'(4 * w));
+      bus_check(ADDR_UCODE + 16'h3FC);
+    end
+
     // MICROCODE WHILE ARMED
     bus_write(ADDR_CTRL, CTRL_ARM);
     bus_write(ADDR_UCODE + 16'(4 * 14), 32'hDEAD_BEEF);
@@ -1111,6 +1125,90 @@
     count = value[15:0];
   endtask
 
+  // CLEAR AGAINST INCREMENT, TO THE CYCLE
+  // The clear's address phase waits behind another slave's data phase for eight hclk cycles,
+  // counted from an even hclk edge, so that it reaches the core in the same cycle after that
+  // edge every time. One increment goes in at an offset from the edge: the counter must read 0
+  // when the increment comes in or before the clear's cycle and 1 when it comes after, and a
+  // reading above 1 means that an increment won over the clear. The offsets run across the
+  // turn from 0 to 1, so one of them meets the clear in its own cycle.
+  localparam int CLEAR_WAIT   = 8;
+  localparam int FIRST_OFFSET = 14;
+  localparam int LAST_OFFSET  = 34;
+
+  // Drives a frame in the given cycle and takes probe_valid down in the next.
+  task frame_at(longint cycle, logic [127:0] data);
+    while (pins.cycle < cycle) @(negedge pins.clk);
+    if (pins.cycle != cycle) fail($sformatf("bench: cycle %0d has passed", cycle));
+    frame_now(data);
+    @(negedge pins.clk);
+    pins.probe_valid = 1'b0;
+  endtask
+
+  task clear_at_offset(bit drop, int offset, output int reading);
+    logic [15:0] address;
+    longint      base;
+    int          ticket;
+    logic [31:0] value;
+    bit          error;
+    address = drop ? ADDR_ASSERT + 16'(16 * 7 + 8) : ADDR_OVERRUNS;
+    while (bus_done != bus_posted) @(negedge pins.hclk);
+    do @(negedge pins.hclk); while (pins.hclk_cycle % 2 != 0);
+    base = pins.cycle;
+
+    // The bus process takes the request at the next falling edge and presents the address
+    // phase at the one after, so hready rises CLEAR_WAIT + 2 falling edges after the base.
+    @(posedge pins.hclk);
+    #2;
+    other_wait = CLEAR_WAIT;
+    ticket     = bus_post(1, address, '0, 3'd2);
+
+    // One increment before the clear, and the one at the offset. An overrun is counted in the
+    // cycle after its frame, and a drop eight cycles after the frame that triggers it.
+    if (drop) begin
+      frame_at(base + 1, {96'h0, SWEEP_BITS});
+      frame_at(base + offset - 8, {96'h0, SWEEP_BITS});
+    end else begin
+      frame_at(base + 1, bits_frame(32'h0));
+      frame_at(base + 2, bits_frame(32'h0));
+      frame_at(base + offset - 3, bits_frame(32'h0));
+      frame_at(base + offset - 1, bits_frame(32'h0));
+    end
+    bus_wait(ticket, value, error);
+    idle(16);
+    if (error) fail($sformatf("bus: clear of 0x%04h gave ERROR", address));
+    bus_read(address, value);
+    reading = value[15:0];
+    if (drop) model.drops[7] = reading;
+    else model.overruns = reading;
+  endtask
+
+  task clear_to_the_cycle(bit drop);
+    string name;
+    int    readings[$];
+    int    turn;
+    name = drop ? "DROPS" : "OVERRUNS";
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      int reading;
+      clear_at_offset(drop, offset, reading);
+      readings.push_back(reading);
+    end
+    turn = -1;
+    foreach (readings[i]) begin
+      if (readings[i] > 1 || (i > 0 && readings[i] < readings[i - 1])) begin
+        fail($sformatf("%s reads %0d after a clear with an increment at offset %0d, readings %p",
+                       name, readings[i], FIRST_OFFSET + i, readings));
+        return;
+      end
+      if (turn < 0 && readings[i] == 1) turn = i;
+    end
+    if (turn <= 0) begin
+      fail($sformatf("%s: no clear met an increment in its own cycle, readings %p", name, readings));
+    end else begin
+      $display("stall: a clear of %s lands at offset %0d, where the increment is lost", name, FIRST_OFFSET + turn - 1);
+    end
+  endtask
+
   task test_counters();
     logic [31:0] value;
     fill_with_holds();
@@ -1121,6 +1219,8 @@
     clear_in_sweep(ADDR_OVERRUNS, model.overruns);
     clear_in_sweep(ADDR_ASSERT + 16'(16 * 7 + 8), model.drops[7]);
     clear_in_sweep(ADDR_ASSERT + 16'(16 * 27 + 8), model.drops[27]);
+    clear_to_the_cycle(0);
+    clear_to_the_cycle(1);
 
     // SATURATION
     // OVERRUNS saturates after 21,845 frames and every DROPS counter after 65,535.
@@ -1182,19 +1282,27 @@
     for (int a = 5; a < 16; a++) bus_write(ADDR_ASSERT + 16'(16 * a + 4), 0);
 
     // FIFO LEVEL
-    // With trace_ready low and no frame in flight, every record that has ended waits in the
-    // FIFO or in the stages behind it, which hold up to four words that the level leaves out.
+    // With trace_ready low the trace stream's read stages hold four words and the rest wait in
+    // the FIFO. A RECORD read takes the word at the head, except the first, which is a time word
+    // that the bus reader makes for itself.
+    check_fifo_level(0);
     trace_stall = 1;
+    send_frame(bits_frame(32'h1), 8);
+    idle(40);
+    check_fifo_level(4);
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < 37; i++) send_frame(bits_frame(32'h5), random_range(4, 8));
       idle(40);
-      bus_read(ADDR_STATUS, value);
-      if (value[25:16] > expected.size() || value[25:16] + 4 < expected.size() || value[3:2] !== 2'b00) begin
-        fail($sformatf("STATUS reads 0x%08h with %0d records waiting", value, expected.size()));
+      check_fifo_level(4);
+      for (int i = 0; i < 5; i++) begin
+        bus_read(ADDR_RECORD, value);
+        observe_word(BUS, value);
       end
+      check_fifo_level(4);
     end
     trace_stall = 0;
     drain();
+    check_fifo_level(0);
 
     // FIFO FULL
     // trace_ready is held low for 2,000 cycles at four records a frame. Records wait in their
@@ -1202,10 +1310,11 @@
     // pulses its cross-triggers.
     xtrig_exact = 1;
     send_frame(bits_frame(32'h10), 8);
-    loose_records = 1;
-    trace_stall   = 1;
-    start         = pins.cycle;
-    fail_frame    = -1;
+    loose_records        = 1;
+    model.report_blocked = 1;
+    trace_stall          = 1;
+    start                = pins.cycle;
+    fail_frame           = -1;
     for (int i = 0; i < 500; i++) begin
       logic [31:0] bits;
       bits = 32'hF;
@@ -1250,7 +1359,8 @@
     if (dropped == 0) fail("stall: no drops counted while the FIFO was full");
     $display("stall: %0d records delivered, %0d drops counted", records_seen[TRACE], dropped);
     expected.delete();
-    loose_records = 0;
+    loose_records        = 0;
+    model.report_blocked = 0;
     check_status(1);
 
     test_counters();
@@ -1426,6 +1536,7 @@
 
     every_slot();
     cancel_every_slot();
+    survivor_every_slot();
   endtask
 
   // EVERY SLOT
@@ -1536,6 +1647,128 @@
     $display("merge: cancels in %0d slots, %0d records so far", free_slots.size(), records_seen[TRACE]);
   endtask
 
+  // SURVIVORS
+  // Assertions 21 to 24 start at PC 70, wait there for bit 25 and then at PC 71 for bit 26, on
+  // which they pass. An old attempt waits at PC 71 when a new attempt of the same assertion,
+  // placed on the frame before, steps from PC 70 onto the same key. Holders (assertion 25) keep
+  // the slots that the new attempts are to take until bit 28 frees them, and fillers hold the
+  // rest, so each case chooses the slots of both attempts.
+  localparam int          SURVIVOR_PC   = 70;
+  localparam int          HOLDER_PC     = 72;
+  localparam logic [31:0] SURVIVOR_STEP = 32'h0200_0000;
+  localparam logic [31:0] SURVIVOR_PASS = 32'h0400_0000;
+  localparam logic [31:0] HOLDER_BIT    = 32'h0800_0000;
+  localparam logic [31:0] HOLDER_FREE   = 32'h1000_0000;
+
+  task survivor_setup();
+    disarm();
+    bit_predicates(21, 28);
+    set_ucode(SURVIVOR_PC, instruction(25, 0, NEXT, WAIT, FAIL, 0, 0));
+    set_ucode(SURVIVOR_PC + 1, instruction(26, 0, PASS, WAIT, FAIL, 0, 0));
+    set_ucode(HOLDER_PC, instruction(28, 0, PASS, WAIT, PASS, 0, 4095));
+    for (int i = 0; i < 4; i++) set_assertion(21 + i, 32'(1) << (21 + i), 1, 0, SURVIVOR_PC);
+    set_assertion(25, HOLDER_BIT, 0, 0, HOLDER_PC);
+  endtask
+
+  // The slot that stepped first survives: the lower pair, then the lower slot number. A pair 0
+  // placement whose first step comes four cycles after the frame that placed it is still
+  // unconfirmed and gives way to a confirmed slot of its pair.
+  function int expected_survivor(int new_slot, int old_slot, int gap);
+    if (model.slot_pair(new_slot) != model.slot_pair(old_slot)) begin
+      return (model.slot_pair(new_slot) < model.slot_pair(old_slot)) ? new_slot : old_slot;
+    end
+    if (model.slot_pair(new_slot) == 0 && gap == 4) return old_slot;
+    return (new_slot < old_slot) ? new_slot : old_slot;
+  endfunction
+
+  // New attempt i of assertion 21 + i goes to new_slots[i], which must be in the order of
+  // placement, and its old attempt to old_slots[i]. gap is the number of cycles from the frame
+  // that places the new attempts to their first step.
+  task survivor_case(int new_slots[$], int old_slots[$], int gap);
+    int          role[int];
+    logic [31:0] bits;
+    rearm();
+    foreach (new_slots[i]) begin
+      role[new_slots[i]] = -1;
+      role[old_slots[i]] = i;
+    end
+    while (model.next_fill_slot() >= 0) begin
+      int slot;
+      slot = model.next_fill_slot();
+      if (!role.exists(slot)) send_frame(bits_frame(32'h1_0000), 8);
+      else if (role[slot] < 0) send_frame(bits_frame(HOLDER_BIT), 8);
+      else send_frame(bits_frame(32'(1) << (21 + role[slot])), 8);
+    end
+
+    // OLD ATTEMPTS TO PC 71, HOLDERS OUT
+    send_frame(bits_frame(SURVIVOR_STEP | HOLDER_FREE), 8);
+    while (model.frames_since_arm % 32 inside {[22:24]}) send_frame(bits_frame(32'h0), 8);
+
+    // NEW ATTEMPTS AND THEIR FIRST STEP
+    bits = '0;
+    foreach (new_slots[i]) bits |= 32'(1) << (21 + i);
+    send_frame(bits_frame(bits), gap);
+    foreach (new_slots[i]) begin
+      if (model.pick_slot[i] != new_slots[i]) begin
+        fail($sformatf("bench: new attempt %0d went to slot %0d, not %0d", i, model.pick_slot[i], new_slots[i]));
+      end
+    end
+    send_frame(bits_frame(SURVIVOR_STEP), 8);
+    if (!model.map_sure) fail("bench: the model does not know which slot holds which attempt");
+    foreach (new_slots[i]) begin
+      int keeper;
+      int removed;
+      keeper  = expected_survivor(new_slots[i], old_slots[i], gap);
+      removed = (keeper == new_slots[i]) ? old_slots[i] : new_slots[i];
+      if (!model.slot_live[keeper] || model.slot_live[removed]) begin
+        fail($sformatf("bench: the model kept slot %0d, not slot %0d", removed, keeper));
+      end
+    end
+
+    // SURVIVORS PASS
+    send_frame(bits_frame(SURVIVOR_PASS), 30);
+    drain();
+  endtask
+
+  // Every slot but the last of each pair takes a new attempt below an old one, frames four
+  // cycles apart, and pair 0 also five apart. Then new attempts above old ones, and pairs that
+  // decide against slot numbers.
+  task survivor_every_slot();
+    int list[$];
+    int upper[$];
+    int offsets[4];
+    int cases;
+    survivor_setup();
+    offsets = '{0, 1, 8, 9};
+    cases   = 0;
+    for (int pair = 0; pair <= model.last_pair(); pair++) begin
+      model.pair_slots(pair, list);
+      foreach (offsets[o]) begin
+        int new_slots[$];
+        int old_slots[$];
+        for (int j = offsets[o]; j + 1 < list.size() && new_slots.size() < 4; j += 2) begin
+          new_slots.push_back(list[j]);
+          old_slots.push_back(list[j + 1]);
+        end
+        if (new_slots.size() == 0) continue;
+        survivor_case(new_slots, old_slots, 4);
+        cases++;
+        if (pair == 0 && o < 2) begin
+          survivor_case(new_slots, old_slots, 5);
+          cases++;
+        end
+      end
+    end
+
+    model.pair_slots(1, list);
+    survivor_case('{list[1], list[3], list[5], list[7]}, '{list[0], list[2], list[4], list[6]}, 4);
+    model.pair_slots(0, list);
+    model.pair_slots(1, upper);
+    survivor_case('{list[list.size() - 2], upper[1]}, '{upper[0], list[list.size() - 1]}, 4);
+    check_counters(21, 25);
+    $display("merge: %0d survivor cases, %0d records so far", cases + 2, records_seen[TRACE]);
+  endtask
+
   // TIME WORDS
   // TIME is loaded just below a 2^25 boundary so that start times straddle it.
   task test_timewords();
@@ -1595,21 +1828,16 @@
 
     // TRACE_EN LOW
     // Records stay in the FIFO for the bus, and over a disarm; the stream starts again when
-    // TRACE_EN returns.
+    // TRACE_EN returns. TIME passes the boundary first, so the FIFO holds one time word ahead
+    // of the records, and FIFO_LEVEL counts both.
     load_time(32'h05FF_FF00);
     calibrate();
-    idle(20);
+    while (time_now() < 32'h0600_0010) idle(8);
     bus_write(ADDR_CTRL, CTRL_ARM);
     trace_must_idle = 1;
     traffic(60, 6, 6, 32'h3);
     idle(30);
-    begin
-      logic [31:0] value;
-      bus_read(ADDR_STATUS, value);
-      if (value[2] !== 1'b0 || int'(value[25:16]) < expected.size() || int'(value[25:16]) > expected.size() + 2) begin
-        fail($sformatf("STATUS reads 0x%08h with %0d records in the FIFO", value, expected.size()));
-      end
-    end
+    check_fifo_level(0);
     bus_write(ADDR_CTRL, 0);
     for (int i = 0; i < 30; i++) begin
       logic [31:0] word;
@@ -1617,6 +1845,7 @@
       bus_read(ADDR_RECORD, word);
       observe_word(BUS, word);
     end
+    check_fifo_level(0);
     trace_must_idle = 0;
     bus_write(ADDR_CTRL, CTRL_TRACE_EN);
     drain();
@@ -1769,7 +1998,7 @@
       "bus":       watchdog_us = 800;
       "stall":     watchdog_us = 8000;
       "history":   watchdog_us = 400;
-      "merge":     watchdog_us = 500;
+      "merge":     watchdog_us = 800;
       "timewords": watchdog_us = 600;
       "random":    watchdog_us = 800;
       default:     watchdog_us = 10;
