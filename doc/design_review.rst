@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later on the same terms. Each fault
+requirements and the plan, and again later on the same terms. The layout
+review at the end came from the team's own reading of the first full
+pass. Each fault
 below was shown with a concrete case worked through the plan. The table
 gives the fix and the test or run that covers it. Tests are runs of the
 top-level testbench (``+test=NAME``) unless said otherwise.
@@ -165,3 +167,81 @@ Second review
        bits differ from the last time word that reader received.
      - ``timewords``: TIME loaded near a 2^25 boundary, records split
        between the two readers
+
+Layout review
+-------------
+
+The first full pass (layout of commit 1bfef82, sign-off run ``signoff-3``)
+was read again as the team receiving the block would read it: its layout,
+constraints and run records. These findings followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The spawn path from the predicate register to ``compare_pc`` held
+       51 cells and closed only with 0.4 ns of delay put on its capture
+       registers in the clock tree, most of the 0.821 ns clk skew.
+     - high
+     - The pick of four selects in place of a rotated copy, an index and
+       a decoder (commit 81170ec); registers and schedule unchanged, the
+       module proved equal to the frozen one. The delay buffers are gone.
+     - ``runs/spawn-1.rst``; the bench, coverage and mutants on the final
+       RTL (``runs/signoff-4.rst``); ``make clock_report``
+   * - L2
+     - The clk tree reached its latest register at 8.6 ns at ss, and the
+       plan gave the top level no figure to balance against.
+     - high
+     - A budget of 6.3 ns (ss) and 2.6 ns (ff) in the specification;
+       copies of each clock gate at the centre of their registers, a
+       shorter trunk and larger tree buffers.
+     - ``make clock_report`` (skew, insertion delay, latest branch);
+       ``runs/clock-1.rst``
+   * - L3
+     - Global routing left 131 tracks of overflow at the history SRAMs'
+       hub-facing corners.
+     - medium
+     - Global placement keeps out of the strip's dead ends beside and
+       under the history SRAMs and over the north row. Open: 24 single
+       tracks remain in the middle band.
+     - ``make route_overflow``; ``runs/route-3.rst``
+   * - L4
+     - The flow ended at -0.093 ns on its own extraction while sign-off
+       read +0.329 ns, so the margin was sign-off's alone.
+     - medium
+     - The ECO stage judges each round with its fill on its own
+       extraction and repeats until setup and hold are met, or fails.
+     - the ECO stage's log; the comparison of both timers in
+       ``runs/signoff-4.rst``
+   * - L5
+     - 20 exceptions covered 31% of the timed endpoints, and the crossing
+       and reset bounds reached more than the pins they were written for.
+     - medium
+     - Bounds narrowed to the synchronizers' pins and the bridge's capture
+       registers; a table per mode in the specification.
+     - ``make exceptions``; ``runs/exceptions-1.rst``
+   * - L6
+     - The run records gave figures without the paths behind them.
+     - low
+     - Each record that decided something shows the worst setup paths per
+       clock at ss, hold at ff and the worst microcode read.
+     - ``make worst_paths``
+   * - L7
+     - The bench accepted any start time for a merged record (a control
+       mutant survived), checked ``FIFO_LEVEL`` only as a bound, could not
+       place a counter clear against an increment, and did not test
+       ``UCODE_SELECT`` 6 and 7.
+     - medium
+     - The model computes the survivor and the bench checks start times
+       exactly where placement fixes them; the specification settles
+       ``FIFO_LEVEL``; a clear is placed on a fixed core cycle through the
+       pins; both select values are read.
+     - ``merge`` (survivor cases), ``stall`` (``FIFO_LEVEL``, clears to the
+       cycle), ``timewords`` (``FIFO_LEVEL``), ``bus`` (``UCODE_SELECT``);
+       sign-off's mutants 30/30 and 20/20
