@@ -600,6 +600,10 @@ group record to report unit and FIFO        1 cycle      5 ns
 AHB                                         20 ns        9 ns in, 9 ns out
 ==========================================  ===========  =========================
 
+A trial placement is judged with ideal clocks at the slow corner: the
+worst setup slack of each clock must lie within 5% of its period, that is
+no worse than -0.67 ns on ``clk`` and -1.0 ns on ``hclk``.
+
 Static IR drop is held to 3% with 6 mW in each microcode SRAM, 4 mW in each
 FIFO or history SRAM and an estimated 25 mW of logic.
 

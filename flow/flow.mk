@@ -165,8 +165,9 @@ worst_paths: $(PATHS_DB) checks/worst_paths.tcl
 # from the DEF of a stage.
 PICTURE_DEF ?= $(LAYOUT_DIR)/6_detail_place.def
 PICTURE_PNG ?= $(LAYOUT_DIR)/acu.png
+PICTURE_WIDTH ?= 3000
 layout_picture: $(PICTURE_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=3000 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 		$(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 		|| { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
 

@@ -17,7 +17,7 @@ hclk WNS, slow corner, ideal      +5.988 ns
 global-route estimate             1,325 tracks of overflow
 ================================  ================
 
-The placement met the issue's bar of being within 5% of each period, but
+The placement met the specification's bar of being within 5% of each period, but
 the picture showed every group's logic drawn into the middle 2.4 mm of the
 strip, away from its own SRAM. The broadcast nets (predicate vector, pair
 keys, spawn sets and placement) each reach the hub and all six groups, so
