@@ -23,11 +23,14 @@ if {$routed} {
 }
 
 # Cells on the data path between the launching and the capturing pin,
-# buffers and inverters counted apart.
+# buffers and inverters counted apart. The path lists its pins from the
+# endpoint back, and those of a propagated clock come after the startpoint.
 proc path_depth {path} {
     set cells 0
     set buffers 0
-    foreach pin [lrange [[$path path] pins] 1 end] {
+    set start [$path startpoint]
+    foreach pin [[$path path] pins] {
+        if {$pin eq $start} break
         if {[$pin is_top_level_port] || ![$pin is_driver]} continue
         incr cells
         if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)\w*_\d+$} [get_property [$pin instance] ref_name]]} {

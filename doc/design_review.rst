@@ -186,7 +186,7 @@ constraints and run records. These findings followed.
      - covered by
    * - L1
      - The spawn path from the predicate register to ``compare_pc`` held
-       51 cells and closed only with 0.4 ns of delay put on its capture
+       49 cells and closed only with 0.4 ns of delay put on its capture
        registers in the clock tree, most of the 0.821 ns clk skew.
      - high
      - The pick of four selects in place of a rotated copy, an index and

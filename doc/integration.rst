@@ -7,8 +7,9 @@ what the top level needs from it. The ports and registers are in the
 interface description, and the behaviour in the specification.
 
 Figures marked *views-1* come from the views of the routed layout of run
-``route-2`` (run record views-1). They will change when the layout is
-rebuilt, and ``make views`` then gives the new ones.
+``route-2`` (run record views-1). The clock figures come from the views of
+release 1.0 (run ``signoff-4``, commit 0aab147). ``make views`` gives new
+ones whenever the layout is rebuilt.
 
 Views
 -----
@@ -51,36 +52,36 @@ middle of that edge. Signal pins are on met2 (north and south) and met3
 (west). Inside, signals use met1 to met4 and the power grid met4 and met5.
 
 The table is printed by ``make pin_table`` (``flow/pin_table.tcl``) from the
-LEF of views-1. Positions are the centres of the pin shapes, from the
+LEF of release 1.0. Positions are the centres of the pin shapes, from the
 block's lower left corner.
 
 =================  =========  =============  =====  =============================
 pin                direction  edge           layer  position (um)
 =================  =========  =============  =====  =============================
 scan_in[7:0]       input      west           met3   y 20.74 to 1176.74
-ahb_hrdata[31:0]   output     west           met3   y 68.34 to 537.54
-ahb_haddr[15:0]    input      west           met3   y 345.78 to 480.42
-hclk               input      west           met3   y 445.06
-rst_n              input      west           met3   y 455.94
-test_mode          input      west           met3   y 458.66
-hresetn            input      west           met3   y 461.38
-ahb_hsel           input      west           met3   y 468.18
-ahb_hready         input      west           met3   y 469.54
-ahb_htrans[1:0]    input      west           met3   y 470.90 to 1178.10
-ahb_hreadyout      output     west           met3   y 474.98
-ahb_hsize[2:0]     input      west           met3   y 476.34 to 483.14
-ahb_hwrite         input      west           met3   y 479.06
-ahb_hresp          output     west           met3   y 487.22
-ahb_hwdata[31:0]   input      west           met3   y 489.94 to 548.42
+ahb_hrdata[31:0]   output     west           met3   y 464.10 to 525.30
+ahb_haddr[15:0]    input      west           met3   y 487.22 to 541.62
+ahb_hwrite         input      west           met3   y 526.66
+hclk               input      west           met3   y 528.02
+ahb_hready         input      west           met3   y 529.38
+ahb_hresp          output     west           met3   y 530.74
+ahb_hsel           input      west           met3   y 532.10
+ahb_htrans[1:0]    input      west           met3   y 533.46 to 1178.10
+ahb_hsize[2:0]     input      west           met3   y 534.82 to 540.26
+ahb_hreadyout      output     west           met3   y 537.54
+hresetn            input      west           met3   y 542.98
+test_mode          input      west           met3   y 544.34
+rst_n              input      west           met3   y 547.06
 clk                input      west           met3   y 600.10
-scan_en            input      west           met3   y 604.18
-scan_out[7:0]      output     west           met3   y 657.22 to 668.10
-xtrig_out[3:0]     output     north          met2   x 2016.87 to 2019.63
-trace_ready        input      north          met2   x 2075.75
-trace_valid        output     north          met2   x 2077.59
-trace_data[31:0]   output     north          met2   x 2100.59 to 2244.11
-probe_data[127:0]  input      south          met2   x 1876.11 to 2132.79
-probe_valid        input      south          met2   x 1973.63
+ahb_hwdata[31:0]   input      west           met3   y 619.14 to 738.82
+scan_en            input      west           met3   y 698.02
+scan_out[7:0]      output     west           met3   y 704.82 to 748.34
+trace_data[31:0]   output     north          met2   x 2016.87 to 2199.03
+trace_ready        input      north          met2   x 2030.67
+trace_valid        output     north          met2   x 2031.59
+xtrig_out[3:0]     output     north          met2   x 2032.51 to 2049.99
+probe_data[127:0]  input      south          met2   x 1876.11 to 1992.95
+probe_valid        input      south          met2   x 1993.87
 VGND               inout      east and west  met5   y 27.20 to 1169.60, 86 shapes
 VPWR               inout      east and west  met5   y 40.80 to 1183.20, 86 shapes
 =================  =========  =============  =====  =============================
@@ -95,9 +96,10 @@ the straps. Our own cells and rails stop 13.8 um (west, east) and 13.6 um
 top's rows and the block.
 
 We ask for a placement halo of 10 um on every side. On the west edge the
-densest 100 um holds 74 pins, half the met3 tracks, and the halo leaves the
-top's router room to turn them before its own cells. On the east and west
-edges it also keeps the strap ends free for the chip grid.
+densest 100 um holds 61 pins (release 1.0), under half the met3 tracks,
+and the halo leaves the top's router room to turn them before its own
+cells. On the east and west edges it also keeps the strap ends free for
+the chip grid.
 
 Supply and IR drop
 ------------------
@@ -108,8 +110,8 @@ grid must join every strap end on both edges. Placing the block so that its
 straps continue the chip's met5 straps at the same pitch does that without
 extra shapes.
 
-The static drop inside the block was 0.43% (7.7 mV) at sign-off (run
-``signoff-3``), with the supply fed only at the strap ends and the SRAM
+The static drop inside the block was 0.43% (7.8 mV) at sign-off (run
+``signoff-4``), with the supply fed only at the strap ends and the SRAM
 power taken from the specification's figures, so it is an estimate. The
 drops of the two levels add up against the 3% per rail of the
 specification. We claim 1% (18 mV) for the block, which leaves 2% (36 mV)
@@ -130,25 +132,24 @@ the standalone SDCs carry those figures.
 =====  ======  =============  ===========================
 clock  corner  mean (ns)      reference register (ns)
 =====  ======  =============  ===========================
-clk    ss      8.070          7.666 early, 8.473 late
-clk    ff      2.968          2.819 early, 3.116 late
-hclk   ss      1.195          1.139 early, 1.259 late
-hclk   ff      0.435          0.402 early, 0.444 late
+clk    ss      6.011          5.710 early, 6.311 late
+clk    ff      2.242          2.130 early, 2.354 late
+hclk   ss      1.393          1.324 early, 1.463 late
+hclk   ff      0.504          0.463 early, 0.512 late
 =====  ======  =============  ===========================
 
-The table gives the figures of views-1. That layout predates the clock
-tree that is built to the budget in the specification (Clock insertion
-delay), 6.3 ns at ss and 2.6 ns at ff for the latest register, so its
-delays lie above that budget.
+The table gives the figures of release 1.0. Its clock tree is built to
+the budget in the specification (Clock insertion delay): the latest clk
+register arrives at 6.19 ns at ss and 2.22 ns at ff, against 6.3 and
+2.6 ns, with 0.46 and 0.13 ns of skew (``make clock_report``).
 
 The top should clock its own registers that talk to the block at the
 block's mean arrival. Its tree therefore reaches the block's ``clk`` pin
-8.07 ns (ss) or 2.97 ns (ff) before those registers, and the ``hclk`` pin
-1.20 ns or 0.44 ns before. The
-timing models carry the insertion delay as clock-tree arcs (min and max
-over the registers, 7.40 and 8.35 ns for ``clk`` at ss without derates) for
-a tree builder that reads them. The block's delay scales by 2.7 between the
-corners, which the top's tree will not match exactly. We balance at the slow
+6.01 ns (ss) or 2.24 ns (ff) before those registers, and the ``hclk`` pin
+1.39 ns or 0.50 ns before. The timing models carry the insertion delay as
+clock-tree arcs (min and max over the registers, 5.75 and 6.20 ns for
+``clk`` at ss without derates) for a tree builder that reads them. The
+block's delay scales by 2.7 between the corners, which the top's tree will not match exactly. We balance at the slow
 corner and check hold at the fast corner, because every ``-min`` budget is 0
 and a top register clocked after the block's mean arrival loses that much
 hold at the port.

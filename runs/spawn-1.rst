@@ -40,7 +40,7 @@ repair the path is shorter and no longer the worst:
 =====================================  ==============  ==============
 detailed placement, ss, ideal clocks   1bfef82         route-3
 =====================================  ==============  ==============
-cells on the predicate to compare_pc   51 (16 buffers) 39 (12 buffers)
+cells on the predicate to compare_pc   49 (16 buffers) 37 (12 buffers)
 path
 its arrival                            10.99 ns        10.54 ns
 its slack                              +1.256 ns       +1.697 ns
@@ -48,18 +48,20 @@ worst clk path                         the same        record FIFO read
 =====================================  ==============  ==============
 
 Worst paths at detailed placement of run ``route-3`` (``make worst_paths``
-on its 6_detail_place.odb, placed at commit 8642863; clk at ss, hold at
-ff; depth in cells, with buffers):
+on its 6_detail_place.odb, placed at commit 8642863; setup at ss, hold at
+ff; depth in cells between the launching and the capturing pin, and the
+buffers and inverters among them):
 
 .. code-block:: text
 
    group  corner kind    slack  arrival deep bufs  start -> end
-   clk    slow  max     0.791   11.649   16    6  u_report.u_record_fifo.u_macro -> u_report.first_epoch[2]$_DFF_P_/D
-   clk    slow  max     0.845   11.609   16    6  u_report.u_record_fifo.u_macro -> u_report.first_word[2]$_DFF_P_/D
-   clk    slow  max     1.650   10.578   36    9  u_regs.g_assertion[16].antecedent_q[19]$_DFF_PP0_ -> u_threads.u_spawn.newest_report_pass[0]$_DFF_PP0_/D
-   clk    slow  max     1.697   10.535   39   12  u_threads.u_spawn.predicates[22]$_DFF_PP0_ -> u_threads.u_spawn.compare_pc[4]$_DFF_PP0_/D
-   ucode  slow  max     1.712   10.414    6    5  u_threads.g_group[0].u_group.u_microcode.u_macro -> u_threads.g_group[0].u_group.g_instruction[0].g_present.g_odd.odd_q[21]$_DFF_PP0_/D
+   clk    slow  max     0.791   11.649   15    6  u_report.u_record_fifo.u_macro -> u_report.first_epoch[2]$_DFF_P_/D
+   clk    slow  max     0.845   11.609   15    6  u_report.u_record_fifo.u_macro -> u_report.first_word[2]$_DFF_P_/D
+   clk    slow  max     1.650   10.578   34    9  u_regs.g_assertion[16].antecedent_q[19]$_DFF_PP0_ -> u_threads.u_spawn.newest_report_pass[0]$_DFF_PP0_/D
+   clk    slow  max     1.697   10.535   37   12  u_threads.u_spawn.predicates[22]$_DFF_PP0_ -> u_threads.u_spawn.compare_pc[4]$_DFF_PP0_/D
+   ucode  slow  max     1.712   10.414    5    5  u_threads.g_group[0].u_group.u_microcode.u_macro -> u_threads.g_group[0].u_group.g_instruction[0].g_present.g_odd.odd_q[21]$_DFF_PP0_/D
    hclk   slow  max     5.236   13.791   12    5   -> u_ahb.ahb_hrdata[19]$_DFF_PP0_/D
+   asynchronous slow  max     2.145   11.047   39   38  u_core_reset_sync.stage[1]$_DFF_PN0_ -> u_threads.g_group[4].u_group.key_data[1][7]$_DFF_PP0_/RESET_B
    clk    fast  min     0.044    0.054    1    1   -> u_probe.frame_data[58]$_DFF_P_/D
    hclk   fast  min     0.146    0.146    1    1   -> u_ahb.held_write_data[20]$_DFF_P_/D
 
@@ -68,7 +70,7 @@ so the FIFO read uses 4.98 ns of its 6.67 ns and the microcode read 3.75
 ns. The longest full-cycle clk path arrives at 10.58 ns, 79% of the
 period. The reset release from the core reset synchronizer reaches the
 far registers through a chain of about 40 buffers that repair builds, at
-11.07 ns (83%) with +2.15 ns of recovery slack; a buffer tree for that net
+11.05 ns (83%) with +2.15 ns of recovery slack; a buffer tree for that net
 is not built and stays open.
 
 The clock tree no longer has the ``spawn_skew`` buffers (commit e431802),
