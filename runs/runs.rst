@@ -76,9 +76,104 @@ Records of runs that decided something are beside this file.
      - 47,038
      - 5,657,392 (die)
      - route-2.rst, signoff-3.rst
+   * - route-2b
+     - 81170ec
+     - global route (old floorplan)
+     - +0.284
+     - 0
+     - +0.111
+     - 298
+     - 
+     - 47,797
+     - 5,657,392 (die)
+     - route-3.rst
+   * - keep-out 1
+     - 81170ec + pockets
+     - global route
+     - +0.194
+     - 0
+     - +0.110
+     - 95
+     - 
+     - 47,797
+     - 5,657,392 (die)
+     - route-3.rst
+   * - keep-out 2
+     - 81170ec + pockets, north channel
+     - global route
+     - -0.065
+     - -0.065
+     - +0.108
+     - 662
+     - 
+     - 47,797
+     - 5,657,392 (die)
+     - route-3.rst
+   * - keep-out 3
+     - 81170ec + dead ends
+     - global route
+     - +0.166
+     - 0
+     - +0.112
+     - 75
+     - 
+     - 47,797
+     - 5,657,392 (die)
+     - route-3.rst
+   * - keep-out 4
+     - 81170ec + dead ends, north channel
+     - ECO (no GDS)
+     - +0.042
+     - 0
+     - +0.120
+     - 19
+     - 0
+     - 47,797
+     - 5,657,392 (die)
+     - route-3.rst, clock-1.rst
+   * - keep-out 5
+     - keep-out 4 + cell padding
+     - global route
+     - +0.111
+     - 0
+     - +0.104
+     - 28
+     - 
+     - 47,797
+     - 5,657,392 (die)
+     - route-3.rst
+   * - route-3a
+     - 8642863
+     - GDS
+     - +0.182
+     - 0
+     - +0.139
+     - 28
+     - 0
+     - 47,788
+     - 5,657,392 (die)
+     - clock-1.rst
+   * - route-3
+     - 7347f39 (release 0aab147)
+     - GDS, sign-off
+     - +0.234 (sign-off)
+     - 0
+     - +0.108
+     - 24
+     - 0
+     - 47,788
+     - 5,657,392 (die)
+     - route-3.rst, signoff-4.rst
+
+Slack before sign-off is the flow's own, at the stage reached. The
+keep-out runs are trials of the global placement keep-outs of
+``route-3.rst`` on the RTL of commit 81170ec; their scripts were not
+committed as such.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command's
-``--record`` option (run ``signoff-3``). ``congestion.png`` and the README's
-``doc/acu_layout.png`` are drawn from the DEFs of run ``route-2`` by
-``make congestion_picture`` and ``make layout_picture`` (``flow/``), at
+``--record`` option (on the layout of run ``route-3``).
+``congestion-route-2.png`` and ``congestion-route-3.png`` are drawn from
+the global-route DEFs of runs ``route-2`` and ``route-3`` by ``make
+congestion_picture``, and the README's ``doc/acu_layout.png`` from the
+final DEF of run ``route-3`` by ``make layout_picture`` (``flow/``), at
 3,000 and 1,200 pixels wide.
