@@ -37,15 +37,14 @@ before any repair, still names a spawn path as the latest (worst slack
 hit with 14 pins, which that estimate prices high. After placement and
 repair the path is shorter and no longer the worst:
 
-=====================================  ==============  ==============
-detailed placement, ss, ideal clocks   1bfef82         route-3
-=====================================  ==============  ==============
-cells on the predicate to compare_pc   49 (16 buffers) 37 (12 buffers)
-path
-its arrival                            10.99 ns        10.54 ns
-its slack                              +1.256 ns       +1.697 ns
-worst clk path                         the same        record FIFO read
-=====================================  ==============  ==============
+=========================================  ================  ================
+detailed placement, ss, ideal clocks       1bfef82           route-3
+=========================================  ================  ================
+cells on the predicate to compare_pc path  49 (16 buffers)   37 (12 buffers)
+its arrival                                10.99 ns          10.54 ns
+its slack                                  +1.256 ns         +1.697 ns
+worst clk path                             the same          record FIFO read
+=========================================  ================  ================
 
 Worst paths at detailed placement of run ``route-3`` (``make worst_paths``
 on its 6_detail_place.odb, placed at commit 8642863; setup at ss, hold at
