@@ -46,6 +46,9 @@ dead ends and the channel over the north row            19
 the same, with one site of padding on every cell        28
 the same, router rounds to their limit, no timing       19
 weights
+release layout, placer given the router's layer         31
+adjustments
+the same, with full routability-driven swelling         30
 ======================================================  =========
 
 With the pockets alone, cells moved into the west column and the overflow
@@ -57,9 +60,15 @@ router stops there whatever the round limit. The kept floorplan closes
 every dead end (commit f566ec2). The final layout has 24 tracks over, one on each of 24
 gcell edges, and detailed routing ends with no violation.
 
-Global-route overflow therefore stays open after these three attempts
-(pocket keep-outs, dead-end keep-outs, cell padding), with 24 tracks as
-the final figure and 19 as the best. The congestion maps are
+Two later trials on the placement of the release layout let the placer
+judge congestion against the router's layer adjustments, once as it stands
+and once with full routability-driven swelling of the cells; neither moved
+the count (31 and 30 tracks). A global route with met1 and met2 adjusted
+down to 0.25 and 0.15 still left 6.
+
+Global-route overflow therefore stays open after these attempts (pocket
+keep-outs, dead-end keep-outs, cell padding, congestion-aware placement),
+with 24 tracks as the final figure and 19 as the best. The congestion maps are
 ``congestion-route-2.png`` (second layout) and ``congestion-route-3.png``
 (this one), drawn by ``make congestion_picture``.
 
