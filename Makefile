@@ -32,6 +32,7 @@ all: synth
 # read ahead of the tool rules, which name that netlist.
 include flow/flow.mk
 include checks/checks.mk
+include checks/sram_slew.mk
 
 include tools/tools.mk
 
@@ -74,9 +75,10 @@ early: $(LAYOUT_DIR)/6_detail_place.def
 # shift through every chain, the four-state reset run, the testbench's bus
 # and latency runs on the routed netlist, clock skew, insertion delay and
 # clock-pin slew, global-route overflow, the floorplan and scan targets,
-# the timing exceptions' counts, and the hand-off views against sign-off.
+# the slew at the SRAM inputs, the timing exceptions' counts, and the
+# hand-off views against sign-off.
 # Every check runs, and the target fails if any of them failed.
-OWN_CHECKS := scan_shift xprop bench_netlist clock_report route_overflow floorplan_check exceptions views_check
+OWN_CHECKS := scan_shift xprop bench_netlist clock_report sram_pin_slew route_overflow floorplan_check exceptions views_check
 
 .PHONY: signoff
 signoff: gds views

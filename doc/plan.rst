@@ -635,6 +635,36 @@ both corners, and no register is delayed on purpose. ``make clock_report``
 holds the latest register to the budget and the skew to its limit at both
 corners, and lists the latest branch stage by stage.
 
+SRAM address and mask pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM views limit the address and mask pins to 0.04 ns of slew,
+measured from 10 to 90%. The cell library measures from 20 to 80%, and the
+timer scales a cell's edge by 4/3 at these pins. The sharpest edge that the
+kit gives there comes from an inv_16 with a sharp input right at the pin
+(6.9 fF): about 0.032 ns in the library's measure, 0.043 ns at the pin.
+
+Each pin is driven by an inv_16 fixed outside the macro's keep-out, within
+30 um of the pin. A buf_16 fixed beside the inverter drives it, so that the
+inverter's input edge stays under 0.1 ns however far the address comes
+from. 30 um of met2 and met3 adds about 7 fF (0.23 fF/um in the extraction
+rules), and the inv_16 rising edge grows by 1.3 ns/pF of load, so the wire
+allowance is 0.009 ns in the library's measure, 0.012 ns at the pin.
+
+====================================================  ==========
+part                                                  at the pin
+====================================================  ==========
+sharpest inv_16 edge at the pin (ss)              0.043 ns
+up to 30 um of wire from the driver                   0.012 ns
+**limit for the address and mask pins**               **0.055 ns**
+====================================================  ==========
+
+Sign-off holds these pins to the constraints' 1.5 ns, since no cell meets
+the view's 0.04 ns. ``make sram_pin_slew`` holds every address and mask pin
+to 0.055 ns, and every other SRAM input to its view's limit, at ss and ff in
+both modes on the final layout, and ``make signoff`` fails where a pin is
+over.
+
 RTL freeze
 ----------
 

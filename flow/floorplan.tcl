@@ -252,6 +252,7 @@ proc place_near {inst want_x want_y} {
 }
 
 set drivers 0
+set placed_drivers {}
 foreach inst [$block getInsts] {
     if {![regexp {_drive$} [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
@@ -295,9 +296,53 @@ foreach inst [$block getInsts] {
     }
     place_near $inst $x $y
     $output setDoNotTouch 1
+    lappend placed_drivers $inst $edge
     incr drivers
 }
 puts "floorplan: $drivers SRAM pin drivers fixed at the pins"
+
+# PIN DRIVER BUFFERS
+# An inv_16 passes much of its input edge on to the pin, and repair holds
+# that edge only to the 1.5 ns default. Address nets from the far side of
+# the strip reached the drivers at about 1 ns and the pins at up to 0.25 ns.
+# A buf_16 fixed beside each driver gives it a sharp edge whatever the wire
+# ahead, and its own input is the one that repair buffers. Drivers with a
+# tied input need none.
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_16]
+set buffer_width [$buffer_master getWidth]
+set buffers 0
+foreach {inst edge} $placed_drivers {
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set tied 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            set tied 1
+        }
+    }
+    if {$tied} continue
+
+    set buffer [odb::dbInst_create $block $buffer_master "[$inst getName]_buffer"]
+    set edge_net [odb::dbNet_create $block "[$inst getName]_input"]
+    $inst setDoNotTouch 0
+    $input disconnect
+    $input connect $edge_net
+    $inst setDoNotTouch 1
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $edge_net
+
+    lassign [$inst getLocation] x y
+    switch $edge {
+        west { set x [expr {$x - $buffer_width}] }
+        east { set x [expr {$x + [[$inst getMaster] getWidth]}] }
+        south { set y [expr {$y - $row_dbu}] }
+        north { set y [expr {$y + $row_dbu}] }
+    }
+    place_near $buffer $x $y
+    $edge_net setDoNotTouch 1
+    incr buffers
+}
+puts "floorplan: $buffers buffers fixed ahead of the SRAM pin drivers"
 
 # PINS
 # Probe pins spread under the hub, trace and cross-trigger pins sit over the

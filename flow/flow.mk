@@ -20,9 +20,16 @@ PLACED_NETLIST := $(LAYOUT_DIR)/6_detail_place.v
 # so that repair buffers scan_en and sees the shift paths.
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SETUP_DIR=$(SETUP_DIR) \
-	SRAM_LIB_DIR=$(SRAM_LIB_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ACU_TEST_PORTS_FREE=1
-LAYOUT_COMMON = flow/open.tcl $(LAYOUT_SDC) $(SETUP_DIR)/cells.tcl
+	SRAM_LIB_DIR=$(LAYOUT_DIR)/lib LAYOUT_HOOKS=$(LAYOUT_HOOKS) ACU_TEST_PORTS_FREE=1
+LAYOUT_COMMON = flow/open.tcl flow/cut_resistance.tcl $(LAYOUT_SDC) $(SETUP_DIR)/cells.tcl $(SRAM_LIB_COPIES)
 LAYOUT_STAGE = flow/stage.tcl flow/hooks.tcl $(LAYOUT_HOOKS) $(LAYOUT_COMMON)
+
+# Run-time copies of the SRAM Liberty views that state the library's default
+# transition on each input that has no limit of its own, so that repair
+# holds the data and select inputs to it.
+SRAM_LIB_COPIES = $(foreach macro,$(MACROS),$(LAYOUT_DIR)/lib/$(macro)_TT_1p8V_25C.lib)
+$(foreach macro,$(MACROS),$(LAYOUT_DIR)/lib/$(macro)_TT_1p8V_25C.lib) &: flow/sram_lib.tcl
+	tclsh flow/sram_lib.tcl $(LAYOUT_DIR)/lib $(foreach macro,$(MACROS),$(SRAM_LIB_DIR)/$(macro)_TT_1p8V_25C.lib)
 
 # The tool settings are named in the tool include, which is read after this
 # file, so the rules that depend on them expand their inputs late.

@@ -40,6 +40,7 @@ set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 
 # WIRES
 source $platform_dir/setRC.tcl
+source flow/cut_resistance.tcl
 set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met3 met4}
 

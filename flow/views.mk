@@ -7,7 +7,7 @@
 VIEWS_DIR ?= build/views
 VIEW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC=$(LAYOUT_SDC) \
 	SRAM_LIB_DIR=$(SRAM_LIB_DIR) VIEWS_DIR=$(VIEWS_DIR)
-VIEW_SCRIPTS := flow/views.tcl flow/views_parasitics.tcl flow/standalone_sdc.tcl
+VIEW_SCRIPTS := flow/views.tcl flow/views_parasitics.tcl flow/cut_resistance.tcl flow/standalone_sdc.tcl
 VIEW_CORNERS := slow fast
 STA ?= sta
 

@@ -14,25 +14,7 @@ foreach lef [lsort [glob $layout_dir/lef/*.lef]] {
 }
 read_def $layout_dir/11_eco.def
 
-# CUT RESISTANCE
-# The platform's technology LEF gives the cuts no resistance, so each cut
-# layer takes the value of the kit's nominal technology LEF.
-set channel [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
-set kit_lef [read $channel]
-close $channel
-set tech [ord::get_db_tech]
-foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "CUT"} continue
-    set name [$layer getName]
-    set start [string first "\nLAYER $name\n" $kit_lef]
-    set end [string first "\nEND $name\n" $kit_lef $start]
-    if {$start < 0 || $end < 0
-            || ![regexp {\n\s*RESISTANCE ([0-9.]+) ;} [string range $kit_lef $start $end] -> ohms]} {
-        error "views_parasitics: the kit's technology LEF has no resistance for $name"
-    }
-    $layer setResistance $ohms
-    puts "views_parasitics: $name $ohms ohm"
-}
+source flow/cut_resistance.tcl
 
 # EXTRACTION
 # The largest rules for the slow corner and the smallest for the fast one.
