@@ -145,7 +145,7 @@ report_worst_slack -min -digits 3
 
 # REPAIR
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1 {*}$hold_options
 detailed_placement
 check_placement
 

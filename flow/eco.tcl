@@ -41,13 +41,13 @@ proc cell_states {} {
 # move, every other cell being locked while they are legalized, and the
 # nets of every changed cell are routed again.
 proc repair_round {round margin} {
-    global block layout_dir
+    global block layout_dir hold_options
     extract_for_timing $layout_dir/11_eco_round$round
     set before [cell_states]
     global_route -start_incremental
     repair_design -slew_margin 15 -cap_margin 15
     repair_timing -setup -setup_margin $margin
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin 0.05 {*}$hold_options
 
     foreach inst [$block getInsts] {
         set name [$inst getName]

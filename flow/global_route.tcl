@@ -38,7 +38,7 @@ report_stage_timing global_route_first
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 {*}$hold_options
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental
