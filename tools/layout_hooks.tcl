@@ -15,3 +15,9 @@ set tie_options {-dont_touch_loads}
 # Cells fill under a third of the core, so area is cheap here. At the
 # default price repair stopped with the spawn paths 0.7 ns short (RSZ-9933).
 set repair_options {-area_per_period 20}
+
+# HOLD REPAIR
+# Without this option hold repair also pads endpoints that already meet its
+# margin (RSZ-9495). In release 1.0 that gave 334 of the 494 hold buffers,
+# after the router had reported no hold violation.
+set hold_options {-hold_missed_only}
