@@ -15,7 +15,7 @@ module scan_shift_tb;
   logic         hclk = 1'b0;
   logic         rst_n = 1'b1;
   logic         hresetn = 1'b1;
-  logic         scan_en = 1'b1;
+  logic         scan_en = 1'b0;
   logic         test_mode = 1'b1;
   logic [7:0]   scan_in = '0;
   logic [7:0]   scan_out;
@@ -82,6 +82,19 @@ module scan_shift_tb;
     return pattern[chain][index];
   endfunction
 
+  // SCAN ENABLE PROTOCOL
+  // The layout times scan_en to one shift period, so no clock may rise
+  // within a shift period after it changes.
+  realtime scan_en_changed = -1.0e9;
+  always @(scan_en) scan_en_changed = $realtime;
+
+  always @(posedge clk or posedge hclk) begin
+    if ($realtime - scan_en_changed < PERIOD) begin
+      $display("scan_shift: FAIL, a clock rose %0.3f ns after scan_en changed", $realtime - scan_en_changed);
+      $fatal(1, "scan_shift: scan_en changed within a shift period of a clock edge");
+    end
+  end
+
   // SHIFT AND COMPARE
   // After rising edge k the last flop of a chain of length L holds the bit
   // sent in cycle k-L+1. A chain of another length puts the walking one in
@@ -107,6 +120,11 @@ module scan_shift_tb;
       first_wrong[chain]  = -1;
       longest = (chain_length[chain] > longest) ? chain_length[chain] : longest;
     end
+
+    // Shift starts a full shift period after scan_en rises.
+    #1;
+    scan_en = 1'b1;
+    #(PERIOD);
 
     for (int cycle = 0; cycle < longest + PATTERN + TRAILING; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin

@@ -92,14 +92,22 @@ set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_regs.u_request_syn
 set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_ahb.u_acknowledge_sync.stage[0]*/D u_ahb.state*/D u_ahb.ahb_hreadyout*/D u_ahb.ahb_hresp*/D u_ahb.ahb_hrdata*/D}]
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_ahb.u_acknowledge_sync.stage[0]*/D u_ahb.state*/D u_ahb.ahb_hreadyout*/D u_ahb.ahb_hresp*/D u_ahb.ahb_hrdata*/D}]
 
-# Where the layout flow frees scan_en, its delay against each clock also
-# reaches the registers of the other. The same pins are timed against their
-# own clock, and the two clocks have no common period to time these copies
-# against, so they get the bounds of the bridge.
+# SCAN ENABLE IN THE LAYOUT
+# Where the layout flow frees scan_en, it is timed to one shift period
+# (40 ns), three clk and two hclk periods, since the tester changes it only
+# at the shift rate. Timed to the clk period it took 3,400 buffers to reach
+# 9,446 scan enables along the strip. The scan shift testbench asserts that
+# no clock edge follows a change within a shift period. Its delay against
+# each clock also reaches the registers of the other, which have no common
+# period with it, so these copies are bounded to the shift period.
 if {[info exists ::env(ACU_TEST_PORTS_FREE)] && $::env(ACU_TEST_PORTS_FREE)} {
-    set_max_delay 13.333 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 3 -setup -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 2 -hold -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks hclk]
+    set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks hclk]
+    set_max_delay 40.0 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-    set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+    set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
     set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
 }
 

@@ -471,11 +471,18 @@ A few things are left to note:
   and the first flops of ``u_bridge_reset_sync`` (both modes) and
   ``u_core_sync`` (``shift``) as unconstrained. Each of them is covered by
   a reset bound.
-* The layout flow leaves ``scan_en`` free, and its delay against each clock
-  then also reaches the registers of the other clock (9,288 endpoints from
-  hclk into clk and 92 back). These copies get bounds of their own, which
-  only the layout flow reads, because the same pins are timed against
-  their own clock.
+* The layout flow leaves ``scan_en`` free, so that repair sees the shift
+  paths. The tester changes it only at the shift rate, so the layout times
+  it to one shift period (40 ns): a multicycle of three clk periods and two
+  hclk periods, with hold at the launching edge. Timed to the clk period,
+  it took 3,400 buffers to reach 9,446 scan enables along the strip. The
+  scan shift testbench raises ``scan_en`` a full shift period ahead of the
+  first clock edge and stops on any clock edge within a shift period of a
+  change (it was seen to stop on an edge 30 ns after the change).
+* Its delay against each clock then also reaches the registers of the
+  other clock (9,288 endpoints from hclk into clk and 92 back). These
+  copies get bounds of one shift period, which only the layout flow reads,
+  because the same pins are timed against their own clock.
 * Since the scan enable is held in both sign-off modes, its own timing into
   the scan flops and clock gates is checked only in the layout flow.
 
