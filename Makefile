@@ -33,6 +33,7 @@ all: synth
 include flow/flow.mk
 include checks/checks.mk
 include checks/sram_slew.mk
+include checks/growth.mk
 
 include tools/tools.mk
 
