@@ -482,10 +482,18 @@ proc chain_loads {net} {
     return $found
 }
 
+# Spare flops are added after the chains are stitched and stay out of them.
 set plain_flops 0
+set spare_flops 0
 set domain [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        if {[regexp {__s?e?df} $master]} {
+            incr spare_flops
+        }
+        continue
+    }
     if {[regexp {__e?df} $master]} {
         incr plain_flops
     }
@@ -493,7 +501,8 @@ foreach inst [$block getInsts] {
         dict set domain $inst [clock_port [$inst findITerm CLK]]
     }
 }
-result [expr {$plain_flops == 0}] "scan flops" "[dict size $domain] muxed-D flops, $plain_flops flops without scan"
+result [expr {$plain_flops == 0}] "scan flops" \
+    "[dict size $domain] muxed-D flops, $plain_flops flops without scan, $spare_flops spare flops left out"
 
 set visited [dict create]
 set lengths {}
@@ -588,6 +597,168 @@ while {[llength $tree]} {
 }
 result [expr {$reached == [dict size $domain] && $widest <= 64}] "scan enable tree" \
     "$reached of [dict size $domain] scan enables reached from scan_en, largest fanout $widest"
+
+# SPARE CELLS
+# Each register region has spares within a short wire of the centroid of
+# its registers. Where a region's registers fall into two parts along the
+# strip whose centroids lie more than two short wires apart, each part
+# must have its own. The FIFO side is measured from the mean of the pins
+# on the macro edge that holds most of them.
+set spare_wire 300.0
+
+proc centroid {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+set registers [dict create]
+set spares {}
+set spare_ties {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {[string match spare_* $name]} {
+        if {[regexp {__conb_} [[$inst getMaster] getName]]} {
+            lappend spare_ties $inst
+        } else {
+            lappend spares [list $inst {*}$point]
+        }
+        continue
+    }
+    if {![regexp {__s?e?df} [[$inst getMaster] getName]]} continue
+    if {[regexp {^u_threads[./]g_group\\?\[(\d+)\\?\][./]} $name -> group]} {
+        dict lappend registers group$group $point
+    } elseif {[regexp {^u_(threads|regs|probe|report|ahb)[./]} $name -> unit]} {
+        dict lappend registers [string map {threads hub} $unit] $point
+    }
+}
+
+set targets {}
+foreach region {group0 group1 group2 group3 group4 group5 hub regs probe report ahb} {
+    if {![dict exists $registers $region]} {
+        lappend targets $region "" ""
+        continue
+    }
+    set points [lsort -real -index 0 [dict get $registers $region]]
+    set count [llength $points]
+    set xs [lmap point $points { lindex $point 0 }]
+    set total [tcl::mathop::+ {*}$xs]
+    set squares [tcl::mathop::+ {*}[lmap x $xs { expr {$x * $x} }]]
+    set best_cost ""
+    set sum 0.0
+    for {set cut 1} {$cut < $count} {incr cut} {
+        set sum [expr {$sum + [lindex $xs $cut-1]}]
+        set cost [expr {$squares - $sum ** 2 / $cut - ($total - $sum) ** 2 / ($count - $cut)}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+            set best_cost $cost
+            set best $cut
+        }
+    }
+    if {$best_cost ne ""} {
+        set west [centroid [lrange $points 0 $best-1]]
+        set east [centroid [lrange $points $best end]]
+        if {[lindex $east 0] - [lindex $west 0] > 2 * $spare_wire} {
+            lappend targets ${region}_west {*}$west ${region}_east {*}$east
+            continue
+        }
+    }
+    lappend targets $region {*}[centroid $points]
+}
+
+set fifo_pins [dict create]
+if {[dict exists $macros fifo]} {
+    set fifo_box [[dict get $macros fifo] getBBox]
+    foreach iterm [[dict get $macros fifo] getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        lassign [$iterm getAvgXY] found x y
+        set distances [list west [expr {$x - [$fifo_box xMin]}] east [expr {[$fifo_box xMax] - $x}] \
+            south [expr {$y - [$fifo_box yMin]}] north [expr {[$fifo_box yMax] - $y}]]
+        dict lappend fifo_pins [lindex [lsort -stride 2 -index 1 -integer $distances] 0] \
+            [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+}
+set fifo_edge ""
+dict for {edge pins} $fifo_pins {
+    if {$fifo_edge eq "" || [llength $pins] > [llength [dict get $fifo_pins $fifo_edge]]} {
+        set fifo_edge $edge
+    }
+}
+if {$fifo_edge eq ""} {
+    lappend targets fifo "" ""
+} else {
+    lappend targets fifo {*}[centroid [dict get $fifo_pins $fifo_edge]]
+}
+
+foreach {label x y} $targets {
+    set named 0
+    set near 0
+    set nearest ""
+    foreach spare $spares {
+        lassign $spare inst spare_x spare_y
+        if {[string match spare_${label}_* [$inst getName]]} {
+            incr named
+        }
+        if {$x eq ""} continue
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance <= $spare_wire} {
+            incr near
+        }
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$x eq ""} {
+        result 0 "spares $label" "no registers or pins to measure from"
+        continue
+    }
+    result [expr {$near > 0}] "spares $label" [format "%d by name, %d within %.0f um of (%.1f, %.1f), nearest %s" \
+        $named $near $spare_wire $x $y [expr {$nearest eq "" ? "none" : [format "%.1f um" $nearest]}]]
+}
+
+# Every input of a spare but its clock hangs on a spare tie cell, a reset
+# or a gate enable on its high output and the rest on its low one. All but
+# the flops are dont_touch, and every spare flop and clock gate is clocked
+# from clk or hclk.
+set loose {}
+foreach spare $spares {
+    set inst [lindex $spare 0]
+    if {![regexp {__s?e?df} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend loose "[$inst getName] not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "CLK"} {
+            if {[clock_port $iterm] ni {clk hclk}} {
+                lappend loose "[$inst getName] unclocked"
+            }
+            continue
+        }
+        set net [$iterm getNet]
+        set tie ""
+        if {$net ne "NULL"} {
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    set tie $driver
+                }
+            }
+        }
+        set level [expr {$pin in {RESET_B GATE} ? "HI" : "LO"}]
+        if {$tie eq "" || ![string match spare_* [[$tie getInst] getName]] || [[$tie getMTerm] getName] ne $level
+                || ![regexp {__conb_} [[[$tie getInst] getMaster] getName]]
+                || ![[$tie getInst] isDoNotTouch] || ![$net isDoNotTouch]} {
+            lappend loose "[$inst getName]/$pin not on the $level output of a spare tie"
+        }
+    }
+}
+result [expr {[llength $spares] > 0 && [llength $loose] == 0}] "spare ties" \
+    "[llength $spares] spares, [llength $spare_ties] tie cells, [llength $loose] faults [lrange $loose 0 2]"
 
 # PLACEMENT
 set unplaced 0

@@ -586,6 +586,69 @@ scripts compute it from the netlist.
   north-south and met5 straps east-west, with supply pins at the ends of the
   met5 straps on the west and east edges.
 
+Spare cells
+-----------
+
+The block carries sets of spare cells, so that a small fix after release
+can be made in the metal layers alone. A set holds what such a fix in this
+design is built from. The merge compares and the control need NAND, NOR,
+AND-OR-invert and XOR gates, the slot fields are flops with reset, and a
+new register bank needs a clock gate.
+
+=========  =====  ===================================================
+cell       count  use
+=========  =====  ===================================================
+nand2_1    2
+nor2_1     2
+nand3_1    1
+nor3_1     1
+a21oi_1    1
+o21ai_1    1
+a22oi_1    1      the commonest complex gate of the netlist
+xor2_1     2      compares
+mux2_1     1
+inv_1      2
+inv_2      1
+buf_2      1
+buf_4      1      drives loads beyond the short wire
+dfxtp_1    1      on the region's clock
+dfrtp_1    2      one on the region's clock, one behind the clock gate
+sdlclkp_4  1      the cell of ``acu_clock_gate``
+=========  =====  ===================================================
+
+A set has 21 cells of 188 um2 and 21 tie cells of 79 um2.
+
+Every set lies within a short wire of 300 um of the registers that it
+serves. An _1 NAND or inverter drives 300 um of met2 or met3 (about 55 fF)
+at about 0.8 ns of slew at ss, half the library's limit. The weaker NOR,
+OAI and XOR cells drive that far through the buffers of the set.
+
+* The regions are the six thread groups (``u_threads.g_group[k]``), the
+  hub (every other register of ``u_threads``), ``u_regs``, ``u_probe``,
+  ``u_report``, ``u_ahb`` and the record FIFO.
+* A set is placed at the centroid of its region's registers after global
+  placement, and the legalizer settles it in a block of about 75 by 20 um.
+  The FIFO's set sits 30 um outside the macro edge that holds most of its
+  signal pins.
+* A region's registers are cut in two along the strip where the spread in
+  x of the two parts is least. Where the parts' centroids lie more than two
+  short wires (600 um) apart, each part gets a set of its own.
+
+Every spare has a tie cell of its own. Data inputs are tied low. The flop
+resets and the clock gate's enable are tied high, because a gate shut by
+its tie hides the clock from its flop in the timer. Outputs stay open. The
+flops join ``clk`` (``hclk`` in the ``u_ahb`` set) before the clock tree is
+built, so each has a leaf of the tree, and one flop of each set is clocked
+through the spare gate. The spare flops are plain flops outside the scan
+chains, so a fix that uses one adds a register without scan. Gates, clock
+gates, ties and tie nets are dont_touch, and the flops are not.
+
+Spares are named ``spare_<region>[_west|_east]_<kind>_<n>``, their ties
+``..._tie_<n>``. ``make floorplan_check`` fails where a region, or either
+part of a divided one, has no spare within 300 um of its register centroid,
+where a spare input is off its tie, or where a spare flop or gate has no
+clock.
+
 Budgets
 -------
 

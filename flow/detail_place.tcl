@@ -16,6 +16,9 @@ foreach port {LO HI} {
 # the port registers of the AHB side had none.
 buffer_ports
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # REPAIR
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement

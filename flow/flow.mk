@@ -59,7 +59,7 @@ $(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl $(LAYOUT_COMMON) $(LAYOU
 $(LAYOUT_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_global_place.odb
 	$(call layout_stage,flow/scan_stitch.tcl,5_scan_stitch)
 
-$(LAYOUT_DIR)/6_detail_place.odb: flow/detail_place.tcl flow/hooks.tcl $$(LAYOUT_HOOKS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_scan_stitch.odb
+$(LAYOUT_DIR)/6_detail_place.odb: flow/detail_place.tcl flow/spares.tcl flow/hooks.tcl $$(LAYOUT_HOOKS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_scan_stitch.odb
 	$(call layout_stage,flow/detail_place.tcl,6_detail_place)
 
 $(PLACED_NETLIST): $(LAYOUT_DIR)/6_detail_place.odb
