@@ -357,6 +357,8 @@ result [expr {$unpowered == 0}] "supply connections" "$unpowered supply pins off
 # SRAM PIN DRIVERS
 set drivers 0
 set loose {}
+set buffered 0
+set unbuffered {}
 foreach inst [$block getInsts] {
     if {![regexp {_drive$} [$inst getName]]} continue
     incr drivers
@@ -374,6 +376,26 @@ foreach inst [$block getInsts] {
     if {$distance > 30.0 * $dbu || !$chain_ok} {
         lappend loose "[$inst getName] [microns $distance] um"
     }
+
+    # A driver whose input is not tied takes it from a fixed buf_16 beside it.
+    set input [[$inst findITerm A] getNet]
+    set feeder ""
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set feeder [$iterm getInst]
+            set feeder_output $iterm
+        }
+    }
+    if {$feeder eq "" || [[$feeder getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+    incr buffered
+    set a [[$inst findITerm A] getBBox]
+    set b [$feeder_output getBBox]
+    set gap [expr {abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) / 2
+        + abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2}]
+    if {[[$feeder getMaster] getName] ne "sky130_fd_sc_hd__buf_16" || ![$feeder isFixed]
+            || ![$feeder isDoNotTouch] || ![$input isDoNotTouch] || $gap > 20.0 * $dbu} {
+        lappend unbuffered "[$inst getName] from [[$feeder getMaster] getName] at [microns $gap] um"
+    }
 }
 set driven_pins 0
 foreach macro $all {
@@ -385,6 +407,8 @@ foreach macro $all {
 }
 result [expr {$drivers == $driven_pins && [llength $loose] == 0}] "sram pin drivers" \
     "$drivers drivers for $driven_pins address and mask pins, [llength $loose] not fixed within 30 um of their pin [lrange $loose 0 2]"
+result [expr {$buffered > 0 && [llength $unbuffered] == 0}] "sram pin driver buffers" \
+    "$buffered drivers with a logic input, [llength $unbuffered] not fed by a fixed buf_16 within 20 um [lrange $unbuffered 0 2]"
 
 # SCAN CHAINS
 proc is_buffer {inst} {
