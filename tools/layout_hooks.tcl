@@ -3,8 +3,12 @@
 # it, and -may_skew 0 keeps it from putting skew on purpose on any
 # register. The bound is 150 ps on every tree. On the same placement a
 # bound of 450 ps gave a later tree, not an earlier one (latest clk
-# register at ss 6.50 against 5.84 ns at the tree stage).
-set tree_options {-max_skew 0.15 -may_skew 0}
+# register at ss 6.50 against 5.84 ns at the tree stage). Sinks go to the
+# lowest level in clusters of up to 24 within 120 um: the hub tree drove
+# most of its 1,034 sinks through a buffer of their own, about ten levels
+# deep, and its latest register came 7.08 ns after the pin at ss. With the
+# clusters it came at 6.14 ns on the same placement.
+set tree_options {-max_skew 0.15 -may_skew 0 -sink_clustering_size 24 -sink_clustering_max_diameter 120}
 
 # TIE CELLS
 # The SRAM pin drivers are under dont_touch, and their constant inputs get
