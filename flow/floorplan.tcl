@@ -162,8 +162,11 @@ foreach left [lrange $north_row 0 end-1] right [lrange $north_row 1 end] {
 # crosses one of the narrow bands at the SRAMs' corners, where their port-0
 # pins already meet their drivers. Global routing overflowed in those bands
 # once such areas filled, so global placement keeps the logic between the
-# history SRAMs and under the north row. Taps and the fixed pin drivers
-# stay, which a partial blockage would not allow.
+# history SRAMs and under the north row. The columns beside the two ends
+# of the north row are dead ends too: the bus bridge settled in the west
+# one, and its wires turned out past microcode 0's corner, the tightest
+# area of the route. Taps and the fixed pin drivers stay, which a partial
+# blockage would not allow.
 set north_bottom $core_top
 set north_top_edge $core_bottom
 foreach inst $north_row {
@@ -175,6 +178,10 @@ set east_edge [expr {[[$history_east getBBox] xMin] / double($dbu)}]
 create_blockage -soft -region [list $core_left $core_bottom $west_edge $north_bottom]
 create_blockage -soft -region [list $east_edge $core_bottom $core_right $north_bottom]
 create_blockage -soft -region [list $core_left $north_top_edge $core_right $core_top]
+set north_west [expr {[[[lindex $north_row 0] getBBox] xMin] / double($dbu)}]
+set north_east [expr {[[[lindex $north_row end] getBBox] xMax] / double($dbu)}]
+create_blockage -soft -region [list $core_left $north_bottom $north_west $north_top_edge]
+create_blockage -soft -region [list $north_east $north_bottom $core_right $north_top_edge]
 
 # TAPS
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
