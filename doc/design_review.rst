@@ -245,3 +245,58 @@ constraints and run records. These findings followed.
      - ``merge`` (survivor cases), ``stall`` (``FIFO_LEVEL``, clears to the
        cycle), ``timewords`` (``FIFO_LEVEL``), ``bus`` (``UCODE_SELECT``);
        sign-off's mutants 30/30 and 20/20
+
+Release 1.0 review
+------------------
+
+Release 1.0 (commit 0aab147, run ``signoff-4``) was read again from its
+sign-off reports and its databases. These findings were fixed for
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - L8
+     - Sign-off holds the SRAM address and mask pins to 1.5 ns because no
+       cell meets the view's 0.04 ns, on the reason that the inv_16 at
+       each pin gives about 0.043 ns. The final layout read all 186 pins
+       over 0.04 ns at ss, 55 over 0.15 ns, worst 0.249 ns. The inverters
+       took input edges of about 1 ns from nets that cross the strip. The
+       data and select inputs read up to 1.07 ns against their view's
+       0.5 ns, which repair did not apply to macro pins, and the flow's
+       extraction read up to 18 ps less slew there than sign-off's.
+     - medium
+     - A buf_16 fixed beside each of the 150 inverters with a logic
+       input; run-time Liberty copies that state the 0.5 ns on the data
+       and select inputs; the kit's cut resistances in the flow's
+       extraction. The specification derives a limit of 0.055 ns for the
+       address and mask pins.
+     - ``make sram_pin_slew`` in ``make signoff`` (fails on release 1.0
+       with 444 pins over); ``make floorplan_check``
+       (``runs/sram-pins-1.rst``, ``runs/signoff-5.rst``)
+   * - L9
+     - The block had no spare cells, so any fix after release would need
+       new base layers.
+     - medium
+     - 20 sets of 21 spares, one or two for each register region, each
+       with its own ties, placed in the placement stage (specification,
+       Spare cells).
+     - ``make floorplan_check`` (fails on release 1.0 in every region);
+       ``runs/signoff-5.rst``
+   * - L10
+     - The final layout held 62,783 cells against 47,788 from synthesis,
+       and no record said what the added cells were. Of them, 3,400 buffers
+       drove ``scan_en`` at the clk period, which sign-off never times, and
+       334 of 494 hold buffers padded endpoints that already met the hold
+       margin.
+     - low
+     - ``make cell_growth`` counts each kind per stage. The layout times
+       ``scan_en`` to one shift period, and the scan shift testbench
+       asserts that protocol; hold repair pads only missed endpoints.
+     - ``runs/growth-1.rst``; ``make scan_shift``

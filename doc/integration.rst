@@ -7,8 +7,8 @@ what the top level needs from it. The ports and registers are in the
 interface description, and the behaviour in the specification.
 
 Figures marked *views-1* come from the views of the routed layout of run
-``route-2`` (run record views-1). The clock figures come from the views of
-release 1.0 (run ``signoff-4``, commit 0aab147). ``make views`` gives new
+``route-2`` (run record views-1). The other figures come from the views of
+release 1.1 (run ``signoff-5``, commit 8a97f94). ``make views`` gives new
 ones whenever the layout is rebuilt.
 
 Views
@@ -52,34 +52,34 @@ middle of that edge. Signal pins are on met2 (north and south) and met3
 (west). Inside, signals use met1 to met4 and the power grid met4 and met5.
 
 The table is printed by ``make pin_table`` (``flow/pin_table.tcl``) from the
-LEF of release 1.0. Positions are the centres of the pin shapes, from the
+LEF of release 1.1. Positions are the centres of the pin shapes, from the
 block's lower left corner.
 
 =================  =========  =============  =====  =============================
 pin                direction  edge           layer  position (um)
 =================  =========  =============  =====  =============================
 scan_in[7:0]       input      west           met3   y 20.74 to 1176.74
-ahb_hrdata[31:0]   output     west           met3   y 464.10 to 525.30
-ahb_haddr[15:0]    input      west           met3   y 487.22 to 541.62
+ahb_haddr[15:0]    input      west           met3   y 100.98 to 537.54
+ahb_hrdata[31:0]   output     west           met3   y 469.54 to 521.22
+hclk               input      west           met3   y 523.94
 ahb_hwrite         input      west           met3   y 526.66
-hclk               input      west           met3   y 528.02
-ahb_hready         input      west           met3   y 529.38
-ahb_hresp          output     west           met3   y 530.74
-ahb_hsel           input      west           met3   y 532.10
-ahb_htrans[1:0]    input      west           met3   y 533.46 to 1178.10
-ahb_hsize[2:0]     input      west           met3   y 534.82 to 540.26
-ahb_hreadyout      output     west           met3   y 537.54
-hresetn            input      west           met3   y 542.98
-test_mode          input      west           met3   y 544.34
-rst_n              input      west           met3   y 547.06
+ahb_hsel           input      west           met3   y 528.02
+ahb_hresp          output     west           met3   y 529.38
+ahb_hready         input      west           met3   y 530.74
+ahb_htrans[1:0]    input      west           met3   y 532.10 to 1178.10
+ahb_hreadyout      output     west           met3   y 533.46
+ahb_hsize[2:0]     input      west           met3   y 536.18 to 540.26
+hresetn            input      west           met3   y 541.62
+test_mode          input      west           met3   y 542.98
+rst_n              input      west           met3   y 545.70
 clk                input      west           met3   y 600.10
-ahb_hwdata[31:0]   input      west           met3   y 619.14 to 738.82
-scan_en            input      west           met3   y 698.02
-scan_out[7:0]      output     west           met3   y 704.82 to 748.34
-trace_data[31:0]   output     north          met2   x 2016.87 to 2199.03
-trace_ready        input      north          met2   x 2030.67
-trace_valid        output     north          met2   x 2031.59
-xtrig_out[3:0]     output     north          met2   x 2032.51 to 2049.99
+ahb_hwdata[31:0]   input      west           met3   y 615.06 to 737.46
+scan_en            input      west           met3   y 699.38
+scan_out[7:0]      output     west           met3   y 738.82 to 748.34
+xtrig_out[3:0]     output     north          met2   x 2016.87 to 2072.07
+trace_data[31:0]   output     north          met2   x 2018.71 to 2197.19
+trace_valid        output     north          met2   x 2037.11
+trace_ready        input      north          met2   x 2063.79
 probe_data[127:0]  input      south          met2   x 1876.11 to 1992.95
 probe_valid        input      south          met2   x 1993.87
 VGND               inout      east and west  met5   y 27.20 to 1169.60, 86 shapes
@@ -96,7 +96,7 @@ the straps. Our own cells and rails stop 13.8 um (west, east) and 13.6 um
 top's rows and the block.
 
 We ask for a placement halo of 10 um on every side. On the west edge the
-densest 100 um holds 61 pins (release 1.0), under half the met3 tracks,
+densest 100 um holds 72 pins (release 1.1), under half the met3 tracks,
 and the halo leaves the top's router room to turn them before its own
 cells. On the east and west edges it also keeps the strap ends free for
 the chip grid.
@@ -110,8 +110,8 @@ grid must join every strap end on both edges. Placing the block so that its
 straps continue the chip's met5 straps at the same pitch does that without
 extra shapes.
 
-The static drop inside the block was 0.43% (7.8 mV) at sign-off (run
-``signoff-4``), with the supply fed only at the strap ends and the SRAM
+The static drop inside the block was 0.42% (7.6 mV) at sign-off (run
+``signoff-5``), with the supply fed only at the strap ends and the SRAM
 power taken from the specification's figures, so it is an estimate. The
 drops of the two levels add up against the 3% per rail of the
 specification. We claim 1% (18 mV) for the block, which leaves 2% (36 mV)
@@ -132,22 +132,24 @@ the standalone SDCs carry those figures.
 =====  ======  =============  ===========================
 clock  corner  mean (ns)      reference register (ns)
 =====  ======  =============  ===========================
-clk    ss      6.011          5.710 early, 6.311 late
-clk    ff      2.242          2.130 early, 2.354 late
-hclk   ss      1.393          1.324 early, 1.463 late
-hclk   ff      0.504          0.463 early, 0.512 late
+clk    ss      5.802          5.512 early, 6.092 late
+clk    ff      2.159          2.051 early, 2.267 late
+hclk   ss      1.523          1.440 early, 1.592 late
+hclk   ff      0.568          0.540 early, 0.597 late
 =====  ======  =============  ===========================
 
-The table gives the figures of release 1.0. Its clock tree is built to
+The table gives the figures of release 1.1. Its clock tree is built to
 the budget in the specification (Clock insertion delay): the latest clk
-register arrives at 6.19 ns at ss and 2.22 ns at ff, against 6.3 and
-2.6 ns, with 0.46 and 0.13 ns of skew (``make clock_report``).
+register arrives at 6.11 ns at ss and 2.23 ns at ff, against 6.3 and
+2.6 ns, with 0.45 and 0.14 ns of skew (``make clock_report``). The
+``hclk`` reference register at ss is a spare flop of the bridge's set,
+which the tree clocks like any other.
 
 The top should clock its own registers that talk to the block at the
 block's mean arrival. Its tree therefore reaches the block's ``clk`` pin
-6.01 ns (ss) or 2.24 ns (ff) before those registers, and the ``hclk`` pin
-1.39 ns or 0.50 ns before. The timing models carry the insertion delay as
-clock-tree arcs (min and max over the registers, 5.75 and 6.20 ns for
+5.80 ns (ss) or 2.16 ns (ff) before those registers, and the ``hclk`` pin
+1.52 ns or 0.57 ns before. The timing models carry the insertion delay as
+clock-tree arcs (min and max over the registers, 5.52 and 6.00 ns for
 ``clk`` at ss without derates) for a tree builder that reads them. The
 block's delay scales by 2.7 between the corners, which the top's tree will not match exactly. We balance at the slow
 corner and check hold at the fast corner, because every ``-min`` budget is 0
@@ -193,6 +195,21 @@ Test
   every clock gate and holds the SRAM chip selects off.
 * In function both are held at 0. The SDCs hold them there by case
   analysis, so the shift paths are not in the timing models.
+* ``scan_en`` must change only at the shift rate, with no clock edge within
+  one shift period (40 ns) after a change. The layout times it into the
+  scan enables to that period and no faster.
+
+Spare cells
+-----------
+
+The netlist holds 399 spare cells in 19 sets, each with its own tie cell,
+all named ``spare_*`` (specification, Spare cells). They have no function,
+with inputs tied and outputs open, and a change in the metal layers alone
+can connect them. The 57 spare flops are clocked, 38 of them straight from
+the tree and 19 through the 19 spare clock gates, which are held open, so
+the block has 9,046 ``clk`` and 93 ``hclk`` register clock pins rather
+than 8,992 and 90, and the spares take a small share of the clock power.
+They are not in the scan chains, whose lengths are unchanged.
 
 Constraints and timing models
 -----------------------------
@@ -204,14 +221,18 @@ delays from the mean clock arrival through ``at_mean_arrival``, a
 procedure of the sign-off command. The generated files write the arrival
 into each port delay as a number instead, so each corner has its own file.
 Read back with the netlist and parasitics of the same corner, they gave
-the port-path slack of sign-off within 0.34 ps at ss and 0.63 ps at ff on
-584 port paths (release 1.0, ``make views_check``). The clocks are
+the port-path slack of sign-off within 0.48 ps at ss and 0.17 ps at ff on
+584 and 583 port paths (release 1.1, ``make views_check``). The clocks are
 propagated.
 
 The timing models were compared with the netlist at every port under the
-same SDC (``make views_model``). On release 1.0 they agree within 11.6 ps
-at ss and 2.7 ps at ff over 544 port checks (22.6 and 4.4 ps in views-1).
-The comparison also shows what the models hold.
+same SDC (``make views_model``). On release 1.1 they agree within 37.8 ps
+at ss and 15.1 ps at ff over 544 port checks (11.6 and 2.7 ps on release
+1.0). The eight largest differences at ss all lie at four ``ahb_hwdata``
+inputs, where the model reads setup up to 38 ps worse and hold up to
+34 ps better than the netlist (``ahb_hwdata[15]``, with 0.47 ns of hold
+slack in the netlist). The outputs agree within 8.6 ps. Why those inputs
+differ was not traced. The comparison also shows what the models hold.
 
 * The setup and hold arcs at the inputs carry the block's derates.
 * The clock-to-output and clock-tree arcs are nominal, so the top's own 5%

@@ -164,6 +164,50 @@ Records of runs that decided something are beside this file.
      - 47,788
      - 5,657,392 (die)
      - route-3.rst, signoff-4.rst
+   * - route-4a
+     - a8c460e
+     - GDS
+     - +0.517
+     - 0
+     - +0.057
+     - 37
+     - 0
+     - 47,788
+     - 5,657,392 (die)
+     - route-4.rst
+   * - route-4b
+     - 6c2af82
+     - GDS, sign-off (stopped)
+     - +0.509
+     - 0
+     - +0.053
+     - 36
+     - 0
+     - 47,788
+     - 5,657,392 (die)
+     - route-4.rst
+   * - route-4c
+     - 7284211, hold margin 0.1 ns (trial)
+     - GDS
+     - +0.330
+     - 0
+     - +0.101
+     - 11
+     - 0
+     - 47,788
+     - 5,657,392 (die)
+     - signoff-5.rst
+   * - route-4
+     - 8a97f94 (release 1.1)
+     - GDS, sign-off
+     - +0.326 (sign-off)
+     - 0
+     - +0.015
+     - 7
+     - 0
+     - 47,788
+     - 5,657,392 (die)
+     - route-4.rst, signoff-5.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
@@ -171,9 +215,10 @@ keep-out runs are trials of the global placement keep-outs of
 committed as such.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command's
-``--record`` option (on the layout of run ``route-3``).
-``congestion-route-2.png`` and ``congestion-route-3.png`` are drawn from
-the global-route DEFs of runs ``route-2`` and ``route-3`` by ``make
-congestion_picture``, and the README's ``doc/acu_layout.png`` from the
-final DEF of run ``route-3`` by ``make layout_picture`` (``flow/``), at
-3,000 and 1,200 pixels wide.
+``--record`` option (on the layout of run ``route-4``).
+``congestion-route-2.png``, ``congestion-route-3.png`` and
+``congestion-route-4.png`` are drawn from the global-route DEFs of runs
+``route-2``, ``route-3`` and ``route-4`` by ``make congestion_picture``,
+and the README's ``doc/acu_layout.png`` from the final DEF of run
+``route-4`` by ``make layout_picture`` (``flow/``), at 3,000 and 1,200
+pixels wide.

@@ -1,0 +1,158 @@
+Where the layout's cells come from
+==================================
+
+Synthesis gives 47,788 cells, and the final layout of release 1.0 held
+62,783 (taps and fill aside) at 49.5% utilization, against the 46.0% that
+sized the core. ``make cell_growth`` reads the database of every layout
+stage and counts each kind of cell and its area. It classifies by the
+names that each step gives its cells, by master, and by connectivity (a
+buffer on a clock net is a tree cell), and prints anything else as
+``other``. It gives the sign-off command's count and area on the final
+database. A missing stage database fails it.
+
+Release 1.0
+-----------
+
+Cells per kind at the end of each stage (``make cell_growth`` on the
+databases of run ``signoff-4``):
+
+==================  ======  =====  =====  =====  ======  =====  ======  ===========
+kind                synth   scan   gpl    dpl    tree    grt    eco     area (um2)
+==================  ======  =====  =====  =====  ======  =====  ======  ===========
+logic               38,238  =      37,717 36,406 36,312  36,310 36,310  235,181
+flops               9,064   =      =      =      =       =      9,064   280,943
+clock gates         298     =      =      =      =       =      298     6,711
+gate copies         0       0      0      0      84      84     84      1,884
+clock tree          0       0      0      0      2,305   2,305  2,305   51,812
+SRAM pin drivers    186     =      =      =      =       =      186     3,724
+tie cells           2       2      2      41     41      41     41      154
+port buffers        0       0      0      273    273     273    273     1,353
+placement buffers   0       0      9,716  7,332  7,159   7,138  7,138   40,852
+slew and load       0       0      0      301    293     309    318     2,764
+setup repair        0       0      0      1,417  4,532   4,600  4,600   29,213
+rebuilt logic       0       0      0      1,465  1,503   1,502  1,502   8,288
+hold buffers        0       0      0      0      157     409    494     2,629
+antenna buffers     0       0      0      0      0       85     103     742
+antenna diodes      0       0      0      0      0       8      67      168
+**all**             47,788  47,788 56,983 56,783 62,207  62,612 62,783  666,417
+==================  ======  =====  =====  =====  ======  =====  ======  ===========
+
+The 46.0% start counts the scan-size cells and the macros but no taps.
+Sign-off's 49.51% counts the taps, which are 1.04 points of it. The other
+2.43 points are the clock tree (0.94), the placer's buffers (0.74), setup
+repair and rebuilt logic (0.68), hold buffers (0.05) and small kinds.
+
+Causes
+------
+
+* **The scan enable tree, 3,397 cells (22,788 um2).** The layout frees
+  ``scan_en`` so that repair sees the shift paths, and timed it against
+  the 13.333 ns clk period into 9,446 scan enables along the strip. Setup
+  repair after the tree added 3,228 buffers to it, and 3,283 of the 4,600
+  setup-repair buffers of the final layout sat on that tree. Sign-off
+  holds ``scan_en`` in both modes and never times it, and the tester
+  changes it only at the shift rate.
+* **Hold padding, 334 of 494 hold buffers.** Hold repair at global route
+  and in the ECO added 249 and 85 buffers after reporting no hold
+  violation (RSZ-9495, "endpoints meet hold too narrowly ... They are
+  padded"). 246 hold buffers sat on scan data pins, all of them where a
+  chain passes between registers under different clock gates; no link
+  within one gate got any.
+* **The core reset release, 39 buffers deep.** The synchronizer sits by
+  ``rst_n`` at the west end and releases about 9,000 reset pins along
+  4.7 mm. The placer buffered the net as a chain of 20 hops of 330 to
+  1,210 um, and repair after placement cut the hops with repeaters every
+  250 to 300 um. Recovery was met with 1.71 ns to spare. Rebuilding the
+  net from its loads with repair alone gave 22 levels at the tree stage,
+  and a tree from the tree builder 10 to 16 levels at three times the
+  area.
+* **The placer's buffers, 7,138 cells.** These sit on the broadcast nets
+  of the strip: register outputs that fan out to every group (``key_data``
+  733, AHB ``access_data`` 450, probe ``frame_data`` 261, ``pc_q`` 257),
+  the SRAM outputs (962) and the reset release (557). A lower area price
+  for repair and a placement without the placer's repair were tried; the
+  first changed nothing, and the second overflowed global routing by 86
+  tracks. They stay.
+* **The clock tree, 2,305 cells.** The hub tree gave most of its 1,034
+  sinks a buffer of their own, about ten levels deep.
+
+Fixes
+-----
+
+* The layout times ``scan_en`` to one shift period, three clk and two hclk
+  periods (specification, Timing exceptions). The scan shift testbench
+  raises it a shift period ahead of the first clock edge and stops on a
+  clock edge within a shift period of a change.
+* Hold repair pads only the endpoints that miss its margin.
+* The tree builder groups up to 24 sinks within 120 um at its lowest
+  level. This one was made for insertion delay, not for the count: with
+  the spares and the new placement the latest register came 7.08 ns
+  after the clk pin at ss, and 6.14 ns with the clusters.
+* The reset release is left to the placer and repair, since recovery is
+  met. It came out 18 buffers deep in release 1.1.
+
+Release 1.1
+-----------
+
+The same count on the layout of run ``signoff-5`` (``make cell_growth``
+with ``LAYOUT_DIR`` on that build). The SRAM pin drivers now include the
+150 buf_16 ahead of them, and the spares and their ties are counted as
+one kind.
+
+==================  ======  =====  =====  =====  ======  =====  ======  ===========
+kind                synth   scan   gpl    dpl    tree    grt    eco     area (um2)
+==================  ======  =====  =====  =====  ======  =====  ======  ===========
+logic               38,238  =      37,687 36,823 36,787  36,787 36,787  240,740
+flops               9,064   =      =      =      =       =      9,064   280,540
+clock gates         298     =      =      =      =       =      298     6,708
+gate copies         0       0      0      0      62      62     62      1,396
+clock tree          0       0      0      0      2,244   2,244  2,244   56,279
+SRAM pin drivers    336     =      =      =      =       =      336     7,853
+tie cells           2       2      2      41     41      41     41      154
+port buffers        0       0      0      267    267     267    267     2,240
+placement buffers   0       0      9,694  7,871  7,656   7,656  7,656   41,425
+slew and load       0       0      0      326    297     320    321     2,090
+setup repair        0       0      0      870    1,126   1,126  1,126   7,063
+rebuilt logic       0       0      0      1,046  1,042   1,042  1,042   5,674
+hold buffers        0       0      0      0      22      25     25      148
+antenna buffers     0       0      0      0      0       58     67      584
+antenna diodes      0       0      0      0      0       13     57      143
+spares and ties     0       0      0      798    798     798    798     5,064
+**all**             47,938  47,938 57,081 57,740 60,040  60,137 60,191  658,099
+==================  ======  =====  =====  =====  ======  =====  ======  ===========
+
+=============================  ===========  ===========
+figure                         release 1.0  release 1.1
+=============================  ===========  ===========
+cells                          62,783       60,191
+cells without spares and ties  62,783       59,393
+area (um2)                     666,417      658,099
+utilization with taps          49.51%       49.36%
+scan enable tree               3,397        657
+setup-repair buffers           4,600        1,126
+hold buffers                   494          25
+clock tree cells               2,305        2,244
+reset release depth            39           19
+=============================  ===========  ===========
+
+The scan enable tree fell to 657 cells (3,593 um2), setup repair to 1,126
+buffers and hold repair to 25. The area saved went mostly to the spares
+(5,064 um2), the SRAM pin buffers (4,129 um2) and the clock tree, which
+has fewer but larger cells with the sink clusters (56,279 against 51,812
+um2). The reset release came out 19 cells deep (18 buffers, recovery
++2.16 ns on the flow's extraction) with no change aimed at it, so its
+depth follows the placement rather than a fix.
+
+The first build of the revision (commit 6c2af82, before the floorplan
+kept the end columns of the north row clear) held 61,161 cells at 49.57%,
+with 225 hold buffers and 1,358 setup-repair buffers
+(``make cell_growth`` on that build).
+
+Not checked
+-----------
+
+The scan enable count follows the net from the port through buffers,
+inverters and delay cells, in a scratch script on both final databases.
+Whether the tester keeps ``scan_en`` steady for a shift period is an
+assumption of the test plan that the scan shift testbench states; no
+silicon test exists.
