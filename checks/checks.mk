@@ -61,12 +61,13 @@ xprop_netlist:
 BENCH_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/acu.v)
 BENCH_TESTS   ?= bus
 BENCH_DIR      = $(CHECKS_DIR)/bench_$(basename $(notdir $(BENCH_NETLIST)))
-BENCH_FILES   := model/acu_model.sv tb/acu_tb_pins.sv tb/acu_bench.sv tb/acu_tb.sv
+BENCH_FILES   ?= model/acu_model.sv tb/acu_tb_pins.sv tb/acu_bench.sv tb/acu_tb.sv
+BENCH_INCLUDE ?= tb
 
 .PHONY: bench_netlist
 bench_netlist:
 	mkdir -p $(BENCH_DIR)
-	{ echo -Itb; \
+	{ echo -I$(BENCH_INCLUDE); \
 	  echo $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v; \
 	  echo $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v; \
 	  for macro in $(MACROS); do echo $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$macro.v; done; \
@@ -88,7 +89,7 @@ bench_netlist:
 # no bound explains, and a register path that case analysis removes in one
 # mode while the other leaves it untimed. The shift run compares with the
 # func run, so the two run in that order.
-EXCEPTIONS_DB  ?= $(LAYOUT_DIR)/11_eco.odb
+EXCEPTIONS_DB  ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 EXCEPTIONS_DIR ?= $(CHECKS_DIR)/exceptions
 EXCEPTIONS_ENV  = LAYOUT_THREADS=$(LAYOUT_THREADS) SRAM_LIB_DIR=$(SRAM_LIB_DIR) SETUP_DIR=$(SETUP_DIR) \
 	EXCEPTIONS_DB=$(EXCEPTIONS_DB) EXCEPTIONS_DIR=$(EXCEPTIONS_DIR)

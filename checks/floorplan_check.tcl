@@ -640,9 +640,24 @@ proc centroid {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+# A spare whose output drives an input has been taken into the logic by
+# an ECO. It leaves the count and the tie rule below.
+proc drives_logic {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set registers [dict create]
 set spares {}
 set spare_ties {}
+set used_spares 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set box [$inst getBBox]
@@ -650,6 +665,8 @@ foreach inst [$block getInsts] {
     if {[string match spare_* $name]} {
         if {[regexp {__conb_} [[$inst getMaster] getName]]} {
             lappend spare_ties $inst
+        } elseif {[drives_logic $inst] && ![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+            incr used_spares
         } else {
             lappend spares [list $inst {*}$point]
         }
@@ -782,7 +799,7 @@ foreach spare $spares {
     }
 }
 result [expr {[llength $spares] > 0 && [llength $loose] == 0}] "spare ties" \
-    "[llength $spares] spares, [llength $spare_ties] tie cells, [llength $loose] faults [lrange $loose 0 2]"
+    "[llength $spares] spares, $used_spares in use, [llength $spare_ties] tie cells, [llength $loose] faults [lrange $loose 0 2]"
 
 # PLACEMENT
 set unplaced 0

@@ -4,7 +4,7 @@
 # held to the specification's limit and the other inputs to the limit of their
 # macro view. The database is not a prerequisite, so that a missing one
 # fails the check rather than rebuilding the layout.
-SRAM_SLEW_DB ?= $(LAYOUT_DIR)/11_eco.odb
+SRAM_SLEW_DB ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 SRAM_PIN_MAX_SLEW ?= 0.055
 
 .PHONY: sram_pin_slew

@@ -4,6 +4,7 @@
 # whose script or input changed.
 
 LAYOUT_DIR ?= build/layout
+FINAL_STAGE ?= 11_eco
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/acu.v)
 LAYOUT_SDC ?= $(or $(FUNC_SDC),constraints/acu_func.sdc)
 LAYOUT_THREADS ?= $(THREADS)
@@ -89,15 +90,15 @@ $(LAYOUT_DIR)/11_eco.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
 $(LAYOUT_DIR)/11_eco.odb: flow/eco.tcl $$(LAYOUT_STAGE) $(LAYOUT_DIR)/10_finish.odb
 	$(call layout_stage,flow/eco.tcl,11_eco)
 
-FINAL_NETLIST := $(LAYOUT_DIR)/11_eco.v
-$(FINAL_NETLIST): $(LAYOUT_DIR)/11_eco.odb
+FINAL_NETLIST := $(LAYOUT_DIR)/$(FINAL_STAGE).v
+$(FINAL_NETLIST): $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 
 # GDS
 # KLayout streams the final DEF with the full LEF set and fills each cell
 # from the kit's GDS.
 GDS_FILE := $(LAYOUT_DIR)/acu.gds
-$(GDS_FILE): flow/gds.py $(LAYOUT_DIR)/11_eco.odb
-	klayout -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/11_eco.def -rd gds_file=$@ \
+$(GDS_FILE): flow/gds.py $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+	klayout -zz -r flow/gds.py -rd def_file=$(LAYOUT_DIR)/$(FINAL_STAGE).def -rd gds_file=$@ \
 		-rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
 		-rd lef_files="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
 		-rd cell_gds_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)" \
@@ -132,7 +133,7 @@ floorplan_check: $(CHECK_DB) checks/floorplan_check.tcl
 # branch listed stage by stage. The skew limit and the insertion-delay
 # budgets are the specification's (Budgets, clock insertion delay). The
 # slew limit is half of the 1.5 ns that the cell library allows.
-CLOCK_DB ?= $(LAYOUT_DIR)/11_eco.odb
+CLOCK_DB ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 CLOCK_MAX_SKEW ?= 0.75
 CLOCK_MAX_SLEW ?= 0.75
 CLOCK_MAX_LATENCY_SLOW ?= 6.3
@@ -146,10 +147,12 @@ clock_report: $(CLOCK_DB) checks/clock_report.tcl
 
 # OVERFLOW
 # Global routing must end with no overflow; the count is the one that the
-# global route stage prints from the router's final congestion table.
-route_overflow: $(LAYOUT_DIR)/8_global_route.odb
-	@line=$$(grep -E '^global_route: overflow [0-9]+ tracks' $(LAYOUT_DIR)/8_global_route.log) \
-		|| { echo "route_overflow: no overflow count in $(LAYOUT_DIR)/8_global_route.log"; exit 1; }; \
+# global route stage, or a stage that routes the whole block again, prints
+# from the router's final congestion table. A missing log fails the check.
+ROUTE_LOG ?= $(LAYOUT_DIR)/8_global_route.log
+route_overflow:
+	@line=$$(grep -E '^global_route: overflow [0-9]+ tracks' $(ROUTE_LOG)) \
+		|| { echo "route_overflow: no overflow count in $(ROUTE_LOG)"; exit 1; }; \
 	echo "$$line"; \
 	tracks=$$(echo "$$line" | sed -E 's/^global_route: overflow ([0-9]+) tracks.*/\1/'); \
 	if [ "$$tracks" -ne 0 ]; then echo "route_overflow: FAIL, $$tracks tracks"; exit 1; fi; \
@@ -158,7 +161,7 @@ route_overflow: $(LAYOUT_DIR)/8_global_route.odb
 # WORST PATHS
 # The few worst setup paths of each group at the slow corner and hold paths
 # at the fast one, with their depth in cells, for the run records.
-PATHS_DB ?= $(LAYOUT_DIR)/11_eco.odb
+PATHS_DB ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 PATHS_COUNT ?= 5
 worst_paths: $(PATHS_DB) checks/worst_paths.tcl
 	$(LAYOUT_ENV) PATHS_DB=$(PATHS_DB) PATHS_COUNT=$(PATHS_COUNT) \

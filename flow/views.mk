@@ -5,7 +5,7 @@
 # scan held off as the top level sees it, and with the clock arrivals that
 # the sign-off command's at_mean_arrival measures written in as numbers.
 VIEWS_DIR ?= build/views
-VIEW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC=$(LAYOUT_SDC) \
+VIEW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) FINAL_STAGE=$(FINAL_STAGE) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC=$(LAYOUT_SDC) \
 	SRAM_LIB_DIR=$(SRAM_LIB_DIR) VIEWS_DIR=$(VIEWS_DIR)
 VIEW_SCRIPTS := flow/views.tcl flow/views_parasitics.tcl flow/cut_resistance.tcl flow/standalone_sdc.tcl
 VIEW_CORNERS := slow fast
@@ -13,7 +13,7 @@ STA ?= sta
 
 .PHONY: views views_check views_model pin_table
 
-views: $(LAYOUT_DIR)/11_eco.odb $(GDS_FILE) $(LAYOUT_SDC) $(VIEW_SCRIPTS)
+views: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(GDS_FILE) $(LAYOUT_SDC) $(VIEW_SCRIPTS)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_ENV) $(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/views_parasitics.tcl \
@@ -48,7 +48,7 @@ views_check:
 	    log=$(VIEWS_DIR)/readback_$$corner.log; \
 	    VIEW_CORNER=$$corner READBACK_SDC=$(VIEWS_DIR)/acu_$$corner.sdc READBACK_NETLIST=$(VIEWS_DIR)/acu.v \
 	        READBACK_SPEF=$(VIEWS_DIR)/acu_$$corner.spef READBACK_SIGNOFF=$(VIEWS_SIGNOFF_DIR) \
-	        READBACK_SOURCES=$(LAYOUT_DIR)/11_eco.def READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS) \
+	        READBACK_SOURCES=$(LAYOUT_DIR)/$(FINAL_STAGE).def READBACK_TOLERANCE_PS=$(READBACK_TOLERANCE_PS) \
 	        SRAM_LIB_DIR=$(SRAM_LIB_DIR) \
 	        $(STA) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit checks/views_readback.tcl > $$log 2>&1; \
 	    grep '^readback:' $$log || tail -n 5 $$log; \
@@ -59,7 +59,7 @@ views_check:
 	    > $(VIEWS_DIR)/pins.log 2>&1; \
 	cat $(VIEWS_DIR)/pins.log; \
 	grep -q '^pins: PASS' $(VIEWS_DIR)/pins.log || failed="$$failed pins"; \
-	tclsh checks/views_lef.tcl $(VIEWS_DIR)/acu.lef $(LAYOUT_DIR)/11_eco.def $(VIEWS_DIE) > $(VIEWS_DIR)/lef.log 2>&1; \
+	tclsh checks/views_lef.tcl $(VIEWS_DIR)/acu.lef $(LAYOUT_DIR)/$(FINAL_STAGE).def $(VIEWS_DIE) > $(VIEWS_DIR)/lef.log 2>&1; \
 	cat $(VIEWS_DIR)/lef.log; \
 	grep -q '^lef: PASS$$' $(VIEWS_DIR)/lef.log || failed="$$failed lef"; \
 	if [ -n "$$failed" ]; then echo "views_check: FAIL:$$failed"; exit 1; fi; \

@@ -16,7 +16,7 @@ foreach master {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x51
 
 # DESIGN
 # The parasitics are those of the views, extracted before this session.
-set database $layout_dir/11_eco.odb
+set database $layout_dir/$::env(FINAL_STAGE).odb
 set parasitics $views_dir/acu_$corner.spef
 read_db $database
 read_spef $parasitics

@@ -12,7 +12,7 @@ read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 foreach lef [lsort [glob $layout_dir/lef/*.lef]] {
     read_lef $lef
 }
-read_def $layout_dir/11_eco.def
+read_def $layout_dir/$::env(FINAL_STAGE).def
 
 source flow/cut_resistance.tcl
 
