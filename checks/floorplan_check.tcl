@@ -411,8 +411,10 @@ result [expr {$buffered > 0 && [llength $unbuffered] == 0}] "sram pin driver buf
     "$buffered drivers with a logic input, [llength $unbuffered] not fed by a fixed buf_16 within 20 um [lrange $unbuffered 0 2]"
 
 # SCAN CHAINS
+# Delay cells count as buffers, since hold repair puts them into chains
+# after placement.
 proc is_buffer {inst} {
-    return [regexp {__(clk)?(buf|inv|bufbuf|bufinv)_\d+$} [[$inst getMaster] getName]]
+    return [regexp {__((clk)?(buf|inv|bufbuf|bufinv)|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\d+s)_\d+$} [[$inst getMaster] getName]]
 }
 
 proc root_net {net} {
