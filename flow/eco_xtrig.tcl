@@ -294,9 +294,11 @@ proc take_spare {kind point {drive_weight 0.0}} {
     lassign $best inst choice held
     dict set ::spares $choice [lsearch -all -inline -not -exact [dict get $::spares $choice] $inst]
     dict set ::held [$inst getName] $held
+    dict set ::used_spares [$inst getName] $choice
     return $inst
 }
 set held [dict create]
+set used_spares [dict create]
 
 # ALLOCATION
 # The flops of each bit take the free spare flops nearest to that bit's
@@ -582,6 +584,37 @@ if {[dict size $nets]} {
     error "eco_xtrig: [dict size $nets] changed nets still over the slew or load limit"
 }
 puts "eco_xtrig: [expr {[dict size $placed] + $repeaters}] spares used, [dict size $changed] nets routed again"
+
+# SPARES LEFT
+# Each set's spares after the change: the kinds that it used, and those
+# still free. A clock gate counts as used when its flop is.
+set sets [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(.+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> set_name kind number] || $kind eq "tie"} continue
+    set used [expr {[dict exists $used_spares [$inst getName]]}]
+    if {$kind eq "sdlclkp"} {
+        set used 0
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[dict exists $used_spares [[$load getInst] getName]]} {
+                set used 1
+            }
+        }
+    }
+    dict lappend sets $set_name [list $kind $used]
+}
+dict for {set_name cells} [lsort -stride 2 $sets] {
+    set used {}
+    set free 0
+    foreach cell $cells {
+        lassign $cell kind in_use
+        if {$in_use} {
+            lappend used $kind
+        } else {
+            incr free
+        }
+    }
+    puts [format "eco_xtrig: set %-12s %2d free, used %s" $set_name $free [expr {[llength $used] ? [join [lsort $used] " "] : "none"}]]
+}
 
 # SAVE
 write_db $layout_dir/12_xtrig.odb
