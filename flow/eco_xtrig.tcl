@@ -169,6 +169,14 @@ for {set bit 0} {$bit < $bits} {incr bit} {
     puts "eco_xtrig: xtrig_out\[$bit\] from [$register getName] at [center $register] um"
 }
 
+foreach register $registers {
+    set endpoint [get_pins [$register getName]/D]
+    set setup [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
+    set hold [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0]
+    puts [format "eco_xtrig: before, %-36s setup %.3f ns (slow), hold %.3f ns (fast)" [$register getName]/D \
+        [expr {[$setup slack] * 1e9}] [expr {[$hold slack] * 1e9}]]
+}
+
 # RESET TREE
 # The registers take their reset from one buffer tree. The new flops join
 # it at the nearest of its nets.
@@ -584,6 +592,39 @@ if {[dict size $nets]} {
     error "eco_xtrig: [dict size $nets] changed nets still over the slew or load limit"
 }
 puts "eco_xtrig: [expr {[dict size $placed] + $repeaters}] spares used, [dict size $changed] nets routed again"
+
+# WIRES BY LAYER
+set lengths [dict create]
+set shape [odb::dbShape]
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+            dict incr lengths [[$shape getTechLayer] getName] [$shape getLength]
+        }
+    }
+}
+puts "eco_xtrig: wire of the changed nets by layer:[join [lmap {layer length} [lsort -stride 2 $lengths] \
+    {format " %s %.0f um" $layer [expr {$length / double($dbu)}]}] ,]"
+
+# SPARES USED
+# Each used spare with the wire to its farthest load, straight in x and y.
+foreach name [lsort [dict keys $used_spares]] {
+    set inst [$block findInst $name]
+    set farthest 0.0
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set farthest [expr {max($farthest, [distance [center $inst] [center [$load getInst]]])}]
+            }
+        }
+    }
+    puts [format "eco_xtrig: used %-28s %-26s farthest load %4.0f um" $name [[$inst getMaster] getName] $farthest]
+}
 
 # SPARES LEFT
 # Each set's spares after the change: the kinds that it used, and those
