@@ -101,10 +101,14 @@ base_checks:
 	if [ -n "$$failed" ]; then echo "own checks failed on the release 1.1 layout:$$failed"; exit 1; fi; \
 	echo "own checks passed on the release 1.1 layout: $(OWN_CHECKS)"
 
+# The layout repeats exactly only at a fixed thread count, so the sign-off
+# command's own jobs are set apart from THREADS.
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: base_views xtrig_views xtrig_synth
 	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || failed="$$failed acu"; \
-	signoff run $(XTRIG_CONFIG) -j $(THREADS) || failed="$$failed acu_xtrig"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed acu"; \
+	signoff run $(XTRIG_CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed acu_xtrig"; \
 	$(MAKE) --no-print-directory base_checks || failed="$$failed base_checks"; \
 	$(MAKE) --no-print-directory xtrig_checks || failed="$$failed xtrig_checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
