@@ -300,3 +300,64 @@ release 1.1.
        ``scan_en`` to one shift period, and the scan shift testbench
        asserts that protocol; hold repair pads only missed endpoints.
      - ``runs/growth-1.rst``; ``make scan_shift``
+
+Release 1.2 review
+------------------
+
+The cross-trigger hold of release 1.2 was reviewed on the same terms as the
+plan, from the requirements, the specification's sections on failure
+signals, arming, resets, test and spare cells, and the new RTL. The review
+also worked these cases without finding a fault: the hold against the
+1.1 output over 200,000 random cycles with random resets, the rising edge
+at E+6+\ *k*, a core reset in mid-pulse, a pulse that runs out while
+disarmed, a re-arm during a hold, the fail latency and frame rate, and the
+arithmetic of the spare sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A disarm whose first disarmed cycle D follows a failing step at D-2
+       or D-1: the fail record reaches the FIFO, but no cross-trigger cycle
+       is marked and the history does not freeze. The specification said
+       that the disarm discards such failures.
+     - medium
+     - The specification states the rule in cycles. The failure path takes
+       the armed state in three registers and the record path in one, as
+       in release 1.1; the hold does not change it.
+     - ``xtrig`` (disarm at 14 offsets: the pulse runs out in mid-pulse,
+       and later failures give none). Record against pulse at D-2 and D-1
+       is not checked.
+   * - C2
+     - The change takes the reset flops, the clock gate, the a21oi and
+       a22oi and all inverters of four spare sets (group 0 west,
+       ``u_regs``, hub west, ``u_probe``). The cross-trigger registers
+       lie 930 um from the ``u_report`` set, since the floorplan places a
+       set at its region's register centroid.
+     - medium
+     - The specification and the integration notes list what each set has
+       left. Sets beside the port registers wait for the next full layout.
+     - ``runs/eco-xtrig-1.rst``; ``make floorplan_check`` counts the spares
+       left in each region
+   * - C3
+     - In a capture cycle each ``xtrig_out`` scan flop takes its hit OR a
+       hold count outside the chains, so the hit cones lose their
+       observation point.
+     - low
+     - The specification and the integration notes state the cost (about
+       0.3% of the cell inputs). Masking the counts in test mode would
+       take two o21ai for each bit where a set holds one.
+     - specification, clocks and test
+   * - C4
+     - Marks five cycles apart give two pulses one low cycle apart, which
+       a 20 ns sampler can miss.
+     - low
+     - The interface description states it; gaps of two cycles or more
+       are always seen.
+     - ``xtrig`` (failures five cycles apart give two 4-cycle pulses)

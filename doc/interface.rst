@@ -59,9 +59,26 @@ With ``trace_ready`` held high, one word can move in every cycle.
 Cross-triggers
 ~~~~~~~~~~~~~~
 
-``xtrig_out[i]`` is high for one cycle for each cycle in which at least one
-assertion with ``XTRIG[i]`` set failed. Failures of several assertions in one
-cycle give one pulse. Failures in consecutive cycles give a longer pulse.
+A failure of an assertion with ``XTRIG[i]`` set marks one cycle of output
+*i* (see the specification, failure signals, for the cycle). Failures of
+several assertions in one cycle mark it once. ``xtrig_out[i]`` is high in
+cycle *c* when any of the cycles *c*-3 to *c* is marked, so a pulse rises in
+its first marked cycle, lasts at least four cycles (53.3 ns) and falls four
+cycles after its last marked cycle. A failure while the output is high
+extends the pulse.
+
+The matrix that receives these outputs samples them with the 50 MHz fabric
+clock, whose period is longer than one core cycle, so a one-cycle pulse
+could fall between two of its edges. Release 1.1 gave one-cycle pulses.
+
+Marks five cycles apart give two pulses with one low cycle (13.3 ns)
+between them, which a 20 ns sampler can miss, so the matrix may see them as
+one pulse. Gaps of two cycles or more (26.7 ns) are always seen.
+
+A core reset drives the outputs low at once and clears the hold, and the
+outputs are low in the first cycle after the reset ends. Disarming does not
+shorten a pulse that is already high (see the specification, failure
+signals, for the failures that a disarm leaves unmarked).
 
 AHB-Lite
 ~~~~~~~~

@@ -187,10 +187,34 @@ Failure signals
 
 A failure acts at once, outside the record path:
 
-* ``xtrig_out[i]`` is high for one cycle for every cycle in which an
-  assertion with ``XTRIG[i]`` set failed, at most 9 cycles after the frame
-  that failed entered.
+* A failure of an assertion with ``XTRIG[i]`` set in the step of pair *k*
+  of the frame that entered at E marks cycle E+6+\ *k* of cross-trigger
+  output *i*. ``xtrig_out[i]`` is high in every marked cycle and in the
+  three cycles after it.
 * The history stops after the frame whose step failed (see below).
+
+The cross-trigger matrix samples the outputs with the 50 MHz fabric clock.
+A pulse of one core cycle (13.3 ns) can fall between two of its edges,
+which lie 20 ns apart, while a pulse of four cycles (53.3 ns) spans at least
+two of them. ``acu_xtrig_hold`` therefore keeps, for each output, the count
+of hold cycles left. A marked cycle loads it with 3, each later cycle counts
+it down to 0, and the output register takes the mark or a count above 0. A
+pulse rises in its first marked cycle and falls four cycles after its last
+one, so a failure while the output is high extends it. Release 1.1 had no
+hold and gave one-cycle pulses.
+
+* A core reset clears the counts with the outputs, so a pulse ends at once
+  and the outputs are low in the first cycle after the reset.
+* Disarming does not clear the counts, and a pulse that is already high runs
+  out. It reports a failure that was found, and cutting it at the disarm
+  write, whose cycle the bus sets, would again give pulses shorter than a
+  fabric period.
+* Let D be the first disarmed cycle. A failure marks its cycle only when its
+  step came in D-3 or earlier, because the failure path takes the armed
+  state in three registers. The record path takes it once, so the failures
+  of steps in D-2 and D-1 can still reach the record FIFO while they mark
+  no cycle and do not freeze the history. This is the behaviour of release
+  1.1, which the hold leaves as it is.
 
 History
 ~~~~~~~
@@ -385,6 +409,15 @@ Clocks and test
 * Every register bank with an enable sits behind ``acu_clock_gate``
   (sdlclkp): configuration banks, slot pairs, counters and the history
   staging copy.
+* Release 1.2 adds the eight hold-count flops of ``acu_xtrig_hold`` as
+  spare flops outside the chains. In a capture cycle each ``xtrig_out``
+  scan flop takes its hit OR a count that no pattern loads, so a test
+  program must mask those four captured bits. The counts and the hit
+  cones behind them, 197 cells with 449 inputs that only ``xtrig_out``
+  observes, plus the 36 cells of the change, lose their observation point
+  in single-capture patterns: about 0.3% of the block's 166,192 cell
+  inputs. Holding the counts off the output in test mode would take two
+  o21ai for each bit where a spare set holds one, so it was not done.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -502,6 +535,7 @@ module                  function
 ``acu_group``           slots of one group, merge comparators, fetch, record offer
 ``acu_report``          record arbitration, FIFO, trace stream, cross-triggers,
                         history and its freeze
+``acu_xtrig_hold``      the hold of the cross-trigger outputs (release 1.2)
 ``acu_ahb``             AHB-Lite slave and the hclk half of the bridge
 ``acu_regs``            clk half of the bridge, configuration registers, read-out
 wrappers                ``acu_sram_256x32``, ``acu_sram_512x32``,
@@ -648,6 +682,57 @@ Spares are named ``spare_<region>[_west|_east]_<kind>_<n>``, their ties
 part of a divided one, has no spare within 300 um of its register centroid,
 where a spare input is off its tie, or where a spare flop or gate has no
 clock.
+
+Use of spares
+~~~~~~~~~~~~~
+
+A metal-only change takes free spares. A spare is free while every input
+but its clock hangs on its tie and its output drives nothing. The new logic
+is synthesized alone in the cells of a set at their smallest drive, and
+each of its cells is built from a free spare of its kind, found by query:
+
+* the flops of each output bit take the free spare flops nearest to the
+  register that the bit feeds, and its gates the free spares of their kind
+  nearest to those flops, one gate of every bit in turn;
+* a flop behind a spare clock gate serves as a register on ``clk``, because
+  the gate's tie holds it open; that gate then belongs to the flop;
+* a kind that no near set has free can be built from a wider gate whose
+  extra input its own tie holds: an a22oi with B2 high is an a21oi, a nand3
+  with C high a nand2, a nor3 with C low a nor2 (within 20 um the kind
+  itself is taken);
+* a changed net that sees more than 1.2 ns of slew at ss, four fifths of
+  the limit, or loads its driver beyond the library's limit, gets a
+  repeater, the free spare buffer nearest to its driver.
+
+A used spare leaves its tie. Its inputs move off the tie nets, a tie net
+left with no load is removed with its wires, and the tie cell stays in
+place with its outputs open. Only the held input of a stand-in stays on its
+own tie, on the output of its level. Placement, cells and fill are not
+changed, and the changed nets are routed again in the metal layers.
+
+New registers built this way are spare flops outside the scan chains. They
+are reset with the registers of their unit, from the nearest net of the
+same reset tree, and clocked by the tree leaf that 1.1 gave them, so the
+chains, the clock tree and the scan ports stay as they are.
+
+Release 1.2 built the cross-trigger hold from 32 spares and four repeaters
+in four sets (``make xtrig``, run ``eco-xtrig-1``). Each output bit took
+one set: its two reset flops (one behind the set's clock gate, which now
+serves it), the a21oi, the a22oi as a second a21oi, the three inverters
+and one nand2.
+
+============  ===  ==========================================  ====
+set           bit  also used                                   left
+============  ===  ==========================================  ====
+group0_west   0                                                12
+regs          1    buf_2 and buf_4, repeaters of the hit         10
+                   vectors of bits 2 and 3
+hub_west      2    buf_4, repeater of its output                 11
+probe         3    buf_4, repeater of its output                 11
+============  ===  ==========================================  ====
+
+The other 15 sets are whole, so every region but these four still has a
+full set, and these four keep their NAND, NOR, XOR, mux and plain flop.
 
 Budgets
 -------
