@@ -208,6 +208,28 @@ Records of runs that decided something are beside this file.
      - 47,788
      - 5,657,392 (die)
      - route-4.rst, signoff-5.rst
+   * - eco-xtrig-1
+     - b4e0bcf
+     - metal-only ECO on route-4's final database, GDS, sign-off
+     - +0.326 (sign-off)
+     - 0
+     - +0.014
+     - 7
+     - 0
+     - 47,833
+     - 5,657,392 (die)
+     - eco-xtrig-1.rst
+   * - signoff-6
+     - 9b6ce3c (release 1.2)
+     - route-4 and eco-xtrig-1 rebuilt from a clean checkout, sign-off of both
+     - +0.326 (sign-off, both)
+     - 0
+     - +0.015 (1.1), +0.014 (1.2)
+     - 7 (both)
+     - 0
+     - 47,788 (1.1), 47,833 (1.2)
+     - 5,657,392 (die)
+     - signoff-6.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
@@ -215,10 +237,13 @@ keep-out runs are trials of the global placement keep-outs of
 committed as such.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command's
-``--record`` option (on the layout of run ``route-4``).
+``--record`` option (its ``acu`` rows on the layout of run ``route-4``, its
+``acu_xtrig`` rows on that of run ``eco-xtrig-1``).
 ``congestion-route-2.png``, ``congestion-route-3.png`` and
 ``congestion-route-4.png`` are drawn from the global-route DEFs of runs
 ``route-2``, ``route-3`` and ``route-4`` by ``make congestion_picture``,
-and the README's ``doc/acu_layout.png`` from the final DEF of run
-``route-4`` by ``make layout_picture`` (``flow/``), at 3,000 and 1,200
-pixels wide.
+both 3,000 pixels wide, and the README's ``doc/acu_layout.png`` from the
+final DEF of run ``eco-xtrig-1``, 1,200 pixels wide, by ``make
+layout_picture LAYOUT_DIR=build/xtrig/layout
+PICTURE_DEF=build/xtrig/layout/12_xtrig.def PICTURE_PNG=doc/acu_layout.png
+PICTURE_WIDTH=1200`` (``flow/``).
