@@ -6,17 +6,24 @@ the debug fabric tap (south) and the trace buffer (north). These notes cover
 what the top level needs from it. The ports and registers are in the
 interface description, and the behaviour in the specification.
 
-Figures marked *views-1* come from the views of the routed layout of run
-``route-2`` (run record views-1). The other figures come from the views of
-release 1.1 (run ``signoff-5``, commit 8a97f94). ``make views`` gives new
-ones whenever the layout is rebuilt.
+The hand-off views are those of release 1.2, the layout of release 1.1
+with the cross-trigger hold added in the metal layers. Release 1.2 keeps
+1.1's cells, placement, pins, outline, supply grid and clock tree, so the
+figures of 1.1 (run ``signoff-5``, commit 8a97f94) still hold for those.
+Figures of release 1.2 name run ``signoff-6``, and those marked *views-1*
+come from the views of the routed layout of run ``route-2`` (run record
+views-1).
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the final
-database of the layout (stage ``11_eco``). ``make views_check`` checks them,
-and ``make views_model`` compares the timing models with the netlist.
+``make xtrig_views`` writes the hand-off views into ``build/views`` from
+the final database of the ECO (``build/xtrig/layout``, stage
+``12_xtrig``), and ``make signoff`` writes release 1.1's into
+``build/views-1.1``. ``make views_check`` checks views against sign-off,
+and ``make views_model`` compares the timing models with the netlist;
+both take ``LAYOUT_DIR``, ``FINAL_STAGE`` and ``VIEWS_DIR`` for the layout
+and views in question.
 
 ==================  =========================================================
 file                content
@@ -132,16 +139,20 @@ the standalone SDCs carry those figures.
 =====  ======  =============  ===========================
 clock  corner  mean (ns)      reference register (ns)
 =====  ======  =============  ===========================
-clk    ss      5.802          5.512 early, 6.092 late
-clk    ff      2.159          2.051 early, 2.267 late
+clk    ss      5.804          5.514 early, 6.094 late
+clk    ff      2.160          2.052 early, 2.268 late
 hclk   ss      1.523          1.440 early, 1.592 late
 hclk   ff      0.568          0.540 early, 0.597 late
 =====  ======  =============  ===========================
 
-The table gives the figures of release 1.1. Its clock tree is built to
-the budget in the specification (Clock insertion delay): the latest clk
-register arrives at 6.11 ns at ss and 2.23 ns at ff, against 6.3 and
-2.6 ns, with 0.45 and 0.14 ns of skew (``make clock_report``). The
+The table gives the figures of release 1.2, from its generated SDC files
+(run ``signoff-6``). Release 1.1's clk means are 1.4 ps (ss) and 0.5 ps
+(ff) lower on the same tree cells; the ECO routed 251 nets again, and
+which of their wires moved the mean was not traced. The clock tree is
+built to the budget in the specification (Clock insertion delay): the
+latest clk register arrives at 6.11 ns at ss and 2.23 ns at ff on both
+releases, against 6.3 and 2.6 ns, with 0.45 and 0.14 ns of skew (``make
+clock_report``). The
 ``hclk`` reference register at ss is a spare flop of the bridge's set,
 which the tree clocks like any other.
 
@@ -155,6 +166,18 @@ block's delay scales by 2.7 between the corners, which the top's tree will not m
 corner and check hold at the fast corner, because every ``-min`` budget is 0
 and a top register clocked after the block's mean arrival loses that much
 hold at the port.
+
+Cross-trigger outputs
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 every ``xtrig_out`` pulse lasts at least four ``clk``
+cycles (53.3 ns), so a matrix that samples with the 50 MHz fabric clock
+sees each one on at least two edges. A pulse rises in the same cycle as the
+one-cycle pulse of release 1.1 and falls four cycles after the last
+failure that it reports. Two pulses with a single low cycle between them
+(13.3 ns) may reach a 20 ns sampler as one. The outputs stay registered,
+with the same 7.3 ns budget, and a core reset drives them low at once
+(interface description, cross-triggers).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -198,15 +221,26 @@ Test
 * ``scan_en`` must change only at the shift rate, with no clock edge within
   one shift period (40 ns) after a change. The layout times it into the
   scan enables to that period and no faster.
+* Release 1.2 adds eight flops outside the chains, the hold counts of the
+  cross-triggers (spare flops). In a capture cycle the four ``xtrig_out``
+  scan flops take them, so a test program must mask those four captured
+  bits. The 197 cells of the hit logic behind them and the 36 cells of the
+  change then go unobserved by single-capture patterns, about 0.3% of the
+  block's cell inputs.
 
 Spare cells
 -----------
 
 The netlist holds 399 spare cells in 19 sets, each with its own tie cell,
-all named ``spare_*`` (specification, Spare cells). They have no function,
-with inputs tied and outputs open, and a change in the metal layers alone
-can connect them. The 57 spare flops are clocked, 38 of them straight from
-the tree and 19 through the 19 spare clock gates, which are held open, so
+all named ``spare_*`` (specification, Spare cells). Unused ones have no
+function, with inputs tied and outputs open, and a change in the metal
+layers alone can connect them. Release 1.2 used 36 of them for the
+cross-trigger hold, in the sets ``group0_west``, ``regs``, ``hub_west``
+and ``probe``, which keep 10 to 12 spares each (NAND, NOR, XOR, mux and
+the plain flop among them) and no free reset flop; the other 15 sets are
+whole, 359 spares in all (specification, Use of spares). The 57 spare
+flops are clocked, 38 of them straight from the tree and 19 through the 19
+spare clock gates, which are held open, so
 the block has 9,046 ``clk`` and 93 ``hclk`` register clock pins rather
 than 8,992 and 90, and the spares take a small share of the clock power.
 They are not in the scan chains, whose lengths are unchanged.
@@ -221,14 +255,16 @@ delays from the mean clock arrival through ``at_mean_arrival``, a
 procedure of the sign-off command. The generated files write the arrival
 into each port delay as a number instead, so each corner has its own file.
 Read back with the netlist and parasitics of the same corner, they gave
-the port-path slack of sign-off within 0.48 ps at ss and 0.17 ps at ff on
-584 and 583 port paths (release 1.1, ``make views_check``). The clocks are
+the port-path slack of sign-off within 0.52 ps at ss and 0.18 ps at ff on
+584 and 583 port paths (release 1.2, run ``signoff-6``, ``make
+views_check``; 0.48 and 0.17 ps on release 1.1). The clocks are
 propagated.
 
 The timing models were compared with the netlist at every port under the
-same SDC (``make views_model``). On release 1.1 they agree within 37.8 ps
-at ss and 15.1 ps at ff over 544 port checks (11.6 and 2.7 ps on release
-1.0). The eight largest differences at ss all lie at four ``ahb_hwdata``
+same SDC (``make views_model``). On the views of release 1.2 they agree
+within 37.8 ps at ss and 15.1 ps at ff over 544 port checks, the same
+figures and ports as on release 1.1 (11.6 and 2.7 ps on release 1.0).
+The eight largest differences at ss all lie at four ``ahb_hwdata``
 inputs, where the model reads setup up to 38 ps worse and hold up to
 34 ps better than the netlist (``ahb_hwdata[15]``, with 0.47 ns of hold
 slack in the netlist). The outputs agree within 8.6 ps. Why those inputs
