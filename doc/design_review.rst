@@ -304,14 +304,14 @@ release 1.1.
 Release 1.2 review
 ------------------
 
-The cross-trigger hold of release 1.2 was reviewed on the same terms as the
-plan, from the requirements, the specification's sections on failure
-signals, arming, resets, test and spare cells, and the new RTL. The review
-also worked these cases without finding a fault: the hold against the
-1.1 output over 200,000 random cycles with random resets, the rising edge
-at E+6+\ *k*, a core reset in mid-pulse, a pulse that runs out while
-disarmed, a re-arm during a hold, the fail latency and frame rate, and the
-arithmetic of the spare sets.
+The cross-trigger hold of release 1.2 was read against the requirements,
+the specification's sections on failure signals, arming, resets, test and
+spare cells, and the new RTL. The cases of the rising edge at
+E+6+\ *k*, a core reset in mid-pulse, a pulse that runs out while
+disarmed, the fail latency and the frame rate are run by the patched
+bench, which compares every output with the model in every cycle of all
+its runs. No test here re-arms during a hold, and none compares the hold
+with the release 1.1 output over long random runs with random resets.
 
 .. list-table::
    :header-rows: 1
