@@ -83,6 +83,41 @@ package acu_model_pkg;
     return {value[15:0], mask[15:0]};
   endfunction
 
+  // CROSS-TRIGGER HOLD
+  // An output is high in each cycle in which a failure of one of its assertions shows, and in
+  // the three cycles after the last one.
+  localparam int XTRIG_HOLD = 4;
+
+  class acu_xtrig_hold;
+    int remaining[4];   // high cycles left after the current one, by bit
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      foreach (remaining[i]) remaining[i] = 0;
+    endfunction
+
+    function acu_xtrig_hold copy();
+      acu_xtrig_hold other;
+      other = new();
+      foreach (remaining[i]) other.remaining[i] = remaining[i];
+      return other;
+    endfunction
+
+    // Outputs of one cycle, given the bits that one-cycle pulses would raise in it.
+    function logic [3:0] step(logic [3:0] hit);
+      logic [3:0] outputs;
+      for (int i = 0; i < 4; i++) begin
+        outputs[i] = hit[i] || remaining[i] > 0;
+        if (hit[i]) remaining[i] = XTRIG_HOLD - 1;
+        else if (remaining[i] > 0) remaining[i]--;
+      end
+      return outputs;
+    endfunction
+  endclass
+
   // Decodes an address into a register and its index; REG_NONE for anything outside the map.
   function automatic register_t decode(logic [15:0] address, output int index);
     index = 0;
@@ -168,6 +203,7 @@ package acu_model_pkg;
     longint slot_ready[48];        // cycle from which the group can hand the record on
     longint slot_free_at[48];      // pending slot is free from this cycle, 0 when not known
     longint slot_free_early[48];   // pending slot is not free before this cycle
+    bit     slot_known[48];        // the block holds this attempt in this slot too
 
     // RECORD HAND-OFF
     // A group hands a record on in the cycle in which its slot ends when the group offers
@@ -189,7 +225,8 @@ package acu_model_pkg;
 
     // RESULTS OF THE LAST FRAME
     acu_record   records[$];
-    logic [31:0] fail_by_pair[4];
+    logic [31:0] fail_by_pair[4];      // failures of slots that the block holds in the same pair
+    int          fail_open[$];         // assertions of failing slots whose pair is not known
     int          picks[$];
     int          pick_slot[$];         // slot placed, -1 merged, -2 dropped
     int          pick_merge_slot[$];   // survivor that a merged pick joined
@@ -508,6 +545,7 @@ package acu_model_pkg;
       pick_slot.delete();
       pick_merge_slot.delete();
       foreach (fail_by_pair[k]) fail_by_pair[k] = '0;
+      fail_open.delete();
       any_fail = 0;
       spacing  = (cycle - last_frame_cycle > 1000) ? 1000 : int'(cycle - last_frame_cycle);
       last_frame_cycle = cycle;
@@ -609,6 +647,7 @@ package acu_model_pkg;
               join_starts(keeper, removed);
               loose_merges++;
             end
+            slot_known[keeper]   = slot_known[keeper] && slot_known[removed];
             slot_live[removed]   = 0;
             slot_starts[removed] = {};
           end else begin
@@ -729,6 +768,7 @@ package acu_model_pkg;
       slot_report_pass[slot] = assert_cfg[assertion][1];
       slot_starts[slot]      = '{index};
       slot_early_frame[slot] = (slot_pair(slot) < 3) ? index : -1;
+      slot_known[slot]       = map_sure;
     endfunction
 
     function void end_attempt(int slot, bit failed, int index);
@@ -749,7 +789,8 @@ package acu_model_pkg;
         slot_end_frame[slot]  = index;
         slot_failed[slot]     = failed;
       end
-      if (failed) fail_by_pair[slot_pair(slot)][assertion] = 1;
+      if (failed && slot_known[slot]) fail_by_pair[slot_pair(slot)][assertion] = 1;
+      else if (failed) fail_open.push_back(assertion);
       slot_starts[slot] = {};
     endfunction
 

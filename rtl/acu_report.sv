@@ -137,6 +137,7 @@ module acu_report (
 
   // CROSS-TRIGGERS
   logic [3:0]   xtrig_hit;
+  logic [3:0]   xtrig_pulse;
 
   // HISTORY
   logic [2:0]   frame_delay;             // frame_go in E+2, E+3, E+4
@@ -461,11 +462,20 @@ module acu_report (
     end
   end
 
+  // A failure can last one cycle, shorter than a period of the fabric
+  // clock that samples these outputs, so each pulse is held for four.
+  acu_xtrig_hold u_xtrig_hold (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .hit   (xtrig_hit),
+    .pulse (xtrig_pulse)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       xtrig_out <= '0;
     end else begin
-      xtrig_out <= xtrig_hit;
+      xtrig_out <= xtrig_pulse;
     end
   end
 

@@ -4,6 +4,43 @@ package acu_bench_pkg;
 
   import acu_model_pkg::*;
 
+  // CROSS-TRIGGER ACCOUNTS
+  // A failure that the cross-trigger outputs still have to show, in one of the cycles from
+  // first to last.
+  typedef struct {
+    longint     first;
+    longint     last;
+    logic [3:0] bits;
+  } xtrig_failure_t;
+
+  // One account of the failures to come and of the hold that the outputs have reached.
+  class acu_xtrig_guess;
+    acu_xtrig_hold  hold;
+    xtrig_failure_t waiting[$];
+    bit             cut;        // a disarm in flight has removed the failures to come
+
+    function new();
+      hold = new();
+    endfunction
+
+    function acu_xtrig_guess copy();
+      acu_xtrig_guess other;
+      other         = new();
+      other.hold    = hold.copy();
+      other.waiting = waiting;
+      other.cut     = cut;
+      return other;
+    endfunction
+
+    function string key();
+      string text;
+      text = $sformatf("%0d %0d %0d %0d %0d", cut, hold.remaining[0], hold.remaining[1],
+                       hold.remaining[2], hold.remaining[3]);
+      foreach (waiting[i]) text = {text, $sformatf(" %0d-%0d:%h", waiting[i].first, waiting[i].last, waiting[i].bits)};
+      return text;
+    endfunction
+  endclass
+
   class acu_bench;
 
     virtual acu_tb_pins pins;
@@ -53,6 +90,8 @@ package acu_bench_pkg;
 
     function void finish_run();
       $display("merges: %0d with a known survivor, %0d with any start time accepted", model.exact_merges, model.loose_merges);
+      $display("cross-triggers: %0d pulses, %0d failures with XTRIG bits in a known pair and %0d in an open one",
+               xtrig_runs.size(), xtrig_known_fails, xtrig_open_fails);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -64,6 +103,7 @@ package acu_bench_pkg;
 
     task run();
       $display("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period);
+      xtrig_restart();
       fork
         serve_bus();
         drive_ready();

@@ -155,6 +155,26 @@
     end
   endtask
 
+  // ALIGNED WRITE
+  // The address phase waits behind another slave's data phase for ALIGN_WAIT hclk cycles,
+  // counted from an even hclk edge, so that the write reaches the core in the same cycle after
+  // that edge every time. base is the core cycle of the edge.
+  localparam int ALIGN_WAIT = 8;
+
+  task post_aligned(input logic [15:0] address, input logic [31:0] data, output longint base,
+                    output int ticket);
+    while (bus_done != bus_posted) @(negedge pins.hclk);
+    do @(negedge pins.hclk); while (pins.hclk_cycle % 2 != 0);
+    base = pins.cycle;
+
+    // The bus process takes the request at the next falling edge and presents the address
+    // phase at the one after, so hready rises ALIGN_WAIT + 2 falling edges after the base.
+    @(posedge pins.hclk);
+    #2;
+    other_wait = ALIGN_WAIT;
+    ticket     = bus_post(1, address, data, 3'd2);
+  endtask
+
   // BUS READY
   // ahb_hready is this slave's ready unless another slave's data phase holds the bus. It is
   // driven 1 ns after each rising edge of hclk, once the slave's port register has changed.
@@ -180,13 +200,17 @@
     logic [31:0] unused;
     bit error;
     bit expect_error;
+    bit disarming;
     expect_error = model.access_error(1, address, 3'd2);
+    disarming    = address == ADDR_CTRL && !data[0] && model.armed();
+    if (disarming) xtrig_disarm_begin();
     bus_access(1, address, data, 3'd2, unused, error);
     if (error != expect_error) begin
       fail($sformatf("bus: write 0x%08h to 0x%04h gave %s, expected %s", data, address,
                      error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
     end
     if (!error) model.write(address, data);
+    if (disarming) xtrig_disarm_end();
   endtask
 
   task bus_read(input logic [15:0] address, output logic [31:0] data);

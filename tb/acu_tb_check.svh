@@ -306,7 +306,6 @@
     pins.trace_ready = !(trace_stall || low);
     if (pins.rst_n !== 1'b1) begin
       if (pins.trace_valid !== 1'b0) fail("trace: trace_valid high during rst_n");
-      if (pins.xtrig_out !== 4'b0000) fail("xtrig: xtrig_out high during rst_n");
       trace_waiting = 0;
     end else if (!core_busy()) begin
       if (pins.trace_valid === 1'bx || pins.trace_valid === 1'bz) fail("trace: trace_valid unknown");
@@ -328,77 +327,195 @@
   endtask
 
   // CROSS-TRIGGER MONITOR
-  // Each frame with failures of XTRIG assertions expects pulses in cycles E+3 to E+9.
-  // In exact mode every pair with such a failure gives its own pulse cycle.
+  // xtrig_out is compared in every cycle with the hold of the one-cycle pulses that the model's
+  // failures give, in cycle E+6+k for a failure in pair k. Where the model does not know the pair
+  // of a failing slot, or a disarm in flight may remove the failures to come, one account is kept
+  // for each outcome, and those that the pins contradict are dropped.
+  localparam int XTRIG_SHOW     = 6;     // cycles from a frame on the pins to its pair 0 pulse
+  localparam int XTRIG_ACCOUNTS = 256;
+
   typedef struct {
-    longint cycle;
-    logic [3:0] bits;
-    int expected_pulses[4];
-    int seen_pulses[4];
-  } xtrig_entry_t;
+    int     bit_index;
+    longint start;
+    int     length;
+  } xtrig_run_t;
 
-  xtrig_entry_t xtrig_open[$];
-  bit           xtrig_exact  = 0;
-  int           xtrig_pulses = 0;
+  acu_xtrig_guess xtrig_guesses[$];
+  bit             xtrig_cutting     = 0;
+  longint         xtrig_cut_until;            // last cycle in which the disarm can cut
+  realtime        core_reset_time   = -1;
+  int             xtrig_run[4];               // cycles high so far, by bit
+  xtrig_run_t     xtrig_runs[$];
+  int             xtrig_shortest    = 0;
+  int             xtrig_known_fails = 0;
+  int             xtrig_open_fails  = 0;
 
-  function void expect_xtrig(longint frame_cycle);
-    xtrig_entry_t entry;
-    entry.cycle = frame_cycle;
-    entry.bits  = '0;
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      entry.expected_pulses[bit_index] = 0;
-      entry.seen_pulses[bit_index]     = 0;
-    end
-    for (int pair = 0; pair < 4; pair++) begin
-      logic [3:0] pair_bits;
-      pair_bits = '0;
-      for (int a = 0; a < 32; a++) begin
-        if (model.fail_by_pair[pair][a]) pair_bits |= model.assert_cfg[a][7:4];
-      end
-      for (int bit_index = 0; bit_index < 4; bit_index++) begin
-        if (pair_bits[bit_index]) entry.expected_pulses[bit_index]++;
-      end
-      entry.bits |= pair_bits;
-    end
-    if (entry.bits != 0) xtrig_open.push_back(entry);
+  function void xtrig_restart();
+    acu_xtrig_guess guess;
+    guess = new();
+    xtrig_guesses.delete();
+    xtrig_guesses.push_back(guess);
+    xtrig_cutting = 0;
   endfunction
 
-  task monitor_xtrig();
-    if (!core_busy()) begin
-      for (int bit_index = 0; bit_index < 4; bit_index++) begin
-        if (pins.xtrig_out[bit_index] === 1'b1) begin
-          bit found;
-          found = 0;
-          xtrig_pulses++;
-          foreach (xtrig_open[i]) begin
-            if (xtrig_open[i].bits[bit_index] && pins.cycle >= xtrig_open[i].cycle + 3 &&
-                pins.cycle <= xtrig_open[i].cycle + 9) begin
-              xtrig_open[i].seen_pulses[bit_index]++;
-              found = 1;
-              break;
-            end
-          end
-          if (!found) fail($sformatf("xtrig: unexpected pulse on bit %0d", bit_index));
-        end else if (pins.xtrig_out[bit_index] !== 1'b0) begin
-          fail($sformatf("xtrig: bit %0d unknown", bit_index));
-        end
+  function void xtrig_add(longint first, longint last, logic [3:0] bits);
+    if (bits == 0) return;
+    foreach (xtrig_guesses[g]) begin
+      if (!xtrig_guesses[g].cut) xtrig_guesses[g].waiting.push_back('{first: first, last: last, bits: bits});
+    end
+  endfunction
+
+  function void expect_xtrig(longint frame_cycle);
+    for (int pair = 0; pair < 4; pair++) begin
+      logic [3:0] bits;
+      bits = '0;
+      for (int a = 0; a < 32; a++) begin
+        if (!model.fail_by_pair[pair][a] || model.assert_cfg[a][7:4] == 0) continue;
+        bits |= model.assert_cfg[a][7:4];
+        xtrig_known_fails++;
       end
-      while (xtrig_open.size() > 0 && pins.cycle > xtrig_open[0].cycle + 9) begin
-        for (int bit_index = 0; bit_index < 4; bit_index++) begin
-          if (!xtrig_open[0].bits[bit_index]) continue;
-          if (xtrig_open[0].seen_pulses[bit_index] == 0) begin
-            fail($sformatf("xtrig: no pulse on bit %0d within 9 cycles of the frame at cycle %0d",
-                           bit_index, xtrig_open[0].cycle));
-          end else if (xtrig_exact && xtrig_open[0].seen_pulses[bit_index] != xtrig_open[0].expected_pulses[bit_index]) begin
-            fail($sformatf("xtrig: %0d pulse cycles on bit %0d for the frame at cycle %0d, expected %0d",
-                           xtrig_open[0].seen_pulses[bit_index], bit_index, xtrig_open[0].cycle,
-                           xtrig_open[0].expected_pulses[bit_index]));
-          end
+      xtrig_add(frame_cycle + XTRIG_SHOW + pair, frame_cycle + XTRIG_SHOW + pair, bits);
+    end
+    foreach (model.fail_open[i]) begin
+      if (model.assert_cfg[model.fail_open[i]][7:4] != 0) xtrig_open_fails++;
+      xtrig_add(frame_cycle + XTRIG_SHOW, frame_cycle + XTRIG_SHOW + model.last_pair(),
+                model.assert_cfg[model.fail_open[i]][7:4]);
+    end
+  endfunction
+
+  // The core performs a disarm in some cycle of its bus transfer. A frame accepted before that
+  // cycle shows its last pulse at most nine cycles later, so a cut is possible until ten cycles
+  // after the transfer ends.
+  function void xtrig_disarm_begin();
+    xtrig_cutting   = 1;
+    xtrig_cut_until = 1 << 40;
+  endfunction
+
+  function void xtrig_disarm_end();
+    xtrig_cut_until = pins.cycle + 10;
+  endfunction
+
+  function void monitor_xtrig();
+    logic [3:0]     seen;
+    logic [3:0]     expected;
+    acu_xtrig_guess first_option;
+    acu_xtrig_guess next[$];
+    bit             keys[string];
+    int             count;
+
+    // A reset that falls in this time step may not have reached the outputs yet.
+    if (pins.rst_n !== 1'b1 && $realtime == core_reset_time) begin
+      foreach (xtrig_run[i]) xtrig_run[i] = 0;
+      return;
+    end
+    for (int i = 0; i < 4; i++) seen[i] = (pins.xtrig_out[i] === 1'b1);
+    if ($isunknown(pins.xtrig_out)) fail($sformatf("xtrig: xtrig_out is %b", pins.xtrig_out));
+
+    // PULSE LENGTHS
+    for (int i = 0; i < 4; i++) begin
+      if (seen[i]) begin
+        xtrig_run[i]++;
+      end else if (xtrig_run[i] > 0) begin
+        if (pins.rst_n === 1'b1) begin
+          xtrig_runs.push_back('{bit_index: i, start: pins.cycle - xtrig_run[i], length: xtrig_run[i]});
+          if (xtrig_shortest == 0 || xtrig_run[i] < xtrig_shortest) xtrig_shortest = xtrig_run[i];
         end
-        void'(xtrig_open.pop_front());
+        xtrig_run[i] = 0;
       end
     end
-  endtask
+
+    // CUTS BY A DISARM
+    if (xtrig_cutting) begin
+      count = xtrig_guesses.size();
+      for (int g = 0; g < count; g++) begin
+        acu_xtrig_guess cut;
+        if (xtrig_guesses[g].cut || xtrig_guesses[g].waiting.size() == 0) continue;
+        cut     = xtrig_guesses[g].copy();
+        cut.cut = 1;
+        cut.waiting.delete();
+        xtrig_guesses.push_back(cut);
+      end
+    end
+
+    // OUTCOMES OF THIS CYCLE
+    // A failure due now shows; one whose window is still open shows now or later.
+    foreach (xtrig_guesses[g]) begin
+      acu_xtrig_guess guess;
+      int             role[$];
+      int             open;
+      guess = xtrig_guesses[g];
+      open  = 0;
+      foreach (guess.waiting[i]) begin
+        if (guess.waiting[i].first > pins.cycle) begin
+          role.push_back(-1);
+        end else if (guess.waiting[i].last <= pins.cycle) begin
+          role.push_back(-2);
+        end else if (open == 8) begin
+          fail("bench: more than eight failures may show in one cycle");
+          role.push_back(-2);
+        end else begin
+          role.push_back(open++);
+        end
+      end
+      for (int choice = 0; choice < (1 << open); choice++) begin
+        acu_xtrig_guess option;
+        xtrig_failure_t later[$];
+        logic [3:0]     hit;
+        logic [3:0]     outputs;
+        hit = '0;
+        foreach (guess.waiting[i]) begin
+          if (role[i] == -2 || (role[i] >= 0 && choice[role[i]])) hit |= guess.waiting[i].bits;
+          else later.push_back(guess.waiting[i]);
+        end
+
+        // An account with one outcome steps in place, which spares a copy in nearly every cycle.
+        option         = (open == 0) ? guess : guess.copy();
+        option.waiting = later;
+        outputs        = option.hold.step(hit);
+        if (first_option == null) begin
+          first_option = option;
+          expected     = outputs;
+        end
+        if (outputs == seen) next.push_back(option);
+      end
+    end
+
+    if (next.size() == 0) begin
+      string detail;
+      detail = "";
+      if (pins.rst_n !== 1'b1) detail = " in reset";
+      if (xtrig_guesses.size() > 1) detail = {detail, $sformatf(", with %0d other accounts open", xtrig_guesses.size() - 1)};
+      fail($sformatf("xtrig: xtrig_out is %b, expected %b%s", seen, expected, detail));
+      for (int i = 0; i < 4; i++) begin
+        if (seen[i] != expected[i]) first_option.hold.remaining[i] = seen[i] ? XTRIG_HOLD - 1 : 0;
+      end
+      next.push_back(first_option);
+    end
+
+    // Once the disarm has surely been performed, no failure that still waits can show.
+    if (xtrig_cutting && pins.cycle >= xtrig_cut_until) begin
+      foreach (next[g]) begin
+        next[g].waiting.delete();
+        next[g].cut = 0;
+      end
+      xtrig_cutting = 0;
+    end
+
+    xtrig_guesses.delete();
+    foreach (next[g]) begin
+      string key;
+      if (next.size() > 1) begin
+        key = next[g].key();
+        if (keys.exists(key)) continue;
+        keys[key] = 1;
+      end
+      xtrig_guesses.push_back(next[g]);
+    end
+    if (xtrig_guesses.size() > XTRIG_ACCOUNTS) begin
+      fail($sformatf("bench: %0d cross-trigger accounts open", xtrig_guesses.size()));
+      xtrig_guesses = xtrig_guesses[0:XTRIG_ACCOUNTS - 1];
+    end
+  endfunction
 
   task monitor_core();
     forever begin
@@ -436,6 +553,15 @@
     repeat (gap - 1) @(negedge pins.clk);
   endtask
 
+  // Drives a frame in the given cycle and takes probe_valid down in the next.
+  task frame_at(longint cycle, logic [127:0] data);
+    while (pins.cycle < cycle) @(negedge pins.clk);
+    if (pins.cycle != cycle) fail($sformatf("bench: cycle %0d has passed", cycle));
+    frame_now(data);
+    @(negedge pins.clk);
+    pins.probe_valid = 1'b0;
+  endtask
+
   task idle(int cycles);
     repeat (cycles) @(negedge pins.clk);
   endtask
@@ -447,7 +573,8 @@
     settle_offsets(1);
     model.reset_core();
     expected.delete();
-    xtrig_open.delete();
+    core_reset_time  = $realtime;
+    xtrig_restart();
     reset_readers();
   endfunction
 

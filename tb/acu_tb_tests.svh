@@ -301,6 +301,10 @@
     $display("workload: %0d frames in %0d cycles, %0d records, %0d words on the trace",
              accepted, last_cycle - first_cycle, records_seen[TRACE], words_seen[TRACE]);
     if (frame_cycles != 4) fail($sformatf("frame_cycles is %0d, expected 4", frame_cycles));
+    $display("FIGURE xtrig_min_pulse_cycles %0d", xtrig_shortest);
+    $display("workload: %0d cross-trigger pulses", xtrig_runs.size());
+    if (xtrig_runs.size() == 0) fail("workload: no cross-trigger pulse");
+    else if (xtrig_shortest < XTRIG_HOLD) fail($sformatf("workload: a cross-trigger pulse of %0d cycles", xtrig_shortest));
     if (model.tight) fail("bench: the workload ran short of free slots in the model");
     check_counters();
     bus_check(ADDR_HIST_STATUS);
@@ -320,7 +324,6 @@
     set_ucode(16, instruction(9, 0, FAIL, FAIL, FAIL, 0, 0));
     set_assertion(8, 32'h100, 0, 4'b0001, 16);
     measure_latency = 1;
-    xtrig_exact     = 1;
 
     gaps = '{4, 24};
     foreach (gaps[g]) begin
@@ -371,12 +374,23 @@
   endtask
 
   // CROSS-TRIGGERS
-  // Each case places waiting attempts in chosen pairs and fails them all on one frame.
-  // Assertions 8 to 14 wait unbounded for bit 9 and then fail; their XTRIG bits differ.
-  task xtrig_case(int assertions[$], int pairs[$]);
+  // Each case places waiting attempts in chosen pairs and fails them on two frames gap cycles
+  // apart. Assertions 8 to 14 wait unbounded for bit 9, which the first frame carries, and 15
+  // for bit 8, which the second carries. Their XTRIG bits differ.
+  task xtrig_setup();
+    int xtrig_bits[8];
+    bit_predicates(0, 17);
+    bit_predicates(NEVER_BIT, NEVER_BIT);
+    setup_fillers(0, 0, 4);
+    set_ucode(20, instruction(9, 0, FAIL, WAIT, FAIL, 0, 0));
+    set_ucode(21, instruction(8, 0, FAIL, WAIT, FAIL, 0, 0));
+    xtrig_bits = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0010, 4'b0000, 4'b0001};
+    for (int i = 0; i < 8; i++) set_assertion(8 + i, 32'(1) << (10 + i), 1, xtrig_bits[i], (i < 7) ? 20 : 21);
+  endtask
+
+  task xtrig_place(int assertions[$], int pairs[$]);
     int order[4];
     order = '{3, 0, 1, 2};
-    rearm();
     foreach (order[o]) begin
       foreach (assertions[i]) begin
         if (pairs[i] != order[o]) continue;
@@ -388,44 +402,154 @@
         end
       end
     end
-    send_frame(bits_frame(32'h200), 4);
-    send_frame(bits_frame(32'h0), 30);
+  endtask
+
+  // Compares the pulses seen since run index first, in order of start and bit, with a list of
+  // {bit, start, length}, where start counts from the given cycle.
+  function void check_pulses(string name, int first, longint base, int pulses[$]);
+    xtrig_run_t seen[$];
+    string      seen_text;
+    string      expected_text;
+    for (int i = first; i < xtrig_runs.size(); i++) seen.push_back(xtrig_runs[i]);
+    seen.sort() with (item.start * 4 + item.bit_index);
+    seen_text = "";
+    foreach (seen[i]) begin
+      seen_text = {seen_text, $sformatf(" %0d@%0d+%0d", seen[i].bit_index, seen[i].start - base, seen[i].length)};
+    end
+    expected_text = "";
+    for (int i = 0; i + 2 < pulses.size(); i += 3) begin
+      expected_text = {expected_text, $sformatf(" %0d@%0d+%0d", pulses[i], pulses[i + 1], pulses[i + 2])};
+    end
+    if (seen_text != expected_text) begin
+      fail($sformatf("xtrig: %s: pulses (bit@start+length)%s, expected%s", name, seen_text, expected_text));
+    end
+  endfunction
+
+  task xtrig_case(string name, int assertions[$], int pairs[$], int pulses[$], int gap = 4);
+    int     first;
+    longint base;
+    rearm();
+    xtrig_place(assertions, pairs);
+    first = xtrig_runs.size();
+    send_frame(bits_frame(32'h200), gap);
+    base = frames[frames.size() - 1].cycle;
+    send_frame(bits_frame(32'h100), 30);
     drain(200);
+    check_pulses(name, first, base, pulses);
+  endtask
+
+  // CORE RESET IN MID-PULSE
+  // rst_n falls for the minimum length while bits 0 and 1 are high with cycles of their hold
+  // left. The outputs must fall with it and stay low after the release, and the configuration
+  // that the reset cleared is then written again for a new failure.
+  task xtrig_reset_case();
+    longint base;
+    rearm();
+    xtrig_place('{8, 9}, '{0, 2});
+    send_frame(bits_frame(32'h200), 1);
+    base = frames[frames.size() - 1].cycle;
+    while (pins.cycle < base + 8) @(negedge pins.clk);
+    if (pins.xtrig_out !== 4'b0011) fail($sformatf("xtrig: xtrig_out is %b before the core reset, expected 0011", pins.xtrig_out));
+    #3;
+    fork
+      core_reset(4 * clk_period);
+      begin
+        #0.5;
+        if (pins.xtrig_out !== 4'b0000) fail($sformatf("xtrig: xtrig_out is %b 0.5 ns after rst_n fell", pins.xtrig_out));
+      end
+    join
+    @(negedge pins.clk);
+    if (pins.xtrig_out !== 4'b0000) fail($sformatf("xtrig: xtrig_out is %b in the first cycle after the core reset", pins.xtrig_out));
+    xtrig_setup();
+    arm();
+    calibrate();
+    xtrig_case("single failure after a core reset", '{8}, '{0}, '{0, 6, 4});
+  endtask
+
+  // DISARM IN MID-PULSE
+  // The disarm is an aligned write, so it reaches the core in the same cycle D after its base in
+  // every round, and the frame that fails assertion 8 in pair 0 moves across D one offset at a
+  // time. Where the failure survives the disarm its pulse must last four cycles, and otherwise
+  // there must be none, with a single change between the two. A frame on the pins in D or later
+  // is ignored, and a pulse that has begun is never removed, so the first offset without a pulse
+  // lies between D - 6 and D. The seven offsets before it therefore include D - 7, whose pulse
+  // begins in the cycle before the disarm and still has three cycles of its hold to run.
+  localparam int DISARM_FIRST = 9;
+  localparam int DISARM_LAST  = 22;
+
+  task xtrig_disarm_case();
+    string outcome;
+    int    kept;
+    int    absent;
+    loose_records = 1;
+    outcome       = "";
+    kept          = 0;
+    absent        = 0;
+    for (int offset = DISARM_FIRST; offset <= DISARM_LAST; offset++) begin
+      int          first;
+      longint      base;
+      int          ticket;
+      logic [31:0] unused;
+      bit          error;
+      rearm();
+      xtrig_place('{8}, '{0});
+      first = xtrig_runs.size();
+      xtrig_disarm_begin();
+      post_aligned(ADDR_CTRL, CTRL_TRACE_EN, base, ticket);
+      frame_at(base + offset, bits_frame(32'h200));
+      bus_wait(ticket, unused, error);
+      model.write(ADDR_CTRL, CTRL_TRACE_EN);
+      xtrig_disarm_end();
+      idle(20);
+      expected.delete();
+      if (xtrig_runs.size() > first) begin
+        outcome = {outcome, "1"};
+        if (absent > 0) fail($sformatf("xtrig: a pulse at offset %0d after an absent one (%s)", offset, outcome));
+        kept++;
+      end else begin
+        outcome = {outcome, "0"};
+        absent++;
+      end
+    end
+    loose_records = 0;
+    if (kept < 7 || absent < 2) fail($sformatf("xtrig: disarm offsets %0d to %0d gave %s, expected seven pulses, then two or more absent",
+                                                  DISARM_FIRST, DISARM_LAST, outcome));
+    $display("xtrig: disarm at offsets %0d to %0d, pulses %s", DISARM_FIRST, DISARM_LAST, outcome);
   endtask
 
   task test_xtrig();
-    int xtrig_bits[7];
     int last;
     power_on();
-    bit_predicates(0, 16);
-    bit_predicates(NEVER_BIT, NEVER_BIT);
-    setup_fillers(0, 0, 4);
-    set_ucode(20, instruction(9, 0, FAIL, WAIT, FAIL, 0, 0));
-    xtrig_bits = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0010, 4'b0000};
-    for (int i = 0; i < 7; i++) set_assertion(8 + i, 32'(1) << (10 + i), 1, xtrig_bits[i], 20);
-    xtrig_exact = 1;
-
+    xtrig_setup();
     last = model.last_pair();
 
-    // one cycle: two failures on bit 0, one pulse
-    xtrig_case('{8, 12}, '{last, last});
-    // consecutive pairs on one bit: a pulse two cycles long
-    xtrig_case('{9, 13}, '{last - 1, last});
-    // every pair its own bit
-    xtrig_case('{8, 9, 10, 11}, '{0, 1, 2, last});
-    // pairs 0 and 2 on bit 1 give two pulses; assertion 14 has no XTRIG bit
-    xtrig_case('{9, 13, 14}, '{0, 2, 1});
+    // ONE FRAME
+    xtrig_case("single failure", '{8}, '{0}, '{0, 6, 4});
+    xtrig_case("two failures in one cycle", '{8, 12}, '{last, last}, '{0, 6 + last, 4, 1, 6 + last, 4});
+    xtrig_case("pairs one cycle apart", '{9, 13}, '{last - 1, last}, '{1, 5 + last, 5});
+    xtrig_case("pairs two cycles apart, no XTRIG bits", '{9, 13, 14}, '{0, 2, 1}, '{1, 6, 6});
+    xtrig_case("every pair its own bit", '{8, 9, 10, 11}, '{0, 1, 2, last},
+               '{0, 6, 4, 1, 7, 4, 2, 8, 4, 3, 6 + last, 4});
+    xtrig_case("all four bits", '{8, 9, 10, 11}, '{1, 1, 1, 1}, '{0, 7, 4, 1, 7, 4, 2, 7, 4, 3, 7, 4});
+
+    // TWO FRAMES
+    xtrig_case("two cycles apart", '{8, 15}, '{2, 0}, '{0, 8, 6});
+    xtrig_case("three cycles apart", '{8, 15}, '{1, 0}, '{0, 7, 7});
+    xtrig_case("four cycles apart", '{8, 15}, '{0, 0}, '{0, 6, 8});
+    xtrig_case("five cycles apart", '{8, 15}, '{0, 1}, '{0, 6, 4, 0, 11, 4});
+    xtrig_case("five cycles apart, frames five apart", '{8, 15}, '{0, 0}, '{0, 6, 4, 0, 11, 4}, 5);
 
     // failures on back-to-back frames, whose windows overlap
-    xtrig_exact = 0;
     rearm();
     send_frame(bits_frame(32'h400), 4);
     send_frame(bits_frame(32'h0A00), 4);
     send_frame(bits_frame(32'h0200), 4);
     send_frame(bits_frame(32'h0), 30);
     drain(200);
-    if (xtrig_pulses == 0) fail("xtrig: no pulse seen");
-    $display("xtrig: %0d pulse cycles", xtrig_pulses);
+
+    xtrig_disarm_case();
+    xtrig_reset_case();
+    $display("xtrig: %0d pulses", xtrig_runs.size());
 
     // PREDICATE OPERATIONS
     // Predicate 16 + p compares field p with 0x1230 by operation p % 4, through mask 0xFFF0
@@ -1132,18 +1256,8 @@
   // when the increment comes in or before the clear's cycle and 1 when it comes after, and a
   // reading above 1 means that an increment won over the clear. The offsets run across the
   // turn from 0 to 1, so one of them meets the clear in its own cycle.
-  localparam int CLEAR_WAIT   = 8;
   localparam int FIRST_OFFSET = 14;
   localparam int LAST_OFFSET  = 34;
-
-  // Drives a frame in the given cycle and takes probe_valid down in the next.
-  task frame_at(longint cycle, logic [127:0] data);
-    while (pins.cycle < cycle) @(negedge pins.clk);
-    if (pins.cycle != cycle) fail($sformatf("bench: cycle %0d has passed", cycle));
-    frame_now(data);
-    @(negedge pins.clk);
-    pins.probe_valid = 1'b0;
-  endtask
 
   task clear_at_offset(bit drop, int offset, output int reading);
     logic [15:0] address;
@@ -1152,16 +1266,7 @@
     logic [31:0] value;
     bit          error;
     address = drop ? ADDR_ASSERT + 16'(16 * 7 + 8) : ADDR_OVERRUNS;
-    while (bus_done != bus_posted) @(negedge pins.hclk);
-    do @(negedge pins.hclk); while (pins.hclk_cycle % 2 != 0);
-    base = pins.cycle;
-
-    // The bus process takes the request at the next falling edge and presents the address
-    // phase at the one after, so hready rises CLEAR_WAIT + 2 falling edges after the base.
-    @(posedge pins.hclk);
-    #2;
-    other_wait = CLEAR_WAIT;
-    ticket     = bus_post(1, address, '0, 3'd2);
+    post_aligned(address, '0, base, ticket);
 
     // One increment before the clear, and the one at the offset. An overrun is counted in the
     // cycle after its frame, and a drop eight cycles after the frame that triggers it.
@@ -1307,8 +1412,9 @@
     // FIFO FULL
     // trace_ready is held low for 2,000 cycles at four records a frame. Records wait in their
     // slots, new attempts are dropped and counted, and a failure still freezes the history and
-    // pulses its cross-triggers.
-    xtrig_exact = 1;
+    // pulses its cross-triggers. An empty frame first lets the model take its slot map as the
+    // block's again, so that the pair of the failing slot is known.
+    send_frame(bits_frame(32'h0), 20);
     send_frame(bits_frame(32'h10), 8);
     loose_records        = 1;
     model.report_blocked = 1;
