@@ -25,9 +25,3 @@ set repair_options {-area_per_period 20}
 # margin (RSZ-9495). In release 1.0 that gave 334 of the 494 hold buffers,
 # after the router had reported no hold violation.
 set hold_options {-hold_missed_only}
-
-# METAL-ONLY ROUTING
-# laypnr's detailed router cures antenna violations at the end of a route
-# and may put diodes where fill stands. A change in the metal layers alone
-# lets it use metal bridges only.
-set metal_only_route_options {-bridge_antennas}

@@ -25,25 +25,6 @@ $(SYNTH_NETLIST): tools/synth.tcl $(CELL_LISTS) $(FUNC_SDC) $(RTL_FILES)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/acu_cells.txt
 
-# ECO SYNTHESIS
-# The patched RTL as a whole, which the ECO's sign-off compares with its
-# layout, and the new unit alone in the cells of a spare set, which the
-# ECO builds from spares.
-$(XTRIG_SYNTH_NETLIST): tools/synth.tcl $(CELL_LISTS) $(FUNC_SDC) $(XTRIG_SRC)/patched
-	rm -rf $(XTRIG_SYNTH_DIR)
-	mkdir -p $(XTRIG_SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(XTRIG_SYNTH_DIR) $(CELL_LISTS) $(FUNC_SDC) $(XTRIG_RTL) \
-	    > $(XTRIG_SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(XTRIG_SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|PROOF-001' $(XTRIG_SYNTH_DIR)/synth.log
-	cat $(XTRIG_SYNTH_DIR)/acu_cells.txt
-
-$(XTRIG_CONE): tools/eco_synth.tcl $(XTRIG_SRC)/patched
-	rm -rf $(dir $@)
-	mkdir -p $(dir $@)
-	$(SYNTH) tools/eco_synth.tcl $(dir $@) $(XTRIG_CONE_TOP) "$(SPARE_CELLS)" $(XTRIG_SRC)/rtl/$(XTRIG_CONE_TOP).sv \
-	    > $(dir $@)synth.log 2>&1 || { tail -n 20 $(dir $@)synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|PROOF-001' $(dir $@)synth.log
-
 # EQUIVALENCE
 equiv-synth: $(SYNTH_NETLIST)
 	tclsh tools/equiv.tcl synth $(SYNTH_DIR) $(SYNTH_NETLIST)
