@@ -34,7 +34,6 @@ include flow/flow.mk
 include checks/checks.mk
 include checks/sram_slew.mk
 include checks/growth.mk
-include eco/xtrig.mk
 
 include tools/tools.mk
 
@@ -54,20 +53,17 @@ check-cells-synth: $(SYNTH_NETLIST) $(APPROVED_CELLS)
 equiv: equiv-synth $(if $(PLACED_NETLIST),equiv-placed)
 
 # LANDING CHECKS
-# The function checks, those of the ECO on its patched copy, then the flow
-# through detailed placement with its equivalence proof, the early
-# constraint run on the placed DEF and the floorplan check.
+# The function checks, then the flow through detailed placement with its
+# equivalence proof, the early constraint run on the placed DEF and the
+# floorplan check.
 SIGNOFF_CONFIG := signoff/acu.toml
 
-.PHONY: ci ci-function ci-xtrig ci-layout early
+.PHONY: ci ci-function ci-layout early
 
-ci: ci-function ci-xtrig ci-layout
+ci: ci-function ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
-
-ci-xtrig: xtrig_src
-	signoff run $(XTRIG_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/xtrig_function
 
 ci-layout: place equiv floorplan_check early
 
@@ -75,41 +71,35 @@ early: $(LAYOUT_DIR)/6_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_detail_place.def -j $(THREADS) --out build/signoff/early
 
 # SIGN-OFF
-# Rebuilds release 1.1 to GDS and the ECO of release 1.2 on it, with the
-# views of both layouts, runs the sign-off command on both configurations,
-# then the project's own checks on each layout: the scan shift through
-# every chain, the four-state reset run, the testbench's bus and latency
-# runs on the routed netlist, clock skew, insertion delay and clock-pin
-# slew, global-route overflow, the floorplan and scan targets, the slew at
-# the SRAM inputs, the timing exceptions' counts, and the views against
-# sign-off. The hand-off views in build/views are release 1.2's.
-# Every run and check goes ahead, and the target fails if any failed.
+# Rebuilds the layout to GDS with its hand-off views, runs the sign-off
+# command, then the project's own checks on the final layout: the scan
+# shift through every chain, the four-state reset run, the testbench's bus,
+# latency and cross-trigger runs on the routed netlist, clock skew,
+# insertion delay and clock-pin slew, global-route overflow, the floorplan
+# and scan targets, the slew at the SRAM inputs, the timing exceptions'
+# counts, and the views against sign-off. Every run and check goes ahead,
+# and the target fails if any failed.
 OWN_CHECKS := scan_shift xprop bench_netlist clock_report sram_pin_slew route_overflow floorplan_check exceptions views_check
-BASE_VIEWS_DIR := build/views-1.1
-
-.PHONY: signoff base_views base_checks
-base_views: gds
-	$(MAKE) --no-print-directory views VIEWS_DIR=$(BASE_VIEWS_DIR)
-
-base_checks:
-	failed=""; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) XPROP_NETLIST=$(FINAL_NETLIST) \
-	        BENCH_NETLIST=$(FINAL_NETLIST) BENCH_TESTS="bus latency" VIEWS_DIR=$(BASE_VIEWS_DIR) \
-	        || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "own checks failed on the release 1.1 layout:$$failed"; exit 1; fi; \
-	echo "own checks passed on the release 1.1 layout: $(OWN_CHECKS)"
 
 # The layout repeats exactly only at a fixed thread count, so the sign-off
 # command's own jobs are set apart from THREADS.
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: base_views xtrig_views xtrig_synth
+.PHONY: signoff own_checks
+
+own_checks:
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) XPROP_NETLIST=$(FINAL_NETLIST) \
+	        BENCH_NETLIST=$(FINAL_NETLIST) BENCH_TESTS="bus latency xtrig" \
+	        || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+signoff: views synth
 	failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed acu"; \
-	signoff run $(XTRIG_CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed acu_xtrig"; \
-	$(MAKE) --no-print-directory base_checks || failed="$$failed base_checks"; \
-	$(MAKE) --no-print-directory xtrig_checks || failed="$$failed xtrig_checks"; \
+	$(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both configurations and every own check passed"
+	echo "signoff: the sign-off command and every own check passed"

@@ -13,6 +13,7 @@
     "rtl/acu_alloc.sv",
     "rtl/acu_group.sv",
     "rtl/acu_threads.sv",
+    "rtl/acu_xtrig_hold.sv",
     "rtl/acu_report.sv",
     "rtl/acu_ahb.sv",
     "rtl/acu_regs.sv",

@@ -4,7 +4,6 @@ set tree_options {}
 set tie_options {}
 set repair_options {}
 set hold_options {}
-set metal_only_route_options {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     source $::env(LAYOUT_HOOKS)
 }

@@ -79,3 +79,8 @@ reason = "held in hclk until the acknowledge returns, and captured in clk only o
 scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
 reason = "held in clk until the next request, and read in hclk only on a new synchronized acknowledge toggle"
+
+# GOALS
+[[goal]]
+figure = "bench_xtrig_min_pulse_cycles"
+min = 4
