@@ -10,6 +10,14 @@
 # clusters it came at 6.14 ns on the same placement.
 set tree_options {-max_skew 0.15 -may_skew 0 -sink_clustering_size 24 -sink_clustering_max_diameter 120}
 
+# The hub and hclk trees aim at 0.5 ns of slew at their registers. Left to
+# the library's 1.5 ns, the hub tree took 11 to 15 levels and its latest
+# register came 6.66 ns after the pin at ss on the release 1.3 placement,
+# against 5.32 ns with this aim at the tree stage. The trees behind the
+# clock gates keep the default, which gave them sharper edges at their
+# leaf buffers (0.49 against 0.71 ns at ss).
+set hub_tree_options {-max_slew 0.5}
+
 # TIE CELLS
 # The SRAM pin drivers are under dont_touch, and their constant inputs get
 # tie cells of their own only with this option.
