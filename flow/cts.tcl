@@ -74,10 +74,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # CLK TRUNK
-# The trunk runs east from the clk pin along the middle of the strip to the
-# hub under the record FIFO. Its first buffer stands at the pin, and the
-# others divide the way to the hub into stages of at most 800 um, which a
-# clkbuf_16 drives on the double-width rule with little wire delay.
+# The trunk runs east from the clk pin along the middle of the strip to
+# the hub under the record FIFO, then turns south to the mean height of
+# the registers, where the hub tree starts. Ending at the pin's height, it
+# left the tree's root 420 um further south, and that jog cost 0.5 ns at
+# ss. Its first buffer stands at the pin, and the others divide the way
+# into stages of at most 800 um, which a clkbuf_16 drives on the
+# double-width rule with little wire delay.
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set trunk_y [microns [expr {([[$clock_pin getBBox] yMin] + [[$clock_pin getBBox] yMax]) / 2}]]
 foreach inst [$block getInsts] {
@@ -88,19 +91,37 @@ foreach inst [$block getInsts] {
 set hub_x [microns [expr {([$fifo_box xMin] + [$fifo_box xMax]) / 2}]]
 set pin_x [expr {[microns [[$clock_pin getBBox] xMax]] + 15.0}]
 
-set trunk_stages [expr {int(ceil(($hub_x - $pin_x) / 800.0))}]
+set register_y 0.0
+set registers 0
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$clock getAvgXY] found x y
+    set register_y [expr {$register_y + [microns $y]}]
+    incr registers
+}
+set hub_y [expr {$register_y / $registers}]
+
+set turn [expr {abs($trunk_y - $hub_y)}]
+set length [expr {$hub_x - $pin_x + $turn}]
+set trunk_stages [expr {int(ceil($length / 800.0))}]
 set trunk_buffers {}
 for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
-    set x [expr {$hub_x - $stage * ($hub_x - $pin_x) / $trunk_stages}]
+    set way [expr {$stage * $length / $trunk_stages}]
+    if {$way <= $turn} {
+        set location [list $hub_x [expr {$hub_y + ($trunk_y > $hub_y ? $way : -$way)}]]
+    } else {
+        set location [list [expr {$hub_x - ($way - $turn)}] $trunk_y]
+    }
     lappend trunk_buffers [insert_buffer -net clk -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-        -location [list $x $trunk_y] -buffer_name clock_trunk -net_name clock_trunk]
+        -location $location -buffer_name clock_trunk -net_name clock_trunk]
 }
 set hub_buffer [lindex $trunk_buffers 0]
 set clock_nets [list clk]
 foreach buffer [lrange $trunk_buffers 1 end] {
     lappend clock_nets [[[$buffer findITerm X] getNet] getName]
 }
-puts "cts: [llength $trunk_buffers] trunk buffers from the clk pin to the hub at x $hub_x um"
+puts [format "cts: %d trunk buffers from the clk pin to the hub at %.0f %.0f um" [llength $trunk_buffers] $hub_x $hub_y]
 
 set hub_net [[[$hub_buffer findITerm X] getNet] getName]
 
@@ -125,7 +146,7 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $buffers -apply_ndr none {*}$tree_options
 clock_tree_synthesis -clk_nets [list $hub_net hclk] -buf_list $buffers \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 -apply_ndr root_only {*}$tree_options
+    -root_buf sky130_fd_sc_hd__clkbuf_16 -apply_ndr root_only {*}$tree_options {*}$hub_tree_options
 report_cts
 
 # LEGALIZE

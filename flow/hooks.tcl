@@ -1,6 +1,7 @@
 # Options that only the router in use takes come from the tool folder, and
 # are left out when LAYOUT_HOOKS is empty.
 set tree_options {}
+set hub_tree_options {}
 set tie_options {}
 set repair_options {}
 set hold_options {}
