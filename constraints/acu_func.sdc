@@ -25,14 +25,25 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set bus [at_mean_arrival hclk]
 
+# Where the layout flow sets ACU_PORT_HOLD_MARGIN, every data input arrives
+# that much earlier at its hold check, so that repair leaves the inputs
+# that margin above sign-off's check. The flow measures the input delays
+# from the register nearest the mean clock arrival of its own tree, which
+# differed from sign-off's by up to 40 ps at ff, and a chain head behind a
+# clock gate then kept only 14 ps of hold.
+set input_min 0.0
+if {[info exists ::env(ACU_PORT_HOLD_MARGIN)]} {
+    set input_min [expr {-$::env(ACU_PORT_HOLD_MARGIN)}]
+}
+
 # PROBE, SOUTH
 set probe_inputs [get_ports {probe_valid probe_data[*]}]
 set_input_delay {*}$core -max 5.3 $probe_inputs
-set_input_delay {*}$core -min 0.0 $probe_inputs
+set_input_delay {*}$core -min $input_min $probe_inputs
 
 # TRACE STREAM AND CROSS-TRIGGERS, NORTH
 set_input_delay {*}$core -max 6.0 [get_ports trace_ready]
-set_input_delay {*}$core -min 0.0 [get_ports trace_ready]
+set_input_delay {*}$core -min $input_min [get_ports trace_ready]
 
 set trace_outputs [get_ports {trace_valid trace_data[*]}]
 set_output_delay {*}$core -max 6.0 $trace_outputs
@@ -45,18 +56,18 @@ set_output_delay {*}$core -min 0.0 [get_ports {xtrig_out[*]}]
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_input_delay {*}$bus -max 9.0 $ahb_inputs
-set_input_delay {*}$bus -min 0.0 $ahb_inputs
+set_input_delay {*}$bus -min $input_min $ahb_inputs
 set_output_delay {*}$bus -max 9.0 $ahb_outputs
 set_output_delay {*}$bus -min 0.0 $ahb_outputs
 
 # TEST, WEST
 # Chain 0 holds the hclk registers and chains 1 to 7 the clk registers.
 set_input_delay {*}$core -max 5.333 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set_input_delay {*}$core -min $input_min [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_output_delay {*}$core -max 5.333 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_input_delay {*}$bus -max 8.0 [get_ports {scan_in[0]}]
-set_input_delay {*}$bus -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$bus -min $input_min [get_ports {scan_in[0]}]
 set_output_delay {*}$bus -max 8.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[0]}]
 

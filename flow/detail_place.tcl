@@ -19,6 +19,9 @@ buffer_ports
 # SPARE CELLS
 source flow/spares.tcl
 
+# RESET TREE
+source flow/reset_tree.tcl
+
 # REPAIR
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement

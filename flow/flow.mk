@@ -18,7 +18,10 @@ OPENROAD ?= openroad
 PLACED_NETLIST := $(LAYOUT_DIR)/6_detail_place.v
 
 # The constraints leave scan_en and test_mode free under ACU_TEST_PORTS_FREE,
-# so that repair buffers scan_en and sees the shift paths.
+# so that repair buffers scan_en and sees the shift paths. The stages also
+# give the data inputs PORT_HOLD_MARGIN of extra hold, which the checks
+# leave out.
+PORT_HOLD_MARGIN ?= 0.06
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SETUP_DIR=$(SETUP_DIR) \
 	SRAM_LIB_DIR=$(LAYOUT_DIR)/lib LAYOUT_HOOKS=$(LAYOUT_HOOKS) ACU_TEST_PORTS_FREE=1
@@ -40,7 +43,7 @@ $(foreach macro,$(MACROS),$(LAYOUT_DIR)/lib/$(macro)_TT_1p8V_25C.lib) &: flow/sr
 # stage fails, and counts the cells of its DEF against the approved list.
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
-	$(LAYOUT_ENV) $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
+	$(LAYOUT_ENV) ACU_PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) $(LAYOUT) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
 		|| { tail -n 30 $(LAYOUT_DIR)/$(2).log; exit 1; }
 	$(call check_cells,$(LAYOUT_DIR)/$(2).def)
 endef
@@ -54,13 +57,13 @@ $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorplan
 $(LAYOUT_DIR)/3_scan_swap.odb: flow/scan_swap.tcl flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_pdn.odb
 	$(call layout_stage,flow/scan_swap.tcl,3_scan_swap)
 
-$(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_scan_swap.odb
+$(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl flow/reset_net.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_scan_swap.odb
 	$(call layout_stage,flow/global_place.tcl,4_global_place)
 
 $(LAYOUT_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_global_place.odb
 	$(call layout_stage,flow/scan_stitch.tcl,5_scan_stitch)
 
-$(LAYOUT_DIR)/6_detail_place.odb: flow/detail_place.tcl flow/spares.tcl flow/hooks.tcl $$(LAYOUT_HOOKS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_scan_stitch.odb
+$(LAYOUT_DIR)/6_detail_place.odb: flow/detail_place.tcl flow/spares.tcl flow/reset_tree.tcl flow/reset_net.tcl flow/hooks.tcl $$(LAYOUT_HOOKS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_scan_stitch.odb
 	$(call layout_stage,flow/detail_place.tcl,6_detail_place)
 
 $(PLACED_NETLIST): $(LAYOUT_DIR)/6_detail_place.odb

@@ -33,6 +33,51 @@ foreach inst [$block getInsts] {
         [expr {min([$core yMax], [$box yMax] + $edge) / double($dbu)}]]
 }
 
+# WIRE-DENSE LOGIC
+# Two structures gather many wires in little area, and global routing
+# overflowed where they sat. The assertion configuration registers feed
+# the 32-way AND-OR trees that select one assertion's start PC,
+# cross-trigger bits and flags for the spawn and report units and the bus
+# read. The key registers of each group feed the merge compares of all its
+# slots, about 5,800 XORs, which gather at the allocator in the hub. Every
+# cell between those registers and the next registers gets one site on
+# each side, which spreads each structure over more area.
+proc logic_after {pattern} {
+    set cells [dict create]
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set output [$inst findITerm Q]
+        if {[string match $pattern [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $cells [$load getName]]} continue
+            if {[$load findITerm CLK] ne "NULL" || [[$load getMaster] isBlock]} continue
+            dict set cells [$load getName] 1
+            foreach pin [$load getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                    lappend nets [$pin getNet]
+                }
+            }
+        }
+    }
+    return [dict keys $cells]
+}
+set dense_cells [lsort -unique [concat [logic_after u_regs.g_assertion*] [logic_after u_threads.g_group*key_data*]]]
+set_placement_padding -instances $dense_cells -left 1 -right 1
+puts "global_place: one site of padding on [llength $dense_cells] cells of wire-dense logic"
+
+# RESET NET
+# The core reset gets a planned tree once the registers are placed, so the
+# repair inside timing-driven placement must leave its net alone.
+source flow/reset_net.tcl
+[reset_sync_net u_core_reset_sync] setDoNotTouch 1
+
 # GLOBAL PLACEMENT
 # The groups draw toward the hub rather than their SRAMs, so the logic
 # gathers in the middle of the strip. At a density of 0.45 it filled the
