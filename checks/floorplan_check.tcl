@@ -631,6 +631,7 @@ result [expr {$reached == [dict size $domain] && $widest <= 64}] "scan enable tr
 # must have its own. The FIFO side is measured from the mean of the pins
 # on the macro edge that holds most of them.
 set spare_wire 300.0
+set north_port_pattern {^(trace_|xtrig_)}
 
 proc centroid {points} {
     set x 0.0
@@ -643,7 +644,7 @@ proc centroid {points} {
 }
 
 # A spare whose output drives an input has been taken into the logic by
-# an ECO. It leaves the count and the tie rule below.
+# an ECO. It leaves the free count and the tie rule below.
 proc drives_logic {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -656,19 +657,28 @@ proc drives_logic {inst} {
     return 0
 }
 
+proc center {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 set registers [dict create]
 set spares {}
+set used_spares {}
+set spare_gates {}
 set spare_ties {}
-set used_spares 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set box [$inst getBBox]
-    set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set point [center $inst]
     if {[string match spare_* $name]} {
-        if {[regexp {__conb_} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {__conb_} $master]} {
             lappend spare_ties $inst
-        } elseif {[drives_logic $inst] && ![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
-            incr used_spares
+        } elseif {[regexp {__sdlclkp_} $master]} {
+            lappend spare_gates [list $inst {*}$point]
+        } elseif {[drives_logic $inst]} {
+            lappend used_spares $inst
         } else {
             lappend spares [list $inst {*}$point]
         }
@@ -682,8 +692,89 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A spare clock gate always drives its own flop, so it is used once that
+# flop is.
+foreach gate $spare_gates {
+    set net [[[lindex $gate 0] findITerm GCLK] getNet]
+    set taken 0
+    if {$net ne "NULL"} {
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [lsearch -exact $used_spares [$load getInst]] >= 0} {
+                set taken 1
+            }
+        }
+    }
+    if {$taken} {
+        lappend used_spares [lindex $gate 0]
+    } else {
+        lappend spares $gate
+    }
+}
+
+# Spares by set, from names of the form spare_<set>_<kind>_<n>
+set free_by_set [dict create]
+set used_by_set [dict create]
+foreach spare $spares {
+    dict incr free_by_set [regsub {^spare_(.+)_[^_]+_\d+$} [[lindex $spare 0] getName] {\1}]
+}
+foreach inst $used_spares {
+    dict incr used_by_set [regsub {^spare_(.+)_[^_]+_\d+$} [$inst getName] {\1}]
+}
+set set_names [lsort -unique [concat [dict keys $free_by_set] [dict keys $used_by_set]]]
+
+# NORTH PORT REGISTERS
+# The first register behind each trace and cross-trigger output. Repair
+# may have put buffers or inverter pairs between them, so the walk passes
+# any cell with a single input.
+proc port_register {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[$driver findITerm CLK] ne "NULL"} {
+            return $driver
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+set north_ports 0
+set port_registers [dict create]
+set open_ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![regexp $north_port_pattern [$bterm getName]]} continue
+    incr north_ports
+    set register [port_register [$bterm getNet]]
+    if {$register eq ""} {
+        lappend open_ports [$bterm getName]
+        continue
+    }
+    dict set port_registers $register 1
+}
+foreach register [dict keys $port_registers] {
+    dict lappend registers north_ports [center $register]
+}
+result [expr {$north_ports > 0 && [llength $open_ports] == 0}] "north port registers" \
+    "$north_ports outputs match $north_port_pattern, [dict size $port_registers] registers behind them, [llength $open_ports] outputs without one [lrange $open_ports 0 2]"
+
 set targets {}
-foreach region {group0 group1 group2 group3 group4 group5 hub regs probe report ahb} {
+foreach region {group0 group1 group2 group3 group4 group5 hub regs probe report ahb north_ports} {
     if {![dict exists $registers $region]} {
         lappend targets $region "" ""
         continue
@@ -738,15 +829,30 @@ if {$fifo_edge eq ""} {
     lappend targets fifo {*}[centroid [dict get $fifo_pins $fifo_edge]]
 }
 
+# A set counts for the region or part of its name. An undivided region
+# also takes the sets of its parts and a part the set of its region, since
+# the flow divided the regions on the placement before legalization.
+# Every region or part needs a set of its own as well as a free spare
+# within the short wire, because a near set of another region may be used
+# up by the time a fix needs it.
 foreach {label x y} $targets {
-    set named 0
+    set set_count 0
+    set free 0
+    set used 0
+    foreach set_name $set_names {
+        if {$set_name ne $label && ![string match ${label}_* $set_name] && ![string match ${set_name}_* $label]} continue
+        incr set_count
+        if {[dict exists $free_by_set $set_name]} {
+            incr free [dict get $free_by_set $set_name]
+        }
+        if {[dict exists $used_by_set $set_name]} {
+            incr used [dict get $used_by_set $set_name]
+        }
+    }
     set near 0
     set nearest ""
     foreach spare $spares {
         lassign $spare inst spare_x spare_y
-        if {[string match spare_${label}_* [$inst getName]]} {
-            incr named
-        }
         if {$x eq ""} continue
         set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
         if {$distance <= $spare_wire} {
@@ -760,8 +866,9 @@ foreach {label x y} $targets {
         result 0 "spares $label" "no registers or pins to measure from"
         continue
     }
-    result [expr {$near > 0}] "spares $label" [format "%d by name, %d within %.0f um of (%.1f, %.1f), nearest %s" \
-        $named $near $spare_wire $x $y [expr {$nearest eq "" ? "none" : [format "%.1f um" $nearest]}]]
+    result [expr {$near > 0 && $set_count > 0}] "spares $label" \
+        [format "sets %d, free %d, used %d, nearest free spare %s from (%.1f, %.1f), %d free within %.0f um" \
+        $set_count $free $used [expr {$nearest eq "" ? "none" : [format "%.1f um" $nearest]}] $x $y $near $spare_wire]
 }
 
 # Every input of a spare but its clock hangs on a spare tie cell, a reset
@@ -801,7 +908,7 @@ foreach spare $spares {
     }
 }
 result [expr {[llength $spares] > 0 && [llength $loose] == 0}] "spare ties" \
-    "[llength $spares] spares, $used_spares in use, [llength $spare_ties] tie cells, [llength $loose] faults [lrange $loose 0 2]"
+    "[llength $spares] free spares, [llength $used_spares] in use, [llength $spare_ties] tie cells, [llength $loose] faults [lrange $loose 0 2]"
 
 # PLACEMENT
 set unplaced 0

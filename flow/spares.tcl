@@ -36,6 +36,58 @@ foreach inst [$block getInsts] {
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# NORTH PORT REGISTERS
+# The registers that drive the trace and cross-trigger outputs, found from
+# each port back through the single-input cells, the port buffers among
+# them. A port that reaches logic or an input instead stops the stage,
+# since the region would then lose a register without notice.
+proc port_register {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[$driver findITerm CLK] ne "NULL"} {
+            return $driver
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(trace_|xtrig_)} [$bterm getName]]} continue
+    set register [port_register [$bterm getNet]]
+    if {$register eq ""} {
+        error "spares: no register behind output [$bterm getName]"
+    }
+    dict set port_registers $register 1
+}
+if {[dict size $port_registers] == 0} {
+    error "spares: no trace_ or xtrig_ output ports"
+}
+foreach register [dict keys $port_registers] {
+    set box [$register getBBox]
+    dict lappend registers north_ports [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+puts "spares: [dict size $port_registers] registers behind the trace and cross-trigger outputs"
+
 # TARGETS
 proc centroid {points} {
     set x 0.0
@@ -85,7 +137,7 @@ proc spare_targets {points wire} {
 set core_clock [[$block findBTerm clk] getNet]
 set bus_clock [[$block findBTerm hclk] getNet]
 set sets {}
-foreach region {group0 group1 group2 group3 group4 group5 hub regs probe report ahb} {
+foreach region {group0 group1 group2 group3 group4 group5 hub regs probe report ahb north_ports} {
     if {![dict exists $registers $region]} {
         error "spares: no registers found for $region"
     }
