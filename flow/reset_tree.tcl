@@ -23,7 +23,9 @@ set root_net [reset_sync_net u_core_reset_sync]
 $root_net setDoNotTouch 0
 set core [$block getCoreArea]
 
-# Point of a pin for the tree: the middle of its cell.
+# Point of a pin for the tree: the middle of its cell. Nets take the name
+# of their buffer with _net after it, since sign-off's parasitics lost the
+# nets that had the very name of their driver.
 proc pin_point {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -69,7 +71,7 @@ proc drive_tiles {loads columns rows master level max_loads} {
 
             set name "reset_tree_${level}_[llength $inputs]"
             set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__$master] $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block "${name}_net"]
             [$buffer findITerm X] connect $net
             foreach member $group {
                 set load [lindex $member 2]
@@ -139,7 +141,7 @@ foreach inst $moved {
 }
 
 set root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] reset_tree_root]
-set root_output [odb::dbNet_create $block reset_tree_root]
+set root_output [odb::dbNet_create $block reset_tree_root_net]
 [$root findITerm A] connect $root_net
 [$root findITerm X] connect $root_output
 foreach load $loads {
