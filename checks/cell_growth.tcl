@@ -1,7 +1,7 @@
 set layout_dir $::env(LAYOUT_DIR)
 set stages $::env(GROWTH_STAGES)
 set kinds {
-    logic flops "clock gates" "gate copies" "clock tree" "SRAM drivers" "tie cells" "port buffers"
+    logic flops "clock gates" "gate copies" "clock tree" "SRAM drivers" "tie cells" "port buffers" "reset tree"
     "placement buffers" "slew and load" "setup repair" "rebuilt logic" "hold buffers" "antenna buffers" "antenna diodes"
     spares other
 }
@@ -62,7 +62,7 @@ proc clock_nets {block} {
 # copies. The other cells go by the names that their step gives them:
 # _drive for the SRAM pin drivers of synthesis and _drive_buffer for the
 # buffers ahead of them, spare_ for spares, input and output for the port
-# buffers, hold for hold repair, antbuf and antload for antenna repair, load_slew and max_cap for slew and load
+# buffers, reset_tree_ for the reset tree, hold for hold repair, antbuf and antload for antenna repair, load_slew and max_cap for slew and load
 # repair, rebuffer and split for setup repair, remap for the logic that it
 # rebuilds. Global placement also names its buffers rebuffer, so a
 # rebuffer first seen before detailed placement (stage 6) is counted as
@@ -86,6 +86,7 @@ proc kind_of {inst born clock_nets} {
     if {[regexp {_drive(_buffer)?$} $name]} { return "SRAM drivers" }
     if {[string match *__conb_* $cell]} { return "tie cells" }
     if {[regexp {^(input|output)\d+$} $name]} { return "port buffers" }
+    if {[string match reset_tree_* $name]} { return "reset tree" }
     if {[regexp {^hold\d+$} $name]} { return "hold buffers" }
     if {[regexp {^ant(buf|load)\d+$} $name]} { return "antenna buffers" }
 
