@@ -148,6 +148,61 @@ kept the end columns of the north row clear) held 61,161 cells at 49.57%,
 with 225 hold buffers and 1,358 setup-repair buffers
 (``make cell_growth`` on that build).
 
+Release 1.3
+-----------
+
+The same count on the layout of release 1.3 (``make cell_growth`` on the
+build of run ``signoff-7``), a new layout of the folded RTL. The reset
+tree is counted as a kind of its own.
+
+==================  ======  =====  =====  =====  ======  =====  ======  ===========
+kind                synth   scan   gpl    dpl    tree    grt    eco     area (um2)
+==================  ======  =====  =====  =====  ======  =====  ======  ===========
+logic               38,275  =      37,816 35,713 35,486  =      35,486  233,075
+flops               9,072   =      =      =      =       =      9,072   280,623
+clock gates         298     =      =      =      =       =      298     6,708
+gate copies         0       0      0      0      76      76     76      1,708
+clock tree          0       0      0      0      2,200   2,200  2,200   57,634
+SRAM pin drivers    336     =      =      =      =       =      336     7,853
+tie cells           2       2      2      42     42      42     42      158
+port buffers        0       0      0      272    272     272    272     2,064
+reset tree          0       0      0      323    323     323    323     5,613
+placement buffers   0       0      9,353  7,239  6,980   6,980  6,980   38,655
+slew and load       0       0      0      273    256     260    262     1,762
+setup repair        0       0      0      1,104  1,433   1,433  1,433   9,263
+rebuilt logic       0       0      0      3,243  3,308   3,308  3,308   19,499
+hold buffers        0       0      0      1      120     142    142     664
+antenna buffers     0       0      0      0      0       50     60      539
+antenna diodes      0       0      0      0      0       11     48      120
+spares and ties     0       0      0      924    924     924    924     5,863
+**all**             47,983  47,983 56,877 58,840 61,126  61,213 61,262  671,799
+==================  ======  =====  =====  =====  ======  =====  ======  ===========
+
+=============================  ===========  ===========
+figure                         release 1.1  release 1.3
+=============================  ===========  ===========
+cells                          60,191       61,262
+cells without spares and ties  59,393       60,338
+area (um2)                     658,099      671,799
+utilization with taps          49.36%       49.61%
+setup-repair buffers           1,126        1,433
+hold buffers                   25           142
+clock tree cells               2,244        2,200
+reset release depth            19           6
+=============================  ===========  ===========
+
+The area grew by 13,700 um2 (2.1%). The RTL adds 45 cells. The planned
+reset tree (323 buffers, 5,613 um2) takes the place of repair's chains,
+which were counted among the placement buffers (6,980 against 7,656).
+Setup repair and the logic that it rebuilds grew by 307 buffers and
+2,266 cells (about 15,300 um2): the padding of the configuration trees and
+merge compares spreads them, and their paths grew longer. Hold repair
+added 142 buffers, 9 of them on input-port paths for the flow's port
+margin. The others lie on register paths, and we take them to follow the
+larger skew of the hub tree at its 0.5 ns slew aim (0.64 against 0.45 ns at
+ss), which was not traced further. The reset release is now the mux and
+five buffers deep on every path.
+
 Not checked
 -----------
 
