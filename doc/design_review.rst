@@ -341,19 +341,23 @@ with the release 1.1 output over long random runs with random resets.
        lie 930 um from the ``u_report`` set, since the floorplan places a
        set at its region's register centroid.
      - medium
-     - The specification and the integration notes list what each set has
-       left. Sets beside the port registers wait for the next full layout.
-     - ``runs/eco-xtrig-1.rst``; ``make floorplan_check`` counts the spares
-       left in each region
+     - Closed in release 1.3. The new layout places every set afresh, and
+       the north port registers (those that drive the trace and
+       cross-trigger outputs, found from the ports) are a region with a set
+       of their own, 3.4 um from their centroid.
+     - ``make floorplan_check``, which counts the sets and free spares of
+       each region and wants a set of each region's own (run
+       ``signoff-7``)
    * - C3
      - In a capture cycle each ``xtrig_out`` scan flop takes its hit OR a
        hold count outside the chains, so the hit cones lose their
        observation point.
      - low
-     - The specification and the integration notes state the cost (about
-       0.3% of the cell inputs). Masking the counts in test mode would
-       take two o21ai for each bit where a set holds one.
-     - specification, clocks and test
+     - Closed in release 1.3. The hold counts are in the RTL, so the eight
+       flops are scan flops in the clk chains like every other register,
+       and nothing needs masking.
+     - ``make scan_shift`` (eight chains, 1,283 or 1,284 flops in chains 1
+       to 7, run ``signoff-7``); specification, clocks and test
    * - C4
      - Marks five cycles apart give two pulses one low cycle apart, which
        a 20 ns sampler can miss.

@@ -6,24 +6,22 @@ the debug fabric tap (south) and the trace buffer (north). These notes cover
 what the top level needs from it. The ports and registers are in the
 interface description, and the behaviour in the specification.
 
-The hand-off views are those of release 1.2, the layout of release 1.1
-with the cross-trigger hold added in the metal layers. Release 1.2 keeps
-1.1's cells, placement, pins, outline, supply grid and clock tree, so the
-figures of 1.1 (run ``signoff-5``, commit 8a97f94) still hold for those.
-Figures of release 1.2 name run ``signoff-6``, and those marked *views-1*
-come from the views of the routed layout of run ``route-2`` (run record
-views-1).
+The hand-off views are those of release 1.3, a new layout from synthesis
+of the RTL with the cross-trigger hold of release 1.2 folded in. The
+outline, pin edges and layers, supply grid and port budgets are those of
+the earlier releases. Cells, placement, clock tree and the pin positions
+along each edge are new. Figures of release 1.3 name run ``signoff-7``,
+and those marked *views-1* come from the views of the routed layout of run
+``route-2`` (run record views-1).
 
 Views
 -----
 
-``make xtrig_views`` writes the hand-off views into ``build/views`` from
-the final database of the ECO (``build/xtrig/layout``, stage
-``12_xtrig``), and ``make signoff`` writes release 1.1's into
-``build/views-1.1``. ``make views_check`` checks views against sign-off,
-and ``make views_model`` compares the timing models with the netlist;
-both take ``LAYOUT_DIR``, ``FINAL_STAGE`` and ``VIEWS_DIR`` for the layout
-and views in question.
+``make views`` writes the hand-off views into ``build/views`` from the
+final database (``build/layout``, stage ``11_eco``), and ``make signoff``
+builds them before it runs sign-off. ``make views_check`` checks the views
+against sign-off, and ``make views_model`` compares the timing models with
+the netlist.
 
 ==================  =========================================================
 file                content
@@ -59,34 +57,36 @@ middle of that edge. Signal pins are on met2 (north and south) and met3
 (west). Inside, signals use met1 to met4 and the power grid met4 and met5.
 
 The table is printed by ``make pin_table`` (``flow/pin_table.tcl``) from the
-LEF of release 1.1. Positions are the centres of the pin shapes, from the
-block's lower left corner.
+LEF of release 1.3. Positions are the centres of the pin shapes, from the
+block's lower left corner. The pin placer put the pins afresh for the new
+layout, so the order along the west edge and the spans of the north and
+south groups differ from release 1.2's, by up to 385 um on the west edge.
 
 =================  =========  =============  =====  =============================
 pin                direction  edge           layer  position (um)
 =================  =========  =============  =====  =============================
 scan_in[7:0]       input      west           met3   y 20.74 to 1176.74
-ahb_haddr[15:0]    input      west           met3   y 100.98 to 537.54
-ahb_hrdata[31:0]   output     west           met3   y 469.54 to 521.22
-hclk               input      west           met3   y 523.94
-ahb_hwrite         input      west           met3   y 526.66
-ahb_hsel           input      west           met3   y 528.02
-ahb_hresp          output     west           met3   y 529.38
+ahb_hwdata[31:0]   input      west           met3   y 445.06 to 734.74
+ahb_hrdata[31:0]   output     west           met3   y 465.46 to 529.38
+ahb_haddr[15:0]    input      west           met3   y 485.86 to 526.66
 ahb_hready         input      west           met3   y 530.74
-ahb_htrans[1:0]    input      west           met3   y 532.10 to 1178.10
-ahb_hreadyout      output     west           met3   y 533.46
-ahb_hsize[2:0]     input      west           met3   y 536.18 to 540.26
-hresetn            input      west           met3   y 541.62
-test_mode          input      west           met3   y 542.98
-rst_n              input      west           met3   y 545.70
+ahb_hsel           input      west           met3   y 532.10
+ahb_hsize[2:0]     input      west           met3   y 533.46 to 538.90
+ahb_hreadyout      output     west           met3   y 536.18
+ahb_hresp          output     west           met3   y 537.54
+ahb_htrans[1:0]    input      west           met3   y 540.26 to 1178.10
+ahb_hwrite         input      west           met3   y 542.98
+hclk               input      west           met3   y 544.34
+hresetn            input      west           met3   y 545.70
+test_mode          input      west           met3   y 547.06
+rst_n              input      west           met3   y 549.78
+scan_en            input      west           met3   y 560.66
 clk                input      west           met3   y 600.10
-ahb_hwdata[31:0]   input      west           met3   y 615.06 to 737.46
-scan_en            input      west           met3   y 699.38
-scan_out[7:0]      output     west           met3   y 738.82 to 748.34
-xtrig_out[3:0]     output     north          met2   x 2016.87 to 2072.07
-trace_data[31:0]   output     north          met2   x 2018.71 to 2197.19
+scan_out[7:0]      output     west           met3   y 685.78 to 710.26
+trace_data[31:0]   output     north          met2   x 2016.87 to 2084.03
+trace_ready        input      north          met2   x 2035.27
 trace_valid        output     north          met2   x 2037.11
-trace_ready        input      north          met2   x 2063.79
+xtrig_out[3:0]     output     north          met2   x 2038.95 to 2090.47
 probe_data[127:0]  input      south          met2   x 1876.11 to 1992.95
 probe_valid        input      south          met2   x 1993.87
 VGND               inout      east and west  met5   y 27.20 to 1169.60, 86 shapes
@@ -208,11 +208,22 @@ from its pin to its synchronizer at 13.333 ns and has no hold check on
 them, so the top needs no timing of its own for them beyond the minimum
 lengths.
 
+Inside, the core reset release runs through a planned tree of five buffer
+levels from its synchronizer to all 8,153 pins (specification, Reset
+distribution). It reaches the last pin 5.1 ns after the synchronizer's
+clock edge at ss and 1.7 ns at ff. Recovery slack is +7.75 ns (ss) and
+removal slack +0.84 ns (ff) in ``func`` (run ``signoff-7``), so the
+release takes effect on one clock edge everywhere. In ``shift``,
+``rst_n`` reaches the registers through the same tree within one shift
+period.
+
 Test
 ----
 
 * Eight scan chains, ``scan_in[i]`` to ``scan_out[i]``: chain 0 holds the 90
-  hclk flops, chains 1 to 7 hold 1,282 clk flops each. Hold ``test_mode``
+  hclk flops, chains 1 to 7 hold 1,283 or 1,284 clk flops each. Every
+  register is in a chain, the cross-trigger hold counts too, so a test
+  program masks nothing. Hold ``test_mode``
   at 1 and ``scan_en`` at 1 to shift. Both clocks then run at 25 MHz.
 * ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` opens
   every clock gate and holds the SRAM chip selects off.
@@ -221,29 +232,33 @@ Test
 * ``scan_en`` must change only at the shift rate, with no clock edge within
   one shift period (40 ns) after a change. The layout times it into the
   scan enables to that period and no faster.
-* Release 1.2 adds eight flops outside the chains, the hold counts of the
-  cross-triggers (spare flops). In a capture cycle the four ``xtrig_out``
-  scan flops take them, so a test program must mask those four captured
-  bits. The 197 cells of the hit logic behind them and the 36 cells of the
-  change then go unobserved by single-capture patterns, about 0.3% of the
-  block's cell inputs.
 
 Spare cells
 -----------
 
-The netlist holds 399 spare cells in 19 sets, each with its own tie cell,
-all named ``spare_*`` (specification, Spare cells). Unused ones have no
-function, with inputs tied and outputs open, and a change in the metal
-layers alone can connect them. Release 1.2 used 36 of them for the
-cross-trigger hold, in the sets ``group0_west``, ``regs``, ``hub_west``
-and ``probe``, which keep 10 to 12 spares each (NAND, NOR, XOR, mux and
-the plain flop among them) and no free reset flop; the other 15 sets are
-whole, 359 spares in all (specification, Use of spares). The 57 spare
-flops are clocked, 38 of them straight from the tree and 19 through the 19
-spare clock gates, which are held open, so
-the block has 9,046 ``clk`` and 93 ``hclk`` register clock pins rather
-than 8,992 and 90, and the spares take a small share of the clock power.
-They are not in the scan chains, whose lengths are unchanged.
+The netlist holds 462 spare cells in 22 sets, each with its own tie cell,
+all named ``spare_*`` (specification, Spare cells). None is used. They have
+no function, with inputs tied and outputs open, and a change in the metal
+layers alone can connect them. Every register region has a set of its
+own within 300 um of its registers, the north port registers that drive
+the trace and cross-trigger outputs too (``make floorplan_check``):
+
+=====================  ====  ====================================
+region                 sets  nearest spare from the registers
+=====================  ====  ====================================
+group 0 to group 5     12    two sets each, west and east part
+hub                    2     west and east part
+``u_regs``             1
+``u_probe``            2     west and east part
+``u_report``           2     west and east part
+``u_ahb``              1     on ``hclk``
+north port registers   1     3.4 um from their centroid
+record FIFO            1     30 um outside its pin edge
+=====================  ====  ====================================
+
+The 66 spare flops are clocked, 44 of them straight from the tree and 22
+through the 22 spare clock gates, which are held open, and the spares take
+a small share of the clock power. They are not in the scan chains.
 
 Constraints and timing models
 -----------------------------

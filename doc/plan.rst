@@ -392,6 +392,35 @@ No port accepts a transfer while the logic behind it is in reset: the probe
 ignores frames during a core reset, the trace stream holds ``trace_valid``
 low, and the AHB slave holds ``ahb_hreadyout`` low until its reset has ended.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The core reset leaves its synchronizer through the test bypass mux and
+reaches 8,153 pins along the strip (the RESET_B and SET_B pins of the
+``clk`` registers and the D pin of the bridge's copy). It is distributed by
+a planned tree of buffers, built on the placed registers before any repair
+and kept out of repair afterwards. The synchronizer's two stages, the mux
+and the root buffer sit together at the middle of the reset pins, beside
+the hub.
+
+=======  ======  ==========================================  =====
+level    cell    drives                                      count
+=======  ======  ==========================================  =====
+root     buf_16  the two halves                              1
+half     buf_16  the trunks of its half, at most 8           2
+trunk    buf_16  the branches of its eighth, at most 8       10
+branch   buf_16  the leaves of a 293 um tile, at most 8      48
+leaf     buf_8   at most 40 reset pins of a 147 um tile      262
+=======  ======  ==========================================  =====
+
+Every reset pin is five buffers from the mux. The release reaches the
+latest pin 3.9 ns after the mux output at ss and 1.3 ns at ff, 5.1 and
+1.7 ns after the synchronizer's clock edge, well inside the 13.333 ns
+recovery window (recovery +7.75 ns at ss, removal +0.84 ns at ff in
+``func``, run ``signoff-7``). In ``shift`` the same tree carries ``rst_n``,
+bounded by one shift period. The bus reset (41 pins) and the bridge reset
+(11 pins) take one buffer or none, and are left to repair.
+
 Clocks and test
 ---------------
 
@@ -409,15 +438,24 @@ Clocks and test
 * Every register bank with an enable sits behind ``acu_clock_gate``
   (sdlclkp): configuration banks, slot pairs, counters and the history
   staging copy.
-* Release 1.2 adds the eight hold-count flops of ``acu_xtrig_hold`` as
-  spare flops outside the chains. In a capture cycle each ``xtrig_out``
-  scan flop takes its hit OR a count that no pattern loads, so a test
-  program must mask those four captured bits. The counts and the hit
-  cones behind them, 197 cells with 449 inputs that only ``xtrig_out``
-  observes, plus the 36 cells of the change, lose their observation point
-  in single-capture patterns: about 0.3% of the block's 166,192 cell
-  inputs. Holding the counts off the output in test mode would take two
-  o21ai for each bit where a spare set holds one, so it was not done.
+* The eight hold-count flops of ``acu_xtrig_hold`` are scan flops in the
+  clk chains like every other register (chains 1 to 7 hold 1,283 or 1,284
+  flops each). Release 1.2 had built them from spare flops outside the
+  chains, so a test program had to mask four captured bits and about 0.3%
+  of the cell inputs lost their observation point; release 1.3 has no
+  such cost.
+* Every data input keeps at least 0.05 ns of hold slack at ff in both
+  modes. The input delays are measured from the register nearest the mean
+  clock arrival, and the top level balances its clock against that mean,
+  so a port whose first register sits behind a clock gate, as a chain
+  head often does, sees the gate's extra latency as lost hold. The layout
+  flow therefore times every data input with a minimum input delay 0.06 ns
+  earlier than the constraints give (``PORT_HOLD_MARGIN``), and hold repair
+  pads only the port paths that miss it. The flow's reference register
+  also differed from sign-off's by up to 40 ps at ff, which left release
+  1.2 with 0.014 ns on ``scan_in[5]``. Release 1.3 keeps at least
+  0.083 ns on every input (``probe_data``), 0.115 ns on ``scan_in``
+  (run ``signoff-7``).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -606,6 +644,11 @@ scripts compute it from the netlist.
   along the middle band rather than under its own SRAM. Placement runs at a
   target density of 0.30 with soft blockages round the macros, which keeps
   global routing near free of overflow.
+* Two structures gather many wires in little area: the 32-way AND-OR trees
+  behind the assertion configuration registers, and the merge compares
+  behind the groups' key registers (about 5,800 XORs). Every cell between
+  those registers and the next ones gets one site of padding on each side
+  in global placement (15,104 cells), which spreads both over more area.
 * The six microcode SRAMs lie along the north side, groups 0 to 2 west of
   the hub and 3 to 5 east, in orientation N, with port 0 facing the group's
   slots below.
@@ -659,7 +702,11 @@ OAI and XOR cells drive that far through the buffers of the set.
 
 * The regions are the six thread groups (``u_threads.g_group[k]``), the
   hub (every other register of ``u_threads``), ``u_regs``, ``u_probe``,
-  ``u_report``, ``u_ahb`` and the record FIFO.
+  ``u_report``, ``u_ahb``, the north port registers and the record FIFO.
+  The north port registers are those that drive the trace and
+  cross-trigger outputs, found from each north port back through buffers
+  and inverters. A fix of their logic had no set nearer than 930 um in
+  release 1.2.
 * A set is placed at the centroid of its region's registers after global
   placement, and the legalizer settles it in a block of about 75 by 20 um.
   The FIFO's set sits 30 um outside the macro edge that holds most of its
@@ -678,10 +725,13 @@ chains, so a fix that uses one adds a register without scan. Gates, clock
 gates, ties and tie nets are dont_touch, and the flops are not.
 
 Spares are named ``spare_<region>[_west|_east]_<kind>_<n>``, their ties
-``..._tie_<n>``. ``make floorplan_check`` fails where a region, or either
-part of a divided one, has no spare within 300 um of its register centroid,
-where a spare input is off its tie, or where a spare flop or gate has no
-clock.
+``..._tie_<n>``. Release 1.3 has 22 sets (462 spares): one each for
+``regs``, ``ahb``, ``north_ports`` and the FIFO and two for every other
+region. ``make floorplan_check`` prints the sets, free and used spares of
+each region, and fails where a region, or either part of a divided one,
+has no set of its own or no free spare within 300 um of its register
+centroid, where a spare input is off its tie, or where a spare flop or
+gate has no clock.
 
 Use of spares
 ~~~~~~~~~~~~~
@@ -716,7 +766,8 @@ same reset tree, and clocked by the tree leaf that 1.1 gave them, so the
 chains, the clock tree and the scan ports stay as they are.
 
 Release 1.2 built the cross-trigger hold from 32 spares and four repeaters
-in four sets (``make xtrig``, run ``eco-xtrig-1``). Each output bit took
+in four sets of release 1.1's layout (run ``eco-xtrig-1``). Release 1.3
+has the hold in its RTL and places every set afresh, so none is used. Each output bit took
 one set: its two reset flops (one behind the set's clock gate, which now
 serves it), the a21oi, the a22oi as a second a21oi, the three inverters
 and one nand2.
@@ -731,8 +782,6 @@ hub_west      2    buf_4, repeater of its output                 11
 probe         3    buf_4, repeater of its output                 11
 ============  ===  ==========================================  ====
 
-The other 15 sets are whole, so every region but these four still has a
-full set, and these four keep their NAND, NOR, XOR, mux and plain flop.
 
 Budgets
 -------
@@ -773,6 +822,12 @@ A clkbuf_16 on the double-width met3 rule drives 780 um in 0.52 ns at ss and
 straight to every register, and its branch points add about four stages.
 Below the distribution sit one clock gate and a local tree, because every
 clock gate is copied so that its registers lie within 500 um of each other.
+
+The trunk runs from the pin along the middle of the strip to the hub and
+then turns south to the registers' mean height, where the hub tree starts.
+The hub tree aims at 0.5 ns of slew at its registers. Left to the
+library's 1.5 ns, the tree builder took 11 to 15 levels on the release 1.3
+placement and missed the budget (6.66 ns at ss).
 
 ==========================================  ========  ========
 part                                        ss (ns)   ff (ns)
