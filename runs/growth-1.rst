@@ -16,26 +16,26 @@ Release 1.0
 Cells per kind at the end of each stage (``make cell_growth`` on the
 databases of run ``signoff-4``):
 
-==================  ======  =====  =====  =====  ======  =====  ======  ===========
-kind                synth   scan   gpl    dpl    tree    grt    eco     area (um2)
-==================  ======  =====  =====  =====  ======  =====  ======  ===========
-logic               38,238  =      37,717 36,406 36,312  36,310 36,310  235,181
-flops               9,064   =      =      =      =       =      9,064   280,943
-clock gates         298     =      =      =      =       =      298     6,711
-gate copies         0       0      0      0      84      84     84      1,884
-clock tree          0       0      0      0      2,305   2,305  2,305   51,812
-SRAM pin drivers    186     =      =      =      =       =      186     3,724
-tie cells           2       2      2      41     41      41     41      154
-port buffers        0       0      0      273    273     273    273     1,353
-placement buffers   0       0      9,716  7,332  7,159   7,138  7,138   40,852
-slew and load       0       0      0      301    293     309    318     2,764
-setup repair        0       0      0      1,417  4,532   4,600  4,600   29,213
-rebuilt logic       0       0      0      1,465  1,503   1,502  1,502   8,288
-hold buffers        0       0      0      0      157     409    494     2,629
-antenna buffers     0       0      0      0      0       85     103     742
-antenna diodes      0       0      0      0      0       8      67      168
-**all**             47,788  47,788 56,983 56,783 62,207  62,612 62,783  666,417
-==================  ======  =====  =====  =====  ======  =====  ======  ===========
+==================  ======  ===========================  ====================  =============  =======  =====  ======  ===========
+kind                synth   scan                         gpl                   dpl            tree     grt    eco     area (um2)
+==================  ======  ===========================  ====================  =============  =======  =====  ======  ===========
+logic               38,238  =                            37,717 36,406 36,312  36,310 36,310  235,181
+flops               9,064   =                            =                     =              =        =      9,064   280,943
+clock gates         298     =                            =                     =              =        =      298     6,711
+gate copies         0       0                            0                     0              84       84     84      1,884
+clock tree          0       0                            0                     0              2,305    2,305  2,305   51,812
+SRAM pin drivers    186     =                            =                     =              =        =      186     3,724
+tie cells           2       2                            2                     41             41       41     41      154
+port buffers        0       0                            0                     273            273      273    273     1,353
+placement buffers   0       0                            9,716                 7,332          7,159    7,138  7,138   40,852
+slew and load       0       0                            0                     301            293      309    318     2,764
+setup repair        0       0                            0                     1,417          4,532    4,600  4,600   29,213
+rebuilt logic       0       0                            0                     1,465          1,503    1,502  1,502   8,288
+hold buffers        0       0                            0                     0              157      409    494     2,629
+antenna buffers     0       0                            0                     0              0        85     103     742
+antenna diodes      0       0                            0                     0              0        8      67      168
+**all**             47,788  47,788 56,983 56,783 62,207  62,612 62,783         666,417
+==================  ======  ===========================  ====================  =============  =======  =====  ======  ===========
 
 The 46.0% start counts the scan-size cells and the macros but no taps.
 Sign-off's 49.51% counts the taps, which are 1.04 points of it. The other
@@ -99,27 +99,27 @@ with ``LAYOUT_DIR`` on that build). The SRAM pin drivers now include the
 150 buf_16 ahead of them, and the spares and their ties are counted as
 one kind.
 
-==================  ======  =====  =====  =====  ======  =====  ======  ===========
-kind                synth   scan   gpl    dpl    tree    grt    eco     area (um2)
-==================  ======  =====  =====  =====  ======  =====  ======  ===========
-logic               38,238  =      37,687 36,823 36,787  36,787 36,787  240,740
-flops               9,064   =      =      =      =       =      9,064   280,540
-clock gates         298     =      =      =      =       =      298     6,708
-gate copies         0       0      0      0      62      62     62      1,396
-clock tree          0       0      0      0      2,244   2,244  2,244   56,279
-SRAM pin drivers    336     =      =      =      =       =      336     7,853
-tie cells           2       2      2      41     41      41     41      154
-port buffers        0       0      0      267    267     267    267     2,240
-placement buffers   0       0      9,694  7,871  7,656   7,656  7,656   41,425
-slew and load       0       0      0      326    297     320    321     2,090
-setup repair        0       0      0      870    1,126   1,126  1,126   7,063
-rebuilt logic       0       0      0      1,046  1,042   1,042  1,042   5,674
-hold buffers        0       0      0      0      22      25     25      148
-antenna buffers     0       0      0      0      0       58     67      584
-antenna diodes      0       0      0      0      0       13     57      143
-spares and ties     0       0      0      798    798     798    798     5,064
-**all**             47,938  47,938 57,081 57,740 60,040  60,137 60,191  658,099
-==================  ======  =====  =====  =====  ======  =====  ======  ===========
+==================  ======  ===========================  ====================  =============  =======  =====  ======  ===========
+kind                synth   scan                         gpl                   dpl            tree     grt    eco     area (um2)
+==================  ======  ===========================  ====================  =============  =======  =====  ======  ===========
+logic               38,238  =                            37,687 36,823 36,787  36,787 36,787  240,740
+flops               9,064   =                            =                     =              =        =      9,064   280,540
+clock gates         298     =                            =                     =              =        =      298     6,708
+gate copies         0       0                            0                     0              62       62     62      1,396
+clock tree          0       0                            0                     0              2,244    2,244  2,244   56,279
+SRAM pin drivers    336     =                            =                     =              =        =      336     7,853
+tie cells           2       2                            2                     41             41       41     41      154
+port buffers        0       0                            0                     267            267      267    267     2,240
+placement buffers   0       0                            9,694                 7,871          7,656    7,656  7,656   41,425
+slew and load       0       0                            0                     326            297      320    321     2,090
+setup repair        0       0                            0                     870            1,126    1,126  1,126   7,063
+rebuilt logic       0       0                            0                     1,046          1,042    1,042  1,042   5,674
+hold buffers        0       0                            0                     0              22       25     25      148
+antenna buffers     0       0                            0                     0              0        58     67      584
+antenna diodes      0       0                            0                     0              0        13     57      143
+spares and ties     0       0                            0                     798            798      798    798     5,064
+**all**             47,938  47,938 57,081 57,740 60,040  60,137 60,191         658,099
+==================  ======  ===========================  ====================  =============  =======  =====  ======  ===========
 
 =============================  ===========  ===========
 figure                         release 1.0  release 1.1
@@ -155,28 +155,28 @@ The same count on the layout of release 1.3 (``make cell_growth`` on the
 build of run ``signoff-7``), a new layout of the folded RTL. The reset
 tree is counted as a kind of its own.
 
-==================  ======  =====  =====  =====  ======  =====  ======  ===========
-kind                synth   scan   gpl    dpl    tree    grt    eco     area (um2)
-==================  ======  =====  =====  =====  ======  =====  ======  ===========
-logic               38,275  =      37,816 35,713 35,486  =      35,486  233,075
-flops               9,072   =      =      =      =       =      9,072   280,623
-clock gates         298     =      =      =      =       =      298     6,708
-gate copies         0       0      0      0      76      76     76      1,708
-clock tree          0       0      0      0      2,200   2,200  2,200   57,634
-SRAM pin drivers    336     =      =      =      =       =      336     7,853
-tie cells           2       2      2      42     42      42     42      158
-port buffers        0       0      0      272    272     272    272     2,064
-reset tree          0       0      0      323    323     323    323     5,613
-placement buffers   0       0      9,353  7,239  6,980   6,980  6,980   38,655
-slew and load       0       0      0      273    256     260    262     1,762
-setup repair        0       0      0      1,104  1,433   1,433  1,433   9,263
-rebuilt logic       0       0      0      3,243  3,308   3,308  3,308   19,499
-hold buffers        0       0      0      1      120     142    142     664
-antenna buffers     0       0      0      0      0       50     60      539
-antenna diodes      0       0      0      0      0       11     48      120
-spares and ties     0       0      0      924    924     924    924     5,863
-**all**             47,983  47,983 56,877 58,840 61,126  61,213 61,262  671,799
-==================  ======  =====  =====  =====  ======  =====  ======  ===========
+==================  ======  ===========================  ====================  =======  ======  =======  ======  ===========
+kind                synth   scan                         gpl                   dpl      tree    grt      eco     area (um2)
+==================  ======  ===========================  ====================  =======  ======  =======  ======  ===========
+logic               38,275  =                            37,816 35,713 35,486  =        35,486  233,075
+flops               9,072   =                            =                     =        =       =        9,072   280,623
+clock gates         298     =                            =                     =        =       =        298     6,708
+gate copies         0       0                            0                     0        76      76       76      1,708
+clock tree          0       0                            0                     0        2,200   2,200    2,200   57,634
+SRAM pin drivers    336     =                            =                     =        =       =        336     7,853
+tie cells           2       2                            2                     42       42      42       42      158
+port buffers        0       0                            0                     272      272     272      272     2,064
+reset tree          0       0                            0                     323      323     323      323     5,613
+placement buffers   0       0                            9,353                 7,239    6,980   6,980    6,980   38,655
+slew and load       0       0                            0                     273      256     260      262     1,762
+setup repair        0       0                            0                     1,104    1,433   1,433    1,433   9,263
+rebuilt logic       0       0                            0                     3,243    3,308   3,308    3,308   19,499
+hold buffers        0       0                            0                     1        120     142      142     664
+antenna buffers     0       0                            0                     0        0       50       60      539
+antenna diodes      0       0                            0                     0        0       11       48      120
+spares and ties     0       0                            0                     924      924     924      924     5,863
+**all**             47,983  47,983 56,877 58,840 61,126  61,213 61,262         671,799
+==================  ======  ===========================  ====================  =======  ======  =======  ======  ===========
 
 =============================  ===========  ===========
 figure                         release 1.1  release 1.3

@@ -72,7 +72,7 @@ the kept padding with the crossing at 30%           15
 the kept padding without timing-driven placement    13
 the kept padding, global router without slack       4
 weights
-the kept padding, 300 router rounds in place of 100  5
+the kept padding, 300 router rounds, not 100         5
 ==================================================  ========
 
 The global router ends after its sixth round of overflow removal in every

@@ -230,6 +230,39 @@ Records of runs that decided something are beside this file.
      - 47,788 (1.1), 47,833 (1.2)
      - 5,657,392 (die)
      - signoff-6.rst
+   * - route-5a
+     - 73ded38
+     - GDS, release 1.2's flow on the folded RTL
+     - +0.522
+     - 0
+     - +0.065
+     - 44
+     - 0
+     - 47,833
+     - 5,657,392 (die)
+     - route-5.rst, reset-1.rst
+   * - route-5
+     - 222c894
+     - GDS, reset tree, padding, port hold margin, new spares, clock trunk and slew aim
+     - +0.402
+     - 0
+     - +0.053
+     - 5
+     - 0
+     - 47,833
+     - 5,657,392 (die)
+     - route-5.rst, reset-1.rst
+   * - signoff-7
+     - 640f8e7 (release 1.3)
+     - route-5 rebuilt from a clean checkout, sign-off and release run
+     - +0.368 (sign-off)
+     - 0
+     - +0.074
+     - 5
+     - 0
+     - 47,833
+     - 5,657,392 (die)
+     - signoff-7.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
@@ -237,13 +270,14 @@ keep-out runs are trials of the global placement keep-outs of
 committed as such.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command's
-``--record`` option (its ``acu`` rows on the layout of run ``route-4``, its
-``acu_xtrig`` rows on that of run ``eco-xtrig-1``).
-``congestion-route-2.png``, ``congestion-route-3.png`` and
-``congestion-route-4.png`` are drawn from the global-route DEFs of runs
-``route-2``, ``route-3`` and ``route-4`` by ``make congestion_picture``,
-both 3,000 pixels wide, and the README's ``doc/acu_layout.png`` from the
-final DEF of run ``eco-xtrig-1``, 1,200 pixels wide, by ``make
-layout_picture LAYOUT_DIR=build/xtrig/layout
-PICTURE_DEF=build/xtrig/layout/12_xtrig.def PICTURE_PNG=doc/acu_layout.png
+``--record`` option (its ``acu`` rows on the layout of run ``route-5``,
+recorded in the build of commit 222c894's flow and committed as c4ee564,
+its ``acu_xtrig`` rows on that of run ``eco-xtrig-1``).
+``congestion-route-2.png`` to ``congestion-route-4.png`` and
+``congestion-route-5.png`` are drawn from the global-route DEFs of runs
+``route-2`` to ``route-5``, and ``congestion-route-5-before.png`` from that
+of run ``route-5a``, by ``make congestion_picture``, all 3,000 pixels wide.
+The README's ``doc/acu_layout.png`` is drawn from the final DEF of run
+``route-5``, 1,200 pixels wide, by ``make layout_picture
+PICTURE_DEF=build/layout/11_eco.def PICTURE_PNG=doc/acu_layout.png
 PICTURE_WIDTH=1200`` (``flow/``).
