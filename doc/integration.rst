@@ -103,7 +103,7 @@ the straps. Our own cells and rails stop 13.8 um (west, east) and 13.6 um
 top's rows and the block.
 
 We ask for a placement halo of 10 um on every side. On the west edge the
-densest 100 um holds 72 pins (release 1.1), under half the met3 tracks,
+densest 100 um holds 71 pins (release 1.3), under half the met3 tracks,
 and the halo leaves the top's router room to turn them before its own
 cells. On the east and west edges it also keeps the strap ends free for
 the chip grid.
@@ -118,7 +118,7 @@ straps continue the chip's met5 straps at the same pitch does that without
 extra shapes.
 
 The static drop inside the block was 0.42% (7.6 mV) at sign-off (run
-``signoff-5``), with the supply fed only at the strap ends and the SRAM
+``signoff-7``, as in release 1.1), with the supply fed only at the strap ends and the SRAM
 power taken from the specification's figures, so it is an estimate. The
 drops of the two levels add up against the 3% per rail of the
 specification. We claim 1% (18 mV) for the block, which leaves 2% (36 mV)
@@ -139,29 +139,28 @@ the standalone SDCs carry those figures.
 =====  ======  =============  ===========================
 clock  corner  mean (ns)      reference register (ns)
 =====  ======  =============  ===========================
-clk    ss      5.804          5.514 early, 6.094 late
-clk    ff      2.160          2.052 early, 2.268 late
-hclk   ss      1.523          1.440 early, 1.592 late
-hclk   ff      0.568          0.540 early, 0.597 late
+clk    ss      5.503          5.228 early, 5.778 late
+clk    ff      2.042          1.940 early, 2.144 late
+hclk   ss      1.704          1.622 early, 1.793 late
+hclk   ff      0.626          0.595 early, 0.658 late
 =====  ======  =============  ===========================
 
-The table gives the figures of release 1.2, from its generated SDC files
-(run ``signoff-6``). Release 1.1's clk means are 1.4 ps (ss) and 0.5 ps
-(ff) lower on the same tree cells; the ECO routed 251 nets again, and
-which of their wires moved the mean was not traced. The clock tree is
-built to the budget in the specification (Clock insertion delay): the
-latest clk register arrives at 6.11 ns at ss and 2.23 ns at ff on both
-releases, against 6.3 and 2.6 ns, with 0.45 and 0.14 ns of skew (``make
-clock_report``). The
-``hclk`` reference register at ss is a spare flop of the bridge's set,
-which the tree clocks like any other.
+The table gives the figures of release 1.3, from its generated SDC files
+(run ``signoff-7``). The clock tree is built to the budget in the
+specification (Clock insertion delay): the latest clk register arrives
+at 5.87 ns at ss and 2.13 ns at ff, against 6.3 and 2.6 ns, with 0.64 and
+0.23 ns of skew against the limit of 0.75 ns (``make clock_report``). The
+skew is larger than release 1.2's 0.45 ns, because the hub tree now aims
+at 0.5 ns of slew at its registers, which took 0.8 ns off its latest
+register.
 
 The top should clock its own registers that talk to the block at the
 block's mean arrival. Its tree therefore reaches the block's ``clk`` pin
-5.80 ns (ss) or 2.16 ns (ff) before those registers, and the ``hclk`` pin
-1.52 ns or 0.57 ns before. The timing models carry the insertion delay as
-clock-tree arcs (min and max over the registers, 5.52 and 6.00 ns for
-``clk`` at ss without derates) for a tree builder that reads them. The
+5.50 ns (ss) or 2.04 ns (ff) before those registers, and the ``hclk`` pin
+1.70 ns or 0.63 ns before. The timing models carry the insertion delay as
+clock-tree arcs (min and max over the registers, 5.02 and 5.70 ns for a
+rising ``clk`` with a sharp edge at ss, without derates) for a tree
+builder that reads them. The
 block's delay scales by 2.7 between the corners, which the top's tree will not match exactly. We balance at the slow
 corner and check hold at the fast corner, because every ``-min`` budget is 0
 and a top register clocked after the block's mean arrival loses that much
@@ -170,7 +169,7 @@ hold at the port.
 Cross-trigger outputs
 ~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.2 every ``xtrig_out`` pulse lasts at least four ``clk``
+Since release 1.2 every ``xtrig_out`` pulse lasts at least four ``clk``
 cycles (53.3 ns), so a matrix that samples with the 50 MHz fabric clock
 sees each one on at least two edges. A pulse rises in the same cycle as the
 one-cycle pulse of release 1.1 and falls four cycles after the last
@@ -183,7 +182,25 @@ Port budgets
 ~~~~~~~~~~~~
 
 Each budget counts from the mean clock arrival at the block's registers.
-Every ``-min`` delay is 0.
+Every ``-min`` delay is 0. The inputs keep at least 0.05 ns of hold
+slack at ff in both modes (specification, Clocks and test), so a top
+register clocked up to that much after the block's mean arrival still
+meets hold at the port.
+
+======================  ==============  ==========================
+inputs                  hold slack, ff  setup slack, ss
+======================  ==============  ==========================
+probe_data              +0.083 ns       +4.798 ns
+probe_valid             +0.206 ns       +3.426 ns
+trace_ready             +0.302 ns       +2.375 ns
+ahb_hwdata              +0.128 ns       +8.564 ns
+ahb_haddr               +0.162 ns       +8.807 ns
+other AHB inputs        +0.251 ns       +5.688 ns
+scan_in                 +0.115 ns       +5.244 ns
+======================  ==============  ==========================
+
+The figures are sign-off's in ``func`` (run ``signoff-7``); ``shift`` gives
+the same hold slack.
 
 ======================================  =====  ==================  ===================
 ports                                   clock  input max (ns)      output max (ns)
@@ -270,20 +287,17 @@ delays from the mean clock arrival through ``at_mean_arrival``, a
 procedure of the sign-off command. The generated files write the arrival
 into each port delay as a number instead, so each corner has its own file.
 Read back with the netlist and parasitics of the same corner, they gave
-the port-path slack of sign-off within 0.52 ps at ss and 0.18 ps at ff on
-584 and 583 port paths (release 1.2, run ``signoff-6``, ``make
-views_check``; 0.48 and 0.17 ps on release 1.1). The clocks are
-propagated.
+the port-path slack of sign-off within 1.08 ps at ss and 0.36 ps at ff on
+587 and 586 port paths (release 1.3, run ``signoff-7``, ``make
+views_check``). The clocks are propagated.
 
 The timing models were compared with the netlist at every port under the
-same SDC (``make views_model``). On the views of release 1.2 they agree
-within 37.8 ps at ss and 15.1 ps at ff over 544 port checks, the same
-figures and ports as on release 1.1 (11.6 and 2.7 ps on release 1.0).
-The eight largest differences at ss all lie at four ``ahb_hwdata``
-inputs, where the model reads setup up to 38 ps worse and hold up to
-34 ps better than the netlist (``ahb_hwdata[15]``, with 0.47 ns of hold
-slack in the netlist). The outputs agree within 8.6 ps. Why those inputs
-differ was not traced. The comparison also shows what the models hold.
+same SDC (``make views_model``). On the views of release 1.3 they agree
+within 13.5 ps at ss and 6.4 ps at ff over 544 port checks (37.8 and
+15.1 ps on release 1.2). The largest difference at both corners is the
+hold check of ``ahb_hwdata[21]``, which the model reads 13.5 ps better
+than the netlist at ss; the outputs agree within 7.4 ps. The comparison
+also shows what the models hold.
 
 * The setup and hold arcs at the inputs carry the block's derates.
 * The clock-to-output and clock-tree arcs are nominal, so the top's own 5%

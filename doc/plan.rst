@@ -864,7 +864,7 @@ allowance is 0.009 ns in the library's measure, 0.012 ns at the pin.
 ====================================================  ==========
 part                                                  at the pin
 ====================================================  ==========
-sharpest inv_16 edge at the pin (ss)              0.043 ns
+sharpest inv_16 edge at the pin (ss)                  0.043 ns
 up to 30 um of wire from the driver                   0.012 ns
 **limit for the address and mask pins**               **0.055 ns**
 ====================================================  ==========
