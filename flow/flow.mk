@@ -130,6 +130,17 @@ CHECK_DB ?= $(LAYOUT_DIR)/6_detail_place.odb
 floorplan_check: $(CHECK_DB) checks/floorplan_check.tcl
 	$(LAYOUT_ENV) CHECK_DB=$(CHECK_DB) $(LAYOUT) checks/floorplan_check.tcl
 
+# PIN PLAN
+# The floorplan places every signal pin from the committed plan in
+# flow/acu.pins. This target writes the plan again from a released
+# layout's DEF (PIN_PLAN_DEF), and the plan's first lines name that
+# release (PIN_PLAN_RELEASE). It is not part of the build.
+.PHONY: pin_plan
+pin_plan:
+	@test -n "$(PIN_PLAN_DEF)" -a -n "$(PIN_PLAN_RELEASE)" \
+		|| { echo "pin_plan: set PIN_PLAN_DEF to a released layout's DEF and PIN_PLAN_RELEASE to its release"; exit 1; }
+	tclsh flow/pin_plan_generate.tcl $(PIN_PLAN_DEF) $(PIN_PLAN_RELEASE) flow/acu.pins
+
 # CLOCKS
 # Skew, insertion delay and the slew at every pin of each clock's tree at
 # both corners, on the final database by default, with the latest clk
