@@ -352,30 +352,70 @@ foreach {inst edge} $placed_drivers {
 puts "floorplan: $buffers buffers fixed ahead of the SRAM pin drivers"
 
 # PINS
-# Probe pins spread under the hub, trace and cross-trigger pins sit over the
-# FIFO, and every other port enters from the west, clk at the middle of that
-# edge so that its trunk can run along the strip.
-proc ports_matching {pattern} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[regexp $pattern [$bterm getName]]} {
-            lappend names [$bterm getName]
-        }
-    }
-    return $names
+# Every signal port keeps the edge, layer, position and shape that it had
+# in release 1.3, because the top level is wired to those pins. The plan
+# is generated from that layout and committed. The supply pins are made
+# by the power grid script.
+source flow/pin_plan.tcl
+set plan [read_pin_plan flow/acu.pins]
+if {[dict get $plan units] != $dbu} {
+    error "floorplan: the pin plan has [dict get $plan units] units to the micron, the block $dbu"
+}
+set die [$block getDieArea]
+if {[dict get $plan die] ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+    error "floorplan: the pin plan is for a die of [dict get $plan die], not this one"
 }
 
-set hub_left [expr {[[[lindex $north_row 2] getBBox] xMax] / double($dbu)}]
-set hub_right [expr {[[[lindex $north_row 4] getBBox] xMin] / double($dbu)}]
-set fifo_box [[lindex $north_row 3] getBBox]
-set fifo_left [expr {[$fifo_box xMin] / double($dbu)}]
-set fifo_right [expr {[$fifo_box xMax] / double($dbu)}]
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend ports [$bterm getName]
+    }
+}
+set unplanned {}
+foreach name $ports {
+    if {![dict exists $plan pins $name]} {
+        lappend unplanned $name
+    }
+}
+set absent {}
+foreach name [dict keys [dict get $plan pins]] {
+    if {$name ni $ports} {
+        lappend absent $name
+    }
+}
+if {[llength $unplanned] || [llength $absent]} {
+    error "floorplan: [llength $unplanned] ports missing from the pin plan ([lrange $unplanned 0 4]),\
+        [llength $absent] planned ports not in the netlist ([lrange $absent 0 4])"
+}
 
-set_io_pin_constraint -pin_names [ports_matching {^probe_}] -region bottom:$hub_left-$hub_right
-set_io_pin_constraint -pin_names [ports_matching {^(trace_|xtrig_)}] -region top:$fifo_left-$fifo_right
-set_io_pin_constraint -pin_names [ports_matching {^(ahb_|scan_|test_mode$|hclk$|rst_n$|hresetn$)}] -region left:*
-place_pin -pin_name clk -layer met3 -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20
+# place_pin rounds half the pin length to the manufacturing grid, which
+# made the 0.485 um met2 pins 0.49 um long and 2 nm past the die edge. A pin
+# whose rectangle differs from the plan is drawn again from the plan.
+set tech [$db getTech]
+set redrawn 0
+dict for {name pin} [dict get $plan pins] {
+    lassign $pin edge layer x y x1 y1 x2 y2
+    set left [expr {$x + $x1}]
+    set bottom [expr {$y + $y1}]
+    set right [expr {$x + $x2}]
+    set top [expr {$y + $y2}]
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($left + $right) / 2.0 / $dbu}] [expr {($bottom + $top) / 2.0 / $dbu}]] \
+        -pin_size [list [expr {($right - $left) / double($dbu)}] [expr {($top - $bottom) / double($dbu)}]]
+
+    set bterm [$block findBTerm $name]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq [list $left $bottom $right $top]} continue
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $left $bottom $right $top
+    $bpin setPlacementStatus FIRM
+    incr redrawn
+}
+puts "floorplan: [dict size [dict get $plan pins]] pins placed from the pin plan, $redrawn redrawn to its rectangle"
 
 # SAVE
 write_db $layout_dir/1_floorplan.odb

@@ -48,7 +48,7 @@ define layout_stage
 	$(call check_cells,$(LAYOUT_DIR)/$(2).def)
 endef
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/pin_plan.tcl flow/acu.pins $(LAYOUT_COMMON) $(LAYOUT_NETLIST)
 	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
 
 $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorplan.odb
