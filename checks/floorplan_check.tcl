@@ -293,6 +293,59 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $misplaced] == 0}] "pin sides" \
     "$signal_pins signal pins, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
 
+# PIN PLAN
+# Every signal pin has exactly the edge, layer and rectangle of the pin
+# plan, and every planned port is in the block.
+source flow/pin_plan.tcl
+if {[catch {read_pin_plan $::env(PIN_PLAN)} plan]} {
+    result 0 "pin plan" $plan
+} else {
+    set planned [dict get $plan pins]
+    set differ {}
+    if {[dict get $plan units] != $dbu} {
+        lappend differ "plan in [dict get $plan units] units to the micron"
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {![dict exists $planned $name]} {
+            lappend differ "$name not planned"
+            continue
+        }
+        lassign [dict get $planned $name] edge layer x y x1 y1 x2 y2
+        dict unset planned $name
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            lappend boxes {*}[$bpin getBoxes]
+        }
+        if {[llength $boxes] != 1} {
+            lappend differ "$name has [llength $boxes] shapes"
+            continue
+        }
+        set box [lindex $boxes 0]
+        if {[$box xMin] <= [$die xMin]} {
+            set side west
+        } elseif {[$box xMax] >= [$die xMax]} {
+            set side east
+        } elseif {[$box yMin] <= [$die yMin]} {
+            set side south
+        } elseif {[$box yMax] >= [$die yMax]} {
+            set side north
+        } else {
+            set side inside
+        }
+        set found [list $side [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set want [list $edge $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        if {$found ne $want} {
+            lappend differ "$name {$found} planned {$want}"
+        }
+    }
+    set absent [dict keys $planned]
+    result [expr {[llength $differ] == 0 && [llength $absent] == 0}] "pin plan" \
+        "[dict size [dict get $plan pins]] pins on the plan [file tail $::env(PIN_PLAN)],\
+        [llength $differ] differ [lrange $differ 0 2], [llength $absent] missing [lrange $absent 0 4]"
+}
+
 set supply_ok 1
 set supply_pins 0
 foreach name {VPWR VGND} {

@@ -125,10 +125,12 @@ gds: $(GDS_FILE)
 
 # CHECK
 # Holds the placed database, and the synthesized netlist that sized the
-# core, to the floorplan and scan targets.
+# core, to the floorplan and scan targets, and its pins to the pin plan
+# (PIN_PLAN, the committed one unless another is named).
 CHECK_DB ?= $(LAYOUT_DIR)/6_detail_place.odb
-floorplan_check: $(CHECK_DB) checks/floorplan_check.tcl
-	$(LAYOUT_ENV) CHECK_DB=$(CHECK_DB) $(LAYOUT) checks/floorplan_check.tcl
+PIN_PLAN ?= flow/acu.pins
+floorplan_check: $(CHECK_DB) $(PIN_PLAN) checks/floorplan_check.tcl flow/pin_plan.tcl
+	$(LAYOUT_ENV) CHECK_DB=$(CHECK_DB) PIN_PLAN=$(PIN_PLAN) $(LAYOUT) checks/floorplan_check.tcl
 
 # PIN PLAN
 # The floorplan places every signal pin from the committed plan in
