@@ -108,3 +108,21 @@ exceptions:
 	    other=$$mode; \
 	done; \
 	exit $$status
+
+# SPAWN UNIT AGAINST AN EARLIER RELEASE
+# Proves that the S(N) registers of the spawn unit follow those of release
+# 1.3 in every cycle. The clock gate cell is taken as an AND of clock and
+# enables on both sides, which is enough, since both use it alike.
+SPAWN_BASE ?= 640f8e7
+
+.PHONY: spawn_equiv
+spawn_equiv: checks/spawn_equiv.ys rtl/acu_spawn.sv
+	rm -rf build/spawn_equiv
+	mkdir -p build/spawn_equiv
+	git show $(SPAWN_BASE):rtl/acu_spawn.sv | sed 's/^module acu_spawn /module acu_spawn_base /' \
+	    > build/spawn_equiv/acu_spawn_base.sv
+	grep -q '^module acu_spawn_base ' build/spawn_equiv/acu_spawn_base.sv
+	printf 'module sky130_fd_sc_hd__sdlclkp_4 (input CLK, input GATE, input SCE, output GCLK);\n  assign GCLK = CLK & (GATE | SCE);\nendmodule\n' \
+	    > build/spawn_equiv/clock_gate_cell.sv
+	yosys -q -l build/spawn_equiv/equiv.log -s checks/spawn_equiv.ys
+	grep -E 'are proven and 0 are unproven' build/spawn_equiv/equiv.log

@@ -284,6 +284,32 @@ falling edge, so this path has half a cycle), and steps again at E+6+\ *k*.
 The hub holds two spawn sets, because S(N) lives from E+2 to E+7 and S(N+1)
 starts at E+6.
 
+Spawn lookups
+~~~~~~~~~~~~~
+
+Spawn settles the four ranks of S(N) within E+2. The prefix count over the
+triggered assertions, taken from the rotation upward, marks the assertion
+of each rank, and a five-bit encoder turns the mark into that assertion's
+number. An empty rank takes the rotation's number. The rank's ``START_PC``
+and ``REPORT_PASS`` are then read out of the configuration bank by that
+number, and S(N) registers them with the number.
+
+Up to release 1.3 each rank gated every assertion's ``START_PC`` and
+``REPORT_PASS`` with its mark and ORed the 32 results, and a fifth read
+at the rotation filled the empty ranks. Those five 32-way trees sat side by
+side between the bank and the S(N) registers, and global routing overflowed
+at their core (``runs/route-5.rst``). The read by number needs four reads
+instead of five, and 20 number wires reach the bank in place of 128 rank
+marks, so the decoding sits with the bank. Built alone at the core clock,
+the spawn unit needs 3,806 cells instead of 4,182. The S(N) registers hold
+the same values in every cycle as before, which a sequential equivalence
+proof of the two modules shows (``make spawn_equiv``), so the frame
+schedule and the ports are unchanged.
+
+The other reads of the bank are the cross-trigger mask, an OR over the
+failing assertions, and the bus read, which is indexed by the address.
+Neither lies on the spawn path.
+
 Placement
 ~~~~~~~~~
 
@@ -894,3 +920,9 @@ The registers and the frame schedule are unchanged, and a proof shows the
 module equal to the frozen one. The netlist now has 47,797 cells and
 2,473,780 um2, and the starting utilization in the fixed core is still
 46.0%.
+
+Release 1.4 reads the start PC of each rank by its assertion number
+instead of through a one-hot tree, with global-route overflow at the
+trees as its reason (see Spawn lookups). The S(N) registers and the frame
+schedule are unchanged, and ``make spawn_equiv`` proves the module equal
+to that of release 1.3.

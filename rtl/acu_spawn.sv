@@ -120,19 +120,14 @@ module acu_spawn (
   logic [7:0]  pick_pc [4];
   logic [3:0]  pick_report_pass;
 
-  // An empty rank keeps the values at the rotation, as the registers that
-  // follow have always held them.
-  logic [7:0] first_pc;
-  logic       first_report_pass;
-
-  assign first_pc          = assertion_start_pc[8*rotation +: 8];
-  assign first_report_pass = assertion_report_pass[rotation];
-
+  // Each rank first settles its assertion number, and its start PC and
+  // pass flag are then read from the bank by that number. An empty rank
+  // reads the entry at the rotation, as the registers that follow have
+  // always held.
   for (genvar rank = 0; rank < 4; rank++) begin : g_rank
     localparam logic [3:0] BELOW_CODE = 4'((1 << rank) - 1);
 
     logic [4:0] hit_assertion;
-    logic [7:0] hit_pc;
 
     for (genvar assertion = 0; assertion < 32; assertion++) begin : g_hit
       assign rank_hit[rank][assertion] = triggered[assertion] & (below[assertion] == BELOW_CODE);
@@ -140,18 +135,15 @@ module acu_spawn (
 
     always_comb begin
       hit_assertion = '0;
-      hit_pc        = '0;
       for (int assertion = 0; assertion < 32; assertion++) begin
         hit_assertion = hit_assertion | ({5{rank_hit[rank][assertion]}} & 5'(assertion));
-        hit_pc        = hit_pc | ({8{rank_hit[rank][assertion]}} & assertion_start_pc[8*assertion +: 8]);
       end
     end
 
     assign pick_valid[rank]       = ordered_total[rank];
     assign pick_assertion[rank]   = pick_valid[rank] ? hit_assertion : rotation;
-    assign pick_pc[rank]          = pick_valid[rank] ? hit_pc : first_pc;
-    assign pick_report_pass[rank] = pick_valid[rank] ? |(rank_hit[rank] & assertion_report_pass)
-                                                     : first_report_pass;
+    assign pick_pc[rank]          = assertion_start_pc[8*pick_assertion[rank] +: 8];
+    assign pick_report_pass[rank] = assertion_report_pass[pick_assertion[rank]];
   end
 
   // DROPS BEYOND FOUR
