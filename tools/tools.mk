@@ -33,3 +33,28 @@ equiv-placed: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	tclsh tools/equiv.tcl placed $(SYNTH_DIR) $(PLACED_NETLIST)
 
 .PHONY: equiv-synth equiv-placed
+
+# CELLS PER UNIT
+# Each unit is synthesized alone as its own top, for its clock, with the
+# approved list and the slow corner. Paths through a unit's ports have no
+# delay there and are built for area, so the units do not add up to the
+# flat netlist. UNIT_RTL_DIR points at another release's RTL for a
+# comparison.
+UNIT_RTL_DIR ?= rtl
+UNIT_DIR     ?= $(SYNTH_DIR)/units
+UNITS        := acu_probe acu_predicates acu_spawn acu_alloc acu_group acu_report acu_regs acu_ahb
+
+.PHONY: unit_cells
+unit_cells: $(BANNED_CELLS)
+	rm -rf $(UNIT_DIR)
+	mkdir -p $(UNIT_DIR)
+	printf 'create_clock -name clk -period 13.333 [get_ports -quiet clk]\ncreate_clock -name hclk -period 20 [get_ports -quiet hclk]\n' \
+	    > $(UNIT_DIR)/unit.sdc
+	for unit in $(UNITS); do \
+	    $(SYNTH) --top $$unit --sdc $(UNIT_DIR)/unit.sdc $(addprefix --lib ,$(SLOW_LIBS)) \
+	        --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	        $$(cut -f1 $(BANNED_CELLS) | sed 's/^/--dont-use /') --same-polarity --threads $(THREADS) \
+	        -o $(UNIT_DIR)/$$unit.v $(sort $(wildcard $(UNIT_RTL_DIR)/*.sv)) > $(UNIT_DIR)/$$unit.log 2>&1 \
+	        || { tail -n 20 $(UNIT_DIR)/$$unit.log; exit 1; }; \
+	done
+	tclsh checks/unit_cells.tcl $(UNIT_DIR) $(UNITS)
