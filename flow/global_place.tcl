@@ -33,15 +33,13 @@ foreach inst [$block getInsts] {
         [expr {min([$core yMax], [$box yMax] + $edge) / double($dbu)}]]
 }
 
-# WIRE-DENSE LOGIC
-# Two structures gather many wires in little area, and global routing
-# overflowed where they sat. The assertion configuration registers feed
-# the 32-way AND-OR trees that select one assertion's start PC,
-# cross-trigger bits and flags for the spawn and report units and the bus
-# read. The key registers of each group feed the merge compares of all its
-# slots, about 5,800 XORs, which gather at the allocator in the hub. Every
-# cell between those registers and the next registers gets one site on
-# each side, which spreads each structure over more area.
+# MERGE COMPARES
+# The key registers of every group feed the merge compares of all its
+# slots, about 5,800 XORs in a band about 1 mm long beside the allocator,
+# and global routing overflowed there. Every cell between those registers
+# and the next registers gets one site on each side, which spreads the
+# compares over more area. The configuration lookups of the spawn unit had
+# the same padding until they were read by number.
 proc logic_after {pattern} {
     set cells [dict create]
     set nets {}
@@ -68,9 +66,9 @@ proc logic_after {pattern} {
     }
     return [dict keys $cells]
 }
-set dense_cells [lsort -unique [concat [logic_after u_regs.g_assertion*] [logic_after u_threads.g_group*key_data*]]]
+set dense_cells [lsort -unique [logic_after u_threads.g_group*key_data*]]
 set_placement_padding -instances $dense_cells -left 1 -right 1
-puts "global_place: one site of padding on [llength $dense_cells] cells of wire-dense logic"
+puts "global_place: one site of padding on [llength $dense_cells] cells of the merge compares"
 
 # RESET NET
 # The core reset gets a planned tree once the registers are placed, so the
