@@ -365,3 +365,107 @@ with the release 1.1 output over long random runs with random resets.
      - The interface description states it; gaps of two cycles or more
        are always seen.
      - ``xtrig`` (failures five cycles apart give two 4-cycle pulses)
+
+Release 1.4 review
+------------------
+
+The read of each rank's ``START_PC`` and ``REPORT_PASS`` by assertion
+number was reviewed by a reviewer who had no part in it and got only the
+requirements, the specification and the interface description. The
+review worked frames back to back, four picks with a fifth trigger and the
+rotation past 31, a merge that meets an early placement, configuration
+writes while disarmed and while armed in each cycle of a frame, and each
+reset in each cycle of a frame. Those cases worked but for the rows below.
+The RTL was then read against each row, and no row needed an RTL change.
+The lock allows no new test, so the rows that want one stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Frames back to back. An attempt placed in pair 1 at E+5 takes its
+       first step with the next frame at E+7, while still unconfirmed, and
+       a pair 2 key found at E+5 cancels it at E+7. The specification said
+       that only a pair 0 placement steps before it is confirmed, so the
+       E+7 step read as confirmed and could give a second fail record and
+       an early cross-trigger mark.
+     - high
+     - The specification states that pair 1 placements step at E+7 too,
+       and that a step at E+7 of a placement cancelled in that cycle gives
+       no record, no failure signal and no live key. The RTL does so: the
+       cancel clears the slot ahead of the step, the failure path and the
+       key leave out a cancelled slot, and a record is handed on only from
+       a confirmed one.
+     - Open: no directed test. The bench compares every output with the
+       model in all its runs, but whether a run reaches this case was not
+       checked.
+   * - D2
+     - ``REPORT_PASS`` is written while an attempt waits; a new attempt
+       with the new flag merges into it, and the record follows the old
+       flag. The specification named only the start time as the
+       survivor's.
+     - medium
+     - The specification and the interface description say that the
+       surviving attempt's flag, taken when it started, decides. Putting
+       the flag into the merge key would change the behaviour of release
+       1.3 at the ports.
+     - Open: no test writes ``REPORT_PASS`` while armed.
+   * - D3
+     - An ``XTRIG`` write while armed falls between two failures of one
+       frame, and the two are marked with different masks. The
+       specification named only the predicate and spawn stages for such
+       writes.
+     - medium
+     - The specification gives the cycle in which ``XTRIG`` is read
+       (E+5+\ *k*) and says that one frame's failures can be split; the
+       interface description says so too.
+     - Open: no test writes ``XTRIG`` while armed.
+   * - D4
+     - An empty rank carries the rotation's number, ``START_PC`` and
+       ``REPORT_PASS``. The new text named no valid bit, so such a rank
+       read as one that could be placed or dropped.
+     - medium
+     - The specification names the valid bit that S(N) registers for each
+       rank and says that an invalid rank takes no part in compares,
+       placement or drops. The RTL has the bits (``compare_valid``,
+       ``place_valid``).
+     - ``make spawn_equiv`` (every register of the unit as in release
+       1.3) and the bench
+   * - D5
+     - The read by number puts an encoder, the empty-rank select and a
+       decoder in series on the spawn path, which once closed only with
+       delayed capture, and the budget table's 6 ns for it was low.
+     - medium
+     - Measured on the layout: see the run record of the release sign-off
+       for the slack of the S(N) registers at ss, and the budget note.
+     - ``runs/signoff-8.rst``
+   * - D6
+     - Arm, then one frame with assertions 0 to 4 triggered: the rotation
+       *s* could be read as 0 or 1.
+     - medium
+     - *s* counts the frames accepted since arming before this one.
+     - The bench's pick drops (``stall``: fifteen assertions trigger and
+       the rotation moves every frame), compared with the model
+   * - D7
+     - At 42 or 48 slots with frames back to back, F3 of frame N+1 is
+       counted in the cycle in which frame N places in pair 3; read before
+       that placement, it keeps one attempt back too many, which can
+       become a drop not listed.
+     - medium
+     - The specification says that F3 is counted after the previous
+       frame's pair 3 placements. The RTL counts it so. The block is built
+       at 36 slots, where pair 3 has no slot.
+     - Open: the bench runs at 36 slots only.
+   * - D8
+     - Wording: where the reads sit, the scope of the proof,
+       ``REPORT_PASS`` missing from the freeze note, and the floorplan's
+       padding text and cell count of release 1.3.
+     - low
+     - Corrected in the specification.
+     - Reading

@@ -196,7 +196,10 @@ merges of several slots in one cycle     the slot that stepped first survives (l
                                          with its own start time
 two new attempts and one free slot       the earlier attempt in the pick order is placed
 configuration write while armed          takes effect from a frame whose stage follows the
-                                         write; which frame is free
+                                         write; which frame is free. ``XTRIG`` is read at
+                                         each failure, and ``REPORT_PASS`` when an attempt
+                                         starts; a merged attempt keeps the flag of the
+                                         one that survives
 microcode load while armed               ERROR; nothing changes
 frames closer than four cycles           the later frame is dropped and counted in OVERRUNS
 FIFO full                                records wait in their slots; new attempts that find

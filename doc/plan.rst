@@ -74,7 +74,7 @@ predicate named in its ``ANTECEDENT`` mask is true, that is
 ``(P & ANTECEDENT) == ANTECEDENT``. An empty mask triggers on every frame.
 Of the triggered assertions, the first four in the order *s*, *s*+1, ...,
 31, 0, ..., *s*-1 start new attempts, where *s* is the number of frames
-accepted since the block was armed, modulo 32. Every other triggered
+accepted since the block was armed before this one, modulo 32. Every other triggered
 assertion counts one drop.
 
 A new attempt has the assertion's ``START_PC``, a timer of 0 and the frame's
@@ -137,10 +137,12 @@ at 0.
   E+7 of the frame that placed the slot, while the placement is still
   unconfirmed. Within its pair such a step is removed in place of a
   confirmed one, so that a placement about to be cancelled never removes
-  the attempt that it duplicates. Only the first step of a pair 0
-  placement can be unconfirmed, at E+6 when the next frame is accepted
-  four cycles later. It still survives a slot of a later pair, whose keys
-  are compared after E+7. The surviving attempt keeps its own start time. A
+  the attempt that it duplicates. When the next frame is accepted four
+  cycles later, a pair 0 placement takes its first step at E+6 and a
+  pair 1 placement at E+7, both before they are confirmed. The E+6 step
+  still survives a slot of a later pair, whose keys are compared after
+  E+7. A step at E+7 of a placement that is cancelled in that cycle ends
+  nothing: it gives no record, no failure signal and no live key. The surviving attempt keeps its own start time. A
   slot placed in the current frame that has not yet taken its first step
   takes no part. A slot removed by a merge is free for placement in the
   same cycle.
@@ -149,7 +151,10 @@ at 0.
   into it and takes no slot.
 
 A merged record therefore carries the start time of the attempt whose slot
-survived. Which slot each attempt holds follows from placement, except where
+survived, and whether a pass is reported follows that attempt's
+``REPORT_PASS``, taken when it started. A write of ``REPORT_PASS`` while
+armed can thus leave a new attempt merged into one that started under the
+old value. Which slot each attempt holds follows from placement, except where
 a slot is freed in a cycle that the report unit's order leaves open (see
 records and latency). There the surviving start time is open as well.
 
@@ -189,7 +194,9 @@ A failure acts at once, outside the record path:
 
 * A failure of an assertion with ``XTRIG[i]`` set in the step of pair *k*
   of the frame that entered at E marks cycle E+6+\ *k* of cross-trigger
-  output *i*. ``xtrig_out[i]`` is high in every marked cycle and in the
+  output *i*. ``XTRIG`` is read in E+5+\ *k*, so a write while armed
+  applies to the failures of later steps, and two failures of one frame
+  can be marked with the old and the new value. ``xtrig_out[i]`` is high in every marked cycle and in the
   three cycles after it.
 * The history stops after the frame whose step failed (see below).
 
@@ -292,19 +299,22 @@ triggered assertions, taken from the rotation upward, marks the assertion
 of each rank, and a five-bit encoder turns the mark into that assertion's
 number. An empty rank takes the rotation's number. The rank's ``START_PC``
 and ``REPORT_PASS`` are then read out of the configuration bank by that
-number, and S(N) registers them with the number.
+number, and S(N) registers them with the number and a valid bit for each
+rank. A rank without its valid bit takes no part in the compares, the
+placement or the drop count, so the values that it carries do not matter.
 
 Up to release 1.3 each rank gated every assertion's ``START_PC`` and
 ``REPORT_PASS`` with its mark and ORed the 32 results, and a fifth read
 at the rotation filled the empty ranks. Those five 32-way trees sat side by
 side between the bank and the S(N) registers, and global routing overflowed
 at their core (``runs/route-5.rst``). The read by number needs four reads
-instead of five, and 20 number wires reach the bank in place of 128 rank
-marks, so the decoding sits with the bank. Built alone at the core clock,
-the spawn unit needs 3,806 cells instead of 4,182. The S(N) registers hold
-the same values in every cycle as before, which a sequential equivalence
-proof of the two modules shows (``make spawn_equiv``), so the frame
-schedule and the ports are unchanged.
+instead of five, and 20 number wires leave the pick in place of 128 rank
+marks. The reads are part of ``acu_spawn``, and its ports are unchanged.
+Built alone at the core clock, the spawn unit needs 3,806 cells instead
+of 4,182 (``runs/units-1.rst``). Every register of ``acu_spawn``, S(N)
+among them, holds the same value in every cycle as in release 1.3, which
+a sequential equivalence proof of the two modules shows (``make
+spawn_equiv``), so the frame schedule and the ports are unchanged.
 
 The other reads of the bank are the cross-trigger mask, an OR over the
 failing assertions, and the bus read, which is indexed by the address.
@@ -315,16 +325,18 @@ Placement
 
 * Each group compares the four attempts of S(N) with its two slots of pair
   *k* in cycle E+3+\ *k*. A matched attempt is merged.
-* F3, the number of free slots of pair 3 at the end of E+3, is a lower bound
-  for E+7, because only placement fills a slot. Placement keeps that many
+* F3, the number of free slots of pair 3 at the end of E+3, at most four, is
+  a lower bound for E+7, because only placement fills a slot. When frames
+  come back to back, E+3 is also the previous frame's E+7, and F3 is
+  counted after that frame's placements in pair 3. Placement keeps that many
   unmerged attempts back for pair 3 and places only the rest early, in pairs
   0 to 2, in order of slot number: the first attempts in pick order go
   early, and the last F3 wait for pair 3.
 * A slot placed early is marked new until its first step, and unconfirmed
-  until E+7. An early placement whose attempt a later pair matches is
+  until the end of E+7. An early placement whose attempt a later pair matches is
   cancelled at E+7: the slot is cleared, and the outcome of a first step
-  that it may already have taken (a pair 0 placement steps at E+6 when
-  frames are back to back) is discarded. An unconfirmed slot offers no
+  that it may already have taken (a pair 0 placement steps at E+6 and a
+  pair 1 placement at E+7 when frames are back to back) is discarded. An unconfirmed slot offers no
   record and raises no failure signal.
 * At E+7 every attempt that is neither merged nor placed goes into a free
   slot of pair 3, or counts one drop for its assertion.
@@ -670,11 +682,13 @@ scripts compute it from the netlist.
   along the middle band rather than under its own SRAM. Placement runs at a
   target density of 0.30 with soft blockages round the macros, which keeps
   global routing near free of overflow.
-* Two structures gather many wires in little area: the 32-way AND-OR trees
-  behind the assertion configuration registers, and the merge compares
-  behind the groups' key registers (about 5,800 XORs). Every cell between
-  those registers and the next ones gets one site of padding on each side
-  in global placement (15,104 cells), which spreads both over more area.
+* The merge compares behind the groups' key registers (about 5,800 XORs)
+  gather many wires in little area. Every cell between those registers and
+  the next ones gets one site of padding on each side in global placement,
+  which spreads them over more area. Each group's compares lie beside its
+  own slot registers, and the groups together fill a band of about 1 mm
+  east of the record FIFO around the allocator. The configuration lookups
+  had the same padding until release 1.4 read them by number.
 * The six microcode SRAMs lie along the north side, groups 0 to 2 west of
   the hub and 3 to 5 east, in orientation N, with port 0 facing the group's
   slots below.
@@ -921,8 +935,8 @@ module equal to the frozen one. The netlist now has 47,797 cells and
 2,473,780 um2, and the starting utilization in the fixed core is still
 46.0%.
 
-Release 1.4 reads the start PC of each rank by its assertion number
-instead of through a one-hot tree, with global-route overflow at the
-trees as its reason (see Spawn lookups). The S(N) registers and the frame
+Release 1.4 reads the ``START_PC`` and ``REPORT_PASS`` of each rank by its
+assertion number instead of through a one-hot tree, with global-route
+overflow at the trees as its reason (see Spawn lookups). The S(N) registers and the frame
 schedule are unchanged, and ``make spawn_equiv`` proves the module equal
 to that of release 1.3.
