@@ -16,7 +16,16 @@ set tree_options {-max_skew 0.15 -may_skew 0 -sink_clustering_size 24 -sink_clus
 # against 5.32 ns with this aim at the tree stage. The trees behind the
 # clock gates keep the default, which gave them sharper edges at their
 # leaf buffers (0.49 against 0.71 ns at ss).
-set hub_tree_options {-max_slew 0.5}
+#
+# The aim alone left edges of up to 0.6 ns at the clock pins of the gates,
+# where the gate delay grows by about 0.5 ns per ns of input slew, and a
+# single leaf drove up to 25 gates whose branches ended 0.33 ns apart. Skew
+# at ss came to 0.47 ns at the tree stage and 0.64 ns after routing. The
+# limit of 0.3 ns at the sinks makes the leaves aim at 0.24 ns while the
+# levels above keep the 0.5 ns aim, and took skew at the tree stage to
+# 0.29 ns. It also made the tree 0.57 ns later, which the clock gate
+# copies of the clock-tree script win back.
+set hub_tree_options {-max_slew 0.5 -max_sink_slew 0.3}
 
 # TIE CELLS
 # The SRAM pin drivers are under dont_touch, and their constant inputs get
