@@ -11,11 +11,40 @@ proc microns {value} {
 # CLOCK GATES
 # Synthesis gives one gate to each enable, and the registers of one enable
 # can spread over 2 mm of the strip, so the tree behind such a gate was as
-# long as the one in front of it. Each gate is split into copies that serve
-# the registers within 500 um of each other along the strip, and every gate
-# is put at the centre of its registers. All copies share the enable and the
-# test enable of the gate.
-set gate_span 500.0
+# long as the one in front of it. Each gate is split into copies whose
+# registers lie within 400 um of each other in both directions, and every
+# gate is put at the centre of its registers. All copies share the enable
+# and the test enable of the gate. Split along the strip alone, a copy
+# could serve registers over the full height of the core, and such copies
+# took three levels behind the gate (1.3 to 1.5 ns from its clock pin at
+# ss). With sharp edges at the hub tree's sinks these branches set the
+# latest register (6.00 against 5.56 ns at the tree stage).
+proc split_by_span {sinks span} {
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width <= $span && $height <= $span} {
+        return [list $sinks]
+    }
+
+    # Halve the longer side of the box
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set values [expr {$axis ? $ys : $xs}]
+    set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+    set low {}
+    set high {}
+    foreach sink $sinks {
+        if {[lindex $sink $axis] < $middle} {
+            lappend low $sink
+        } else {
+            lappend high $sink
+        }
+    }
+    return [concat [split_by_span $low $span] [split_by_span $high $span]]
+}
+
+set gate_span 400.0
 set gate_copies 0
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach gate [$block getInsts] {
@@ -28,18 +57,7 @@ foreach gate [$block getInsts] {
             lappend sinks [list [microns $x] [microns $y] $iterm]
         }
     }
-    set sinks [lsort -real -index 0 $sinks]
-
-    set groups {}
-    set group {}
-    foreach sink $sinks {
-        if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $gate_span} {
-            lappend groups $group
-            set group {}
-        }
-        lappend group $sink
-    }
-    lappend groups $group
+    set groups [split_by_span $sinks $gate_span]
 
     set copy 0
     foreach group $groups {
