@@ -821,13 +821,17 @@ A clkbuf_16 on the double-width met3 rule drives 780 um in 0.52 ns at ss and
 0.21 ns at ff, which is 0.67 and 0.27 ns per mm. A balanced tree cannot run
 straight to every register, and its branch points add about four stages.
 Below the distribution sit one clock gate and a local tree, because every
-clock gate is copied so that its registers lie within 500 um of each other.
+clock gate is copied so that its registers lie within 400 um of each other
+in both directions.
 
 The trunk runs from the pin along the middle of the strip to the hub and
 then turns south to the registers' mean height, where the hub tree starts.
 The hub tree aims at 0.5 ns of slew at its registers. Left to the
 library's 1.5 ns, the tree builder took 11 to 15 levels on the release 1.3
-placement and missed the budget (6.66 ns at ss).
+placement and missed the budget (6.66 ns at ss). The edges at its sinks
+(clock gates, ungated registers and SRAM clock pins) are held to 0.3 ns,
+because the delay of a clock gate grows with the slew at its clock pin,
+and edges of 0.6 ns at the gates left 0.64 ns of skew after routing.
 
 ==========================================  ========  ========
 part                                        ss (ns)   ff (ns)

@@ -263,6 +263,17 @@ Records of runs that decided something are beside this file.
      - 47,833
      - 5,657,392 (die)
      - signoff-7.rst
+   * - clock-2
+     - 13a1f75
+     - ECO stage, clock report, sign-off's slack, electrical, clocks and corners groups
+     - +0.536 (sign-off)
+     - 0
+     - +0.074
+     - 5
+     - 0
+     - 47,833
+     - 5,657,392 (die)
+     - clock-2.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
