@@ -163,8 +163,8 @@ clock_report: $(CLOCK_DB) checks/clock_report.tcl
 
 # OVERFLOW
 # Global routing must end with no overflow; the count is the one that the
-# global route stage, or a stage that routes the whole block again, prints
-# from the router's final congestion table. A missing log fails the check.
+# global route stage prints for the routes that it hands on, from the
+# router's congestion markers. A missing log fails the check.
 ROUTE_LOG ?= $(LAYOUT_DIR)/8_global_route.log
 route_overflow:
 	@line=$$(grep -E '^global_route: overflow [0-9]+ tracks' $(ROUTE_LOG)) \

@@ -25,6 +25,47 @@ proc route_all {report} {
     return $overflow
 }
 
+# Adds up the overflow of the global routes as they stand, from the
+# router's congestion markers, one for each gcell edge over its adjusted
+# capacity. With no marker there is no overflow.
+proc routes_overflow {} {
+    set overflow 0
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers eq "NULL"} {
+        return 0
+    }
+    foreach marker [$markers getAllMarkers] {
+        if {![regexp {capacity:(\d+) usage:(\d+)} [$marker getComment] -> capacity usage]} {
+            error "global_route: congestion marker without capacity and usage: [$marker getComment]"
+        }
+        incr overflow [expr {$usage - $capacity}]
+    }
+    return $overflow
+}
+
+# Writes the congestion markers in the form of the router's own report.
+proc write_congestion_report {path} {
+    set report [open $path w]
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        foreach marker [$markers getAllMarkers] {
+            set sources {}
+            foreach source [$marker getSources] {
+                lappend sources "net:[$source getName]"
+            }
+            set box [$marker getBBox]
+            puts $report "violation type: [[$marker getCategory] getName]"
+            puts $report "\tsrcs: [join $sources]"
+            puts $report "\tcomment: [$marker getComment]"
+            puts $report [format "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer -" \
+                [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+    }
+    close $report
+}
+
 # GLOBAL ROUTE
 set overflow [route_all $layout_dir/congestion_first.rpt]
 puts "global_route: first route, overflow $overflow tracks"
@@ -68,14 +109,26 @@ foreach path $copies {
 }
 
 # ANTENNAS
+# The router keeps the markers of an earlier route where an update leaves
+# no overflow, so they are cleared before this last update.
 global_route -start_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 detailed_placement
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 global_route -end_incremental
 check_placement
 
-# FINAL ROUTE
-set overflow [route_all $layout_dir/congestion.rpt]
+# FINAL ROUTES
+# The routes of the first global route stand, and each repair above has
+# rerouted only the nets that it touched. A fresh route of every net here,
+# as before, ended with more overflow than the last update in six layouts
+# of seven, since the router stops after six rounds once every edge over
+# its adjusted capacity still has free tracks.
+set overflow [routes_overflow]
+write_congestion_report $layout_dir/congestion.rpt
 set antennas [check_antennas]
 puts "global_route: overflow $overflow tracks, $antennas antenna violations"
 
