@@ -124,9 +124,9 @@ check_placement
 # FINAL ROUTES
 # The routes of the first global route stand, and each repair above has
 # rerouted only the nets that it touched. A fresh route of every net here,
-# as before, ended with more overflow than the last update in six layouts
-# of seven, since the router stops after six rounds once every edge over
-# its adjusted capacity still has free tracks.
+# as before, ended with more overflow than the last update in each of
+# eight layouts, since the router stops after six rounds once every edge
+# over its adjusted capacity still has free tracks.
 set overflow [routes_overflow]
 write_congestion_report $layout_dir/congestion.rpt
 set antennas [check_antennas]
