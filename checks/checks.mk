@@ -55,9 +55,8 @@ xprop_netlist:
 	$(call xprop_run,$(XPROP_NETLIST_DIR),sim_gate)
 
 # BENCH ON A NETLIST
-# Stands in for the sign-off gate-level runs that its own simulator builds
-# wrongly (see signoff/pending): the testbench's runs on a netlist, with the
-# kit's cell models, in the team's simulator.
+# The testbench's runs on a netlist, with the kit's cell models, in the
+# team's simulator, beside sign-off's own gate-level runs.
 BENCH_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/acu.v)
 BENCH_TESTS   ?= bus
 BENCH_DIR      = $(CHECKS_DIR)/bench_$(basename $(notdir $(BENCH_NETLIST)))
