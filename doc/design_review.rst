@@ -442,9 +442,11 @@ The lock allows no new test, so the rows that want one stay open.
        decoder in series on the spawn path, which once closed only with
        delayed capture, and the budget table's 6 ns for it was low.
      - medium
-     - Measured on the layout: see the run record of the release sign-off
-       for the slack of the S(N) registers at ss, and the budget note.
-     - ``runs/signoff-8.rst``
+     - Measured on the layout. The S(N) start PC registers meet setup with
+       +1.48 ns at ss in sign-off, against +1.73 ns in release 1.3, so the
+       read by number costs 0.25 ns; no register delay is used. The
+       budget table notes that its estimate was low.
+     - Sign-off slack at ss (``runs/signoff-8.rst``)
    * - D6
      - Arm, then one frame with assertions 0 to 4 triggered: the rotation
        *s* could be read as 0 or 1.

@@ -680,8 +680,8 @@ scripts compute it from the netlist.
   middle of the strip, so that no group is more than 2.3 mm from it. The
   broadcast nets pull every group toward the hub, so the group logic spreads
   along the middle band rather than under its own SRAM. Placement runs at a
-  target density of 0.30 with soft blockages round the macros, which keeps
-  global routing near free of overflow.
+  target density of 0.30 with soft blockages round the macros. The global
+  route that the flow hands on has no overflow (``runs/route-6.rst``).
 * The merge compares behind the groups' key registers (about 5,800 XORs)
   gather many wires in little area. Every cell between those registers and
   the next ones gets one site of padding on each side in global placement,
@@ -699,6 +699,12 @@ scripts compute it from the netlist.
 * Every macro keeps a channel of at least 50 um on every side.
 * Probe pins are on the south edge, trace and cross-trigger pins on the
   north edge, and the clocks, resets, AHB and test pins on the west edge.
+  Since release 1.4 the floorplan places every signal pin from a committed
+  pin plan (``flow/acu.pins``), which ``make pin_plan`` generated from the
+  release 1.3 layout, so the pins keep release 1.3's edges, layers,
+  positions and shapes whatever the netlist. The floorplan stops on a port
+  that the plan lacks or a planned port that the netlist lacks, and ``make
+  floorplan_check`` fails on any pin away from the plan.
 * Signals use met1 to met4. The power grid has met1 rails, met4 straps
   north-south and met5 straps east-west, with supply pins at the ends of the
   met5 straps on the west and east edges.
@@ -843,6 +849,10 @@ slot step                                   1 cycle      5 ns
 group record to report unit and FIFO        1 cycle      5 ns
 AHB                                         20 ns        9 ns in, 9 ns out
 ==========================================  ===========  =========================
+
+The estimate for P to S(N) proved low. Release 1.4, whose spawn unit
+reads the start PC by number, meets that path with +1.48 ns at ss in
+sign-off (release 1.3: +1.73 ns), without delay on any register.
 
 A trial placement is judged with ideal clocks at the slow corner: the
 worst setup slack of each clock must lie within 5% of its period, that is
