@@ -203,6 +203,64 @@ larger skew of the hub tree at its 0.5 ns slew aim (0.64 against 0.45 ns at
 ss), which was not traced further. The reset release is now the mux and
 five buffers deep on every path.
 
+Release 1.4
+-----------
+
+The same count on the layout of release 1.4 (``make cell_growth`` on the
+working build whose final DEF the release run repeats), with the spawn
+reads by number, the merge compares alone padded, the clock tree of
+``clock-2.rst`` and the routes of ``route-6.rst``.
+
+==================  ======  ======  ======  ======  ======  ======  ======  ===========
+kind                synth   scan    gpl     dpl     tree    grt     eco     area (um2)
+==================  ======  ======  ======  ======  ======  ======  ======  ===========
+logic               38,219  =       37,651  34,591  34,548  =       34,548  231,987
+flops               9,072   =       =       =       =       =       9,072   281,716
+clock gates         298     =       =       =       =       =       298     6,711
+gate copies         0       0       0       0       115     115     115     2,579
+clock tree          0       0       0       0       2,467   2,467   2,467   61,697
+SRAM pin drivers    336     =       =       =       =       =       336     7,853
+tie cells           2       2       2       42      42      42      42      158
+port buffers        0       0       0       271     271     271     271     1,794
+reset tree          0       0       0       315     315     315     315     5,480
+placement buffers   0       0       9,668   7,639   7,335   7,335   7,335   40,902
+slew and load       0       0       0       312     287     294     313     1,997
+setup repair        0       0       0       1,165   1,408   1,408   1,408   9,953
+rebuilt logic       0       0       0       5,247   5,172   5,172   5,172   36,645
+hold buffers        0       0       0       1       120     133     134     922
+antenna buffers     0       0       0       0       0       42      54      428
+antenna diodes      0       0       0       0       0       9       42      105
+spares and ties     0       0       0       924     924     924     924     5,863
+**all**             47,927  47,927  57,027  60,213  62,710  62,781  62,846  696,791
+==================  ======  ======  ======  ======  ======  ======  ======  ===========
+
+=============================  ===========  ===========
+figure                         release 1.3  release 1.4
+=============================  ===========  ===========
+cells                          61,262       62,846
+cells without spares and ties  60,338       61,922
+area (um2)                     671,799      696,791
+utilization with taps          49.61%       50.07%
+setup-repair buffers           1,433        1,408
+hold buffers                   142          134
+clock tree cells               2,200        2,467
+clock gate copies              76           115
+reset release depth            6            6
+=============================  ===========  ===========
+
+The area grew by 25,000 um2 (3.7%). The clock tree and its gate copies
+take 4,900 um2 of it: the gates are copied within 400 um in both
+directions, and the hub tree's sinks get sharper edges. The logic that
+repair rebuilds grew from 3,308 to 5,172 cells and by 17,100 um2, which
+was not traced to its paths; the spawn reads by number lie on one of the
+longest paths, and the configuration trees are no longer padded. Of the
+134 hold buffers, 114 lie on input-port paths (108 behind ``probe_data``,
+5 behind ``scan_in``, one behind ``probe_valid``), 19 between registers
+and one on a reset pin, counted by a walk of the final netlist (a working
+script). The port paths take the flow's 0.06 ns port margin against
+registers that receive clk after the reference register, as in
+``clock-2.rst``.
+
 Not checked
 -----------
 
