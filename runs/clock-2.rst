@@ -151,6 +151,26 @@ delay cells (``input11786`` behind probe_data[96] became a
 dlygate4sd3_1), which the count leaves out. This layout adds delay cells
 behind them instead.
 
+Release 1.4 layout
+------------------
+
+The same rules on the new RTL's placement (spawn reads by number, the
+merge compares alone padded, the pin plan), in the working build whose
+final DEF the release run repeats, at the flow's default thread counts::
+
+    clock corner  sinks  min (ns) mean (ns)  max (ns)     skew    macros     slew
+    clk   slow    9063     5.486     5.714     5.903    0.417    -0.105    0.473
+    clk   fast    9063     2.001     2.093     2.161    0.160    -0.027    0.222
+    hclk  slow      93     1.637     1.658     1.684    0.047              0.220
+    hclk  fast      93     0.588     0.605     0.612    0.025              0.109
+
+The skew at ss is 0.417 ns, 0.08 ns inside the 0.50 ns aim, and the
+latest register comes at 5.903 ns (ss) and 2.161 ns (ff) against the
+budget of 6.3 and 2.6 ns. It sits behind a copy of a slot's placement
+gate in group 1, after the trunk, nine levels of the hub tree and the
+gate. The layout has 115 gate copies and 134 hold buffers, 114 of them on
+input-port paths (``growth-1.rst``).
+
 Not checked
 -----------
 
@@ -166,5 +186,5 @@ Not checked
   cell list: 1,851 buf_16, 58 buf_8 and 25 buf_12, against 1,919 buf_16,
   27 buf_8 and 3 clkbuf_1 in release 1.3. Only the trunk and the hub tree
   are clkbuf_8 and clkbuf_16.
-* The integration notes and the README keep release 1.3's clock figures
-  until the next release run.
+* The figures of the section before rest on the release 1.3 placement
+  only; the release 1.4 layout is the second placement, above.
