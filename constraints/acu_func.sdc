@@ -137,6 +137,6 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/sky130_sram_1kbyte_1r
 # (about 0.032 ns) reads about 0.043 ns there. Sign-off holds those pins to
 # this limit instead, which is the kit's default for every other pin. Each
 # is driven by an inv_16 fixed at the pin and fed by a fixed buf_16, and on
-# the release 1.3 layout the worst reads 0.047 ns at ss and 0.027 ns at ff
+# the release 1.4 layout the worst reads 0.048 ns at ss and 0.026 ns at ff
 # (make sram_pin_slew, which holds them to 0.055 ns).
 set_max_transition 1.5 [current_design]

@@ -32,7 +32,7 @@ lef = "$layout/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 # SRAM PINS
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the macro view limits these pins to 0.04 ns, measured from 10 to 90%, and the sharpest kit cell, an inv_16 at the pin with a sharp input, reads about 0.043 ns there at the slow corner; each pin is driven by an inv_16 fixed within 30 um and fed by a fixed buf_16, and the release 1.3 layout reads at most 0.047 ns at ss and 0.027 ns at ff on these pins, against the specification's 0.055 ns that make sram_pin_slew holds (release 1.0: 0.249 ns at ss)"
+reason = "the macro view limits these pins to 0.04 ns, measured from 10 to 90%, and the sharpest kit cell, an inv_16 at the pin with a sharp input, reads about 0.043 ns there at the slow corner; each pin is driven by an inv_16 fixed within 30 um and fed by a fixed buf_16, and the release 1.4 layout reads at most 0.048 ns at ss and 0.026 ns at ff on these pins, against the specification's 0.055 ns that make sram_pin_slew holds (release 1.0: 0.249 ns at ss)"
 
 # STRUCTURE
 [[allow]]
