@@ -171,6 +171,44 @@ gate in group 1, after the trunk, nine levels of the hub tree and the
 gate. The layout has 115 gate copies and 134 hold buffers, 114 of them on
 input-port paths (``growth-1.rst``).
 
+Power of the tree
+-----------------
+
+The sharper tree costs power. Sign-off's workload estimate of the release
+1.4 layout is 105.3 mW, against 102.2 mW in release 1.3; the SRAMs take
+78.0 mW of both. Its clock power is 12.1 mW against 9.0 mW, and the hub
+tree alone (trunk and hub buffers) 8.7 mW against 5.8 mW: 461
+buffers against 231, of which 169 against 34 sit above the leaves. The
+rest of the logic moved by less than 0.2 mW.
+
+Each tree below was laid out from the floorplan to the ECO stage on the
+release 1.4 netlist. Its hub tree power is an estimate: the power of the
+hub buffers at ss with their clock activity, in a working script, scaled
+by 1.20, the ratio of sign-off's figure to that estimate on both the
+release 1.3 and the release 1.4 layout. The total adds the rest of the
+logic and the SRAMs of release 1.4.
+
+=====================================  ==========  =========  ========  ========  ========
+hub tree                               skew, ss    latest,    hub       total     overflow
+                                       (ns)        ss (ns)    (mW)      (mW)      (tracks)
+=====================================  ==========  =========  ========  ========  ========
+0.3 ns at the sinks (release 1.4)      0.417       5.903      8.7       105.3     0
+0.35 ns at the sinks                   0.456       6.277      6.9       103.4     3
+0.40 ns at the sinks                   0.505       6.691      7.7       104.2     3
+0.45 ns at the sinks                   0.672       6.325      6.1       102.6     2
+0.3 ns and a 0.30 ns skew bound        0.469       5.789      6.7       103.3     2
+0.3 ns with clkbuf_4 allowed           0.369       5.892      8.6       105.2     2
+release 1.3's settings                 0.532       5.926      5.9       102.4     2
+the same with clkbuf_4 allowed         0.704       6.263      5.7       102.2     2
+=====================================  ==========  =========  ========  ========  ========
+
+None of these trees keeps both the skew aim of 0.50 ns and release 1.3's
+power, and only the kept one ends global routing without overflow. The
+release keeps the 0.3 ns tree, and the power aim stays open in
+``signoff/pending``. The balancing buffers above the leaves are the part
+to work on next: a looser skew bound took 186 buffers out of the hub
+tree for 2.0 mW.
+
 Not checked
 -----------
 
