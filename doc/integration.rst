@@ -6,12 +6,12 @@ the debug fabric tap (south) and the trace buffer (north). These notes cover
 what the top level needs from it. The ports and registers are in the
 interface description, and the behaviour in the specification.
 
-The hand-off views are those of release 1.3, a new layout from synthesis
-of the RTL with the cross-trigger hold of release 1.2 folded in. The
-outline, pin edges and layers, supply grid and port budgets are those of
-the earlier releases. Cells, placement, clock tree and the pin positions
-along each edge are new. Figures of release 1.3 name run ``signoff-7``,
-and those marked *views-1* come from the views of the routed layout of run
+The hand-off views are those of release 1.4, a new layout from synthesis
+of the RTL whose spawn unit reads the configuration by assertion number.
+The outline, supply grid, port budgets and every pin (edge, layer,
+position and shape) are those of release 1.3. Cells, placement and the
+clock tree are new. Figures of release 1.4 name run ``signoff-8``, and
+those marked *views-1* come from the views of the routed layout of run
 ``route-2`` (run record views-1).
 
 Views
@@ -56,11 +56,16 @@ clocks, resets, AHB and test pins on the west edge, with ``clk`` at the
 middle of that edge. Signal pins are on met2 (north and south) and met3
 (west). Inside, signals use met1 to met4 and the power grid met4 and met5.
 
-The table is printed by ``make pin_table`` (``flow/pin_table.tcl``) from the
-LEF of release 1.3. Positions are the centres of the pin shapes, from the
-block's lower left corner. The pin placer put the pins afresh for the new
-layout, so the order along the west edge and the spans of the north and
-south groups differ from release 1.2's, by up to 385 um on the west edge.
+The pins have not changed since release 1.3. The floorplan places every
+signal pin from a pin plan generated from the release 1.3 layout, and
+``make floorplan_check`` fails on a pin away from it, so the top level's
+wiring to the block stays valid. The pin shapes, layers and directions of
+the release 1.4 LEF are those of release 1.3's, and only the antenna
+figures differ. The table is printed by ``make pin_table``
+(``flow/pin_table.tcl``) from the LEF of release 1.4. Positions are the
+centres of the pin shapes, from the block's lower left corner. Release
+1.3 had moved the pins along their edges against release 1.2, by up to
+385 um on the west edge.
 
 =================  =========  =============  =====  =============================
 pin                direction  edge           layer  position (um)
@@ -117,9 +122,10 @@ grid must join every strap end on both edges. Placing the block so that its
 straps continue the chip's met5 straps at the same pitch does that without
 extra shapes.
 
-The static drop inside the block was 0.42% (7.6 mV) at sign-off (run
-``signoff-7``, as in release 1.1), with the supply fed only at the strap ends and the SRAM
-power taken from the specification's figures, so it is an estimate. The
+The static drop inside the block was 0.43% (7.7 mV) at sign-off (run
+``signoff-8``; 0.42% in releases 1.1 to 1.3), with the supply fed only at
+the strap ends and the SRAM power taken from the specification's figures,
+so it is an estimate. The
 drops of the two levels add up against the 3% per rail of the
 specification. We claim 1% (18 mV) for the block, which leaves 2% (36 mV)
 for the chip grid from its pads to the strap ends.
@@ -139,26 +145,26 @@ the standalone SDCs carry those figures.
 =====  ======  =============  ===========================
 clock  corner  mean (ns)      reference register (ns)
 =====  ======  =============  ===========================
-clk    ss      5.503          5.228 early, 5.778 late
-clk    ff      2.042          1.940 early, 2.144 late
-hclk   ss      1.704          1.622 early, 1.793 late
-hclk   ff      0.626          0.595 early, 0.658 late
+clk    ss      5.590          5.310 early, 5.869 late
+clk    ff      2.081          1.977 early, 2.185 late
+hclk   ss      1.629          1.555 early, 1.719 late
+hclk   ff      0.599          0.569 early, 0.629 late
 =====  ======  =============  ===========================
 
-The table gives the figures of release 1.3, from its generated SDC files
-(run ``signoff-7``). The clock tree is built to the budget in the
+The table gives the figures of release 1.4, from its generated SDC files
+(run ``signoff-8``). The clock tree is built to the budget in the
 specification (Clock insertion delay): the latest clk register arrives
-at 5.87 ns at ss and 2.13 ns at ff, against 6.3 and 2.6 ns, with 0.64 and
-0.23 ns of skew against the limit of 0.75 ns (``make clock_report``). The
-skew is larger than release 1.2's 0.45 ns, because the hub tree now aims
-at 0.5 ns of slew at its registers, which took 0.8 ns off its latest
-register.
+at 5.90 ns at ss and 2.16 ns at ff, against 6.3 and 2.6 ns, with 0.42 and
+0.16 ns of skew against the limit of 0.75 ns (``make clock_report``).
+Release 1.3 had 0.64 ns of skew at ss. The hub tree now holds the edges
+at its sinks to 0.3 ns, and the clock gates are copied within 400 um in
+both directions (``runs/clock-2.rst``).
 
 The top should clock its own registers that talk to the block at the
 block's mean arrival. Its tree therefore reaches the block's ``clk`` pin
-5.50 ns (ss) or 2.04 ns (ff) before those registers, and the ``hclk`` pin
-1.70 ns or 0.63 ns before. The timing models carry the insertion delay as
-clock-tree arcs (min and max over the registers, 5.02 and 5.70 ns for a
+5.59 ns (ss) or 2.08 ns (ff) before those registers, and the ``hclk`` pin
+1.63 ns or 0.60 ns before. The timing models carry the insertion delay as
+clock-tree arcs (min and max over the registers, 5.28 and 5.72 ns for a
 rising ``clk`` with a sharp edge at ss, without derates) for a tree
 builder that reads them. The
 block's delay scales by 2.7 between the corners, which the top's tree will not match exactly. We balance at the slow
@@ -190,16 +196,16 @@ meets hold at the port.
 ======================  ==============  ==========================
 inputs                  hold slack, ff  setup slack, ss
 ======================  ==============  ==========================
-probe_data              +0.083 ns       +4.798 ns
-probe_valid             +0.206 ns       +3.426 ns
-trace_ready             +0.302 ns       +2.375 ns
-ahb_hwdata              +0.128 ns       +8.564 ns
-ahb_haddr               +0.162 ns       +8.807 ns
-other AHB inputs        +0.251 ns       +5.688 ns
-scan_in                 +0.115 ns       +5.244 ns
+probe_data              +0.149 ns       +4.650 ns
+probe_valid             +0.270 ns       +3.542 ns
+trace_ready             +0.274 ns       +2.609 ns
+ahb_hwdata              +0.137 ns       +8.648 ns
+ahb_haddr               +0.140 ns       +5.465 ns
+other AHB inputs        +0.157 ns       +8.150 ns
+scan_in                 +0.128 ns       +5.182 ns
 ======================  ==============  ==========================
 
-The figures are sign-off's in ``func`` (run ``signoff-7``); ``shift`` gives
+The figures are sign-off's in ``func`` (run ``signoff-8``); ``shift`` gives
 the same hold slack.
 
 ======================================  =====  ==================  ===================
@@ -226,11 +232,11 @@ them, so the top needs no timing of its own for them beyond the minimum
 lengths.
 
 Inside, the core reset release runs through a planned tree of five buffer
-levels from its synchronizer to all 8,153 pins (specification, Reset
-distribution). It reaches the last pin 5.1 ns after the synchronizer's
-clock edge at ss and 1.7 ns at ff. Recovery slack is +7.75 ns (ss) and
-removal slack +0.84 ns (ff) in ``func`` (run ``signoff-7``), so the
-release takes effect on one clock edge everywhere. In ``shift``,
+levels from its synchronizer to all 8,152 reset pins of the core
+registers (specification, Reset distribution). Recovery slack is +8.04 ns
+(ss) and removal slack +0.80 ns (ff) on those pins in ``func`` (run
+``signoff-8``; release 1.3 +7.75 and +0.84 ns), so the release takes
+effect on one clock edge everywhere. In ``shift``,
 ``rst_n`` reaches the registers through the same tree within one shift
 period.
 
@@ -269,8 +275,8 @@ hub                    2     west and east part
 ``u_probe``            2     west and east part
 ``u_report``           2     west and east part
 ``u_ahb``              1     on ``hclk``
-north port registers   1     3.4 um from their centroid
-record FIFO            1     30 um outside its pin edge
+north port registers   1     2.7 um from their centroid
+record FIFO            1     31 um outside its pin edge
 =====================  ====  ====================================
 
 The 66 spare flops are clocked, 44 of them straight from the tree and 22
@@ -287,17 +293,18 @@ delays from the mean clock arrival through ``at_mean_arrival``, a
 procedure of the sign-off command. The generated files write the arrival
 into each port delay as a number instead, so each corner has its own file.
 Read back with the netlist and parasitics of the same corner, they gave
-the port-path slack of sign-off within 1.08 ps at ss and 0.36 ps at ff on
-587 and 586 port paths (release 1.3, run ``signoff-7``, ``make
-views_check``). The clocks are propagated.
+the port-path slack of sign-off within 0.65 ps at ss and 0.37 ps at ff on
+591 port paths at each corner (release 1.4, ``make views_check``). The
+clocks are propagated.
 
 The timing models were compared with the netlist at every port under the
-same SDC (``make views_model``). On the views of release 1.3 they agree
-within 13.5 ps at ss and 6.4 ps at ff over 544 port checks (37.8 and
-15.1 ps on release 1.2). The largest difference at both corners is the
-hold check of ``ahb_hwdata[21]``, which the model reads 13.5 ps better
-than the netlist at ss; the outputs agree within 7.4 ps. The comparison
-also shows what the models hold.
+same SDC (``make views_model``). On the views of release 1.4 they agree
+within 42.6 ps at ss and 17.0 ps at ff over 544 port checks (13.5 and
+6.4 ps on release 1.3). The largest difference is at ``ahb_haddr[14]``,
+whose setup check the model reads 42.6 ps worse and whose hold check
+38.2 ps better than the netlist at ss, and the same setup check at ff
+(17.0 ps). The outputs agree within 8.4 ps at both corners. The cause of the larger input differences was not traced. The
+comparison also shows what the models hold.
 
 * The setup and hold arcs at the inputs carry the block's derates.
 * The clock-to-output and clock-tree arcs are nominal, so the top's own 5%
