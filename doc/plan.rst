@@ -897,7 +897,11 @@ routing against placement estimates         0.35      0.25
 The skew between any two clk registers and macros is held to 0.75 ns at
 both corners, and no register is delayed on purpose. ``make clock_report``
 holds the latest register to the budget and the skew to its limit at both
-corners, and lists the latest branch stage by stage.
+corners, and lists the latest branch stage by stage. Release 1.4 has its
+latest clk register at 5.90 ns at ss and 2.16 ns at ff, with 0.42 and
+0.16 ns of skew. The sharper edges cost clock power: the hub tree takes
+8.7 mW of the workload's 105.3 mW, against 5.8 of 102.2 mW in release 1.3
+(``runs/clock-2.rst``).
 
 SRAM address and mask pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
