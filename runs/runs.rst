@@ -274,6 +274,50 @@ Records of runs that decided something are beside this file.
      - 47,833
      - 5,657,392 (die)
      - clock-2.rst
+   * - route-6a
+     - b2c1d32
+     - global route, spawn reads by number, pin plan, release 1.3's paddings (trial t1)
+     - 
+     - 
+     - 
+     - 10
+     - 
+     - 47,786
+     - 5,657,392 (die)
+     - route-6.rst
+   * - route-6
+     - 80849ea
+     - GDS, compares alone padded, clock tree of clock-2, routes handed on from the first route
+     - +0.826
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 47,786
+     - 5,657,392 (die)
+     - route-6.rst, clock-2.rst
+   * - clock-2b
+     - 80849ea
+     - ECO stage, eight hub trees against the power aim (trials)
+     - +0.641 to +1.070
+     - 0
+     - +0.043 to +0.060
+     - 0 to 3
+     - 
+     - 47,786
+     - 5,657,392 (die)
+     - clock-2.rst
+   * - signoff-8
+     - 4dd71c9 (release 1.4)
+     - route-6 rebuilt from a clean checkout, sign-off and release run
+     - +0.859 (sign-off)
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 47,786
+     - 5,657,392 (die)
+     - signoff-8.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
@@ -281,14 +325,16 @@ keep-out runs are trials of the global placement keep-outs of
 committed as such.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command's
-``--record`` option (its ``acu`` rows on the layout of run ``route-5``,
-recorded in the build of commit 222c894's flow and committed as c4ee564,
+``--record`` option (its ``acu`` rows on the layout of run ``route-6``,
+recorded in the working build of that layout and committed as 2e279fb,
 its ``acu_xtrig`` rows on that of run ``eco-xtrig-1``).
-``congestion-route-2.png`` to ``congestion-route-4.png`` and
-``congestion-route-5.png`` are drawn from the global-route DEFs of runs
-``route-2`` to ``route-5``, and ``congestion-route-5-before.png`` from that
-of run ``route-5a``, by ``make congestion_picture``, all 3,000 pixels wide.
-The README's ``doc/acu_layout.png`` is drawn from the final DEF of run
-``route-5``, 1,200 pixels wide, by ``make layout_picture
+``congestion-route-2.png`` to ``congestion-route-4.png``,
+``congestion-route-5.png`` and ``congestion-route-6.png`` are drawn from the
+global-route DEFs of runs ``route-2`` to ``route-6``,
+``congestion-route-5-before.png`` from that of run ``route-5a`` and
+``congestion-route-6-before.png`` from that of run ``route-6a``, by ``make
+congestion_picture``, all 3,000 pixels wide. The README's
+``doc/acu_layout.png`` is drawn from the final DEF of run ``route-6``,
+1,200 pixels wide, by ``make layout_picture
 PICTURE_DEF=build/layout/11_eco.def PICTURE_PNG=doc/acu_layout.png
 PICTURE_WIDTH=1200`` (``flow/``).
