@@ -181,9 +181,10 @@ tree alone (trunk and hub buffers) 8.7 mW against 5.8 mW: 461
 buffers against 231, of which 169 against 34 sit above the leaves. The
 rest of the logic moved by less than 0.2 mW.
 
-Each tree below was laid out from the floorplan to the ECO stage on the
-release 1.4 netlist. Its hub tree power is an estimate: the power of the
-hub buffers at ss with their clock activity, in a working script, scaled
+Each of the ten trees below was laid out from the floorplan to the ECO
+stage on the release 1.4 netlist. Its hub tree power is an estimate: the
+power of the hub buffers at ss with their clock activity, in a working
+script, scaled
 by 1.20, the ratio of sign-off's figure to that estimate on both the
 release 1.3 and the release 1.4 layout. The total adds the rest of the
 logic and the SRAMs of release 1.4.
@@ -197,6 +198,8 @@ hub tree                               skew, ss    latest,    hub       total   
 0.40 ns at the sinks                   0.505       6.691      7.7       104.2     3
 0.45 ns at the sinks                   0.672       6.325      6.1       102.6     2
 0.3 ns and a 0.30 ns skew bound        0.469       5.789      6.7       103.3     2
+0.3 ns and a 0.40 ns skew bound        0.488       5.768      6.7       103.2     2
+0.3 ns and a 0.50 ns skew bound        0.737       5.772      6.6       103.1     3
 0.3 ns with clkbuf_4 allowed           0.369       5.892      8.6       105.2     2
 release 1.3's settings                 0.532       5.926      5.9       102.4     2
 the same with clkbuf_4 allowed         0.704       6.263      5.7       102.2     2
@@ -207,7 +210,7 @@ power, and only the kept one ends global routing without overflow. The
 release keeps the 0.3 ns tree, and the power aim stays open in
 ``signoff/pending``. The balancing buffers above the leaves are the part
 to work on next: a looser skew bound took 186 buffers out of the hub
-tree for 2.0 mW.
+tree for 2.0 mW, and bounds of 0.40 and 0.50 ns took out no more.
 
 Not checked
 -----------

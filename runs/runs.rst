@@ -298,7 +298,7 @@ Records of runs that decided something are beside this file.
      - route-6.rst, clock-2.rst
    * - clock-2b
      - 80849ea
-     - ECO stage, eight hub trees against the power aim (trials)
+     - ECO stage, ten hub trees against the power aim (trials)
      - +0.641 to +1.070
      - 0
      - +0.043 to +0.060
