@@ -184,10 +184,9 @@ rest of the logic moved by less than 0.2 mW.
 Each of the ten trees below was laid out from the floorplan to the ECO
 stage on the release 1.4 netlist. Its hub tree power is an estimate: the
 power of the hub buffers at ss with their clock activity, in a working
-script, scaled
-by 1.20, the ratio of sign-off's figure to that estimate on both the
-release 1.3 and the release 1.4 layout. The total adds the rest of the
-logic and the SRAMs of release 1.4.
+script, scaled by 1.20, the ratio of sign-off's figure to that estimate on
+both the release 1.3 and the release 1.4 layout. The total adds the rest
+of the logic and the SRAMs of release 1.4.
 
 =====================================  ==========  =========  ========  ========  ========
 hub tree                               skew, ss    latest,    hub       total     overflow
