@@ -318,8 +318,12 @@ module acu_group #(
   end
 
   // MICROCODE
+  // A port fetches only for a placement or for a live slot that the merge keeps, because a port
+  // without a request gets no clock edge and saves the macro's clock power.
   logic        ucode_capture;
-  logic        fetching;
+  logic [1:0]  fetch_live;
+  logic [1:0]  fetch_request;
+  logic [1:0]  fetched;
   logic [7:0]  current_pc [2];
   logic [7:0]  fetch_pc [2];
   logic [31:0] read_data0;
@@ -328,40 +332,46 @@ module acu_group #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ucode_capture <= 1'b0;
+      fetched <= '0;
     end else begin
       ucode_capture <= ~armed & ucode_request;
+      fetched <= fetch_request;
     end
   end
-
-  assign fetching = |place_pair;
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_fetch
     always_comb begin
       current_pc[parity] = '0;
+      fetch_live[parity] = 1'b0;
       for (int pair = 0; pair < 4; pair++) begin
         current_pc[parity] = current_pc[parity] | ({8{place_pair[pair]}} & slot_pc[2*pair+parity]);
+        fetch_live[parity] = fetch_live[parity]
+                           | (place_pair[pair] & slot_valid[2*pair+parity] & ~slot_ended[2*pair+parity]);
       end
     end
 
+    assign fetch_request[parity] = place_valid[parity] | (fetch_live[parity] & ~kill[parity]);
     assign fetch_pc[parity] = place_valid[parity] ? placed_pc[parity] : current_pc[parity];
   end
 
   acu_sram_256x32 u_microcode (
     .clk         (clk),
     .test_enable (test_enable),
-    .enable0     (fetching | (~armed & ucode_request)),
+    .enable0     (fetch_request[0] | (~armed & ucode_request)),
     .write0      (~armed & ucode_request & ucode_write),
     .byte_mask0  (4'hF),
     .address0    (armed ? fetch_pc[0] : ucode_address),
     .write_data0 (ucode_write_data),
     .read_data0  (read_data0),
-    .enable1     (fetching),
+    .enable1     (fetch_request[1]),
     .address1    (fetch_pc[1]),
     .read_data1  (read_data1)
   );
 
   // INSTRUCTION REGISTERS
   // Read data arrives after the falling edge, so it goes straight into the registers with no logic.
+  // A pair's registers load at E+5+k only after a fetch for one of its slots; the other slot of
+  // the pair then takes its port's last word, which it never uses.
   for (genvar pair = 0; pair < 4; pair++) begin : g_instruction
     if (2*pair < SLOTS) begin : g_present
       logic        capture_clk;
@@ -369,7 +379,7 @@ module acu_group #(
 
       acu_clock_gate u_capture_gate (
         .clk         (clk),
-        .enable      (stage[pair+4] | ((pair == 0) & ucode_capture)),
+        .enable      ((stage[pair+4] & (|fetched)) | ((pair == 0) & ucode_capture)),
         .test_enable (test_enable),
         .gated_clk   (capture_clk)
       );
@@ -625,6 +635,24 @@ module acu_group #(
       record_offer_fail      <= any_fail;
       record_offer_assertion <= offer_assertion_next;
       record_offer_time      <= offer_time_next;
+    end
+  end
+
+  // CHECKS
+  // An unrequested port holds its last word, so a missing fetch would mostly go unseen at the
+  // ports. A slot must step only on a word fetched for it since its last step.
+  logic [7:0] word_fetched;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (rst_n && armed && stepping[slot]) begin
+        assert (word_fetched[slot]);
+      end
+      if (stage[slot/2+4]) begin
+        word_fetched[slot] <= fetched[slot%2];
+      end else if (stepping[slot]) begin
+        word_fetched[slot] <= 1'b0;
+      end
     end
   end
 

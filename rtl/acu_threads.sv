@@ -109,6 +109,8 @@ module acu_threads #(
   );
 
   // GROUPS
+  // A microcode write goes to every copy, and a read only to the copy that UCODE_SELECT names,
+  // since the bus returns no other copy's word.
   logic [12*15-1:0] key_bus;
   logic [31:0]      group_read_data [6];
 
@@ -146,7 +148,7 @@ module acu_threads #(
       .record_offer_assertion (record_offer_assertion[5*group +: 5]),
       .record_offer_time      (record_offer_time[32*group +: 32]),
       .record_take            (record_take[group]),
-      .ucode_request          (ucode_request),
+      .ucode_request          (ucode_request & (ucode_write | (ucode_select == 3'(group)))),
       .ucode_write            (ucode_write),
       .ucode_address          (ucode_address),
       .ucode_write_data       (ucode_write_data),
