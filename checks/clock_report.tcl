@@ -66,7 +66,12 @@ proc clock_network {port} {
             if {[$master isBlock]} {
                 lappend macros $pin_name
             } elseif {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|dlygate\w+)_\d+$} [$master getName]]} {
-                lappend pending [[$inst findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]
+                # A cell that antenna repair hangs on a net as a load has
+                # no output net, and clocks nothing.
+                set output [[$inst findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
             } elseif {[string match *__sdlclkp_* [$master getName]]} {
                 if {[[$iterm getMTerm] getName] eq "CLK"} {
                     lappend pending [[$inst findITerm GCLK] getNet]

@@ -46,6 +46,7 @@ proc split_by_span {sinks span} {
 
 set gate_span 400.0
 set gate_copies 0
+set port_gates 0
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach gate [$block getInsts] {
     if {![string match *__sdlclkp_* [[$gate getMaster] getName]]} continue
@@ -56,6 +57,19 @@ foreach gate [$block getInsts] {
             lassign [$iterm getAvgXY] found x y
             lappend sinks [list [microns $x] [microns $y] $iterm]
         }
+    }
+    # A gate in an SRAM wrapper clocks one port of its macro. Its only sink
+    # lies inside the macro's outline, so it keeps the place that global
+    # placement gave it beside the macro.
+    set macro_sinks 0
+    foreach sink $sinks {
+        if {[[[[lindex $sink 2] getInst] getMaster] isBlock]} {
+            incr macro_sinks
+        }
+    }
+    if {$macro_sinks > 0 && $macro_sinks == [llength $sinks]} {
+        incr port_gates
+        continue
     }
     set groups [split_by_span $sinks $gate_span]
 
@@ -87,7 +101,7 @@ foreach gate [$block getInsts] {
         incr copy
     }
 }
-puts "cts: $gate_copies clock gate copies for registers more than $gate_span um apart"
+puts "cts: $gate_copies clock gate copies for registers more than $gate_span um apart; $port_gates SRAM port gates left in place"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
@@ -166,6 +180,26 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $buffers -apply_ndr none {*
 clock_tree_synthesis -clk_nets [list $hub_net hclk] -buf_list $buffers \
     -root_buf sky130_fd_sc_hd__clkbuf_16 -apply_ndr root_only {*}$tree_options {*}$hub_tree_options
 report_cts
+
+# CLOCK BUFFERS
+# Balancing the hub tree against the gated branches resizes the buffers of
+# those branches, and it takes the library's plain buffers for that
+# (buf_8, buf_12 and buf_16). Each goes back to the clock buffer of at
+# least its drive, whose rise and fall are matched.
+set clock_buffers {
+    sky130_fd_sc_hd__buf_8  sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16
+}
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* [$inst getName]] && [dict exists $clock_buffers $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $clock_buffers $master]]
+        incr swapped
+    }
+}
+puts "cts: $swapped tree buffers back to clock buffers"
 
 # LEGALIZE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

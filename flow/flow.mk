@@ -57,7 +57,7 @@ $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorplan
 $(LAYOUT_DIR)/3_scan_swap.odb: flow/scan_swap.tcl flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_pdn.odb
 	$(call layout_stage,flow/scan_swap.tcl,3_scan_swap)
 
-$(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl flow/reset_net.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_scan_swap.odb
+$(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl flow/reset_net.tcl flow/hooks.tcl $$(LAYOUT_HOOKS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_scan_swap.odb
 	$(call layout_stage,flow/global_place.tcl,4_global_place)
 
 $(LAYOUT_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_global_place.odb
@@ -77,7 +77,7 @@ SRAM_LEF_COPIES := $(foreach macro,$(MACROS),$(LAYOUT_DIR)/lef/$(macro).lef)
 $(SRAM_LEF_COPIES) &: flow/sram_lef.tcl
 	tclsh flow/sram_lef.tcl $(LAYOUT_DIR)/lef $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
-$(LAYOUT_DIR)/8_global_route.odb: flow/global_route.tcl $$(LAYOUT_STAGE) $(SRAM_LEF_COPIES) $(LAYOUT_DIR)/7_cts.odb
+$(LAYOUT_DIR)/8_global_route.odb: flow/global_route.tcl flow/route_layers.tcl $$(LAYOUT_STAGE) $(SRAM_LEF_COPIES) $(LAYOUT_DIR)/7_cts.odb
 	$(call layout_stage,flow/global_route.tcl,8_global_route)
 
 $(LAYOUT_DIR)/9_detail_route.odb: private LAYOUT_THREADS = $(ROUTE_THREADS)
@@ -164,9 +164,16 @@ clock_report: $(CLOCK_DB) checks/clock_report.tcl
 # OVERFLOW
 # Global routing must end with no overflow; the count is the one that the
 # global route stage prints for the routes that it hands on, from the
-# router's congestion markers. A missing log fails the check.
+# router's congestion markers. A missing log fails the check. A fresh
+# global route of the final placement is reported beside it, and not
+# judged.
 ROUTE_LOG ?= $(LAYOUT_DIR)/8_global_route.log
-route_overflow:
+FRESH_ROUTE_DB ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+route_overflow: $(FRESH_ROUTE_DB) flow/fresh_route.tcl flow/route_layers.tcl
+	@$(LAYOUT_ENV) FRESH_ROUTE_DB=$(FRESH_ROUTE_DB) $(LAYOUT) flow/fresh_route.tcl > $(LAYOUT_DIR)/fresh_route.log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_DIR)/fresh_route.log; exit 1; }
+	@grep -E '^fresh_route: overflow [0-9]+ tracks' $(LAYOUT_DIR)/fresh_route.log \
+		|| { echo "route_overflow: no fresh route count in $(LAYOUT_DIR)/fresh_route.log"; exit 1; }
 	@line=$$(grep -E '^global_route: overflow [0-9]+ tracks' $(ROUTE_LOG)) \
 		|| { echo "route_overflow: no overflow count in $(ROUTE_LOG)"; exit 1; }; \
 	echo "$$line"; \

@@ -1,5 +1,6 @@
 set input_db $::env(LAYOUT_DIR)/3_scan_swap.odb
 tee -variable constraint_log {source flow/open.tcl}
+source flow/hooks.tcl
 set layout_dir $::env(LAYOUT_DIR)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,6 +20,24 @@ set crossing [create_blockage -max_density 20 -region [list \
     [expr {[$fifo xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
     [expr {([$fifo xMin] + [$fifo xMax]) / 2.0 / $dbu}] [expr {[$fifo yMin] / double($dbu)}]]]
 
+# PROBE PIN ENTRY
+# The 129 probe pins enter the south edge just west of that band. The hub
+# logic that the band holds off piled up in front of them, at up to 56% of
+# the area against about 35% around it, in the path of the pin nets that
+# run west along the edge, and global routing overflowed there. Cells in
+# the 300 um in front of the pins are held to 40% during global placement.
+set probe_x {}
+foreach bterm [$block getBTerms] {
+    if {[string match probe_* [$bterm getName]]} {
+        foreach bpin [$bterm getBPins] {
+            lappend probe_x [[$bpin getBBox] xMin]
+        }
+    }
+}
+set entry [create_blockage -max_density 40 -region [list \
+    [expr {[tcl::mathfunc::min {*}$probe_x] / double($dbu) - 300.0}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {[$fifo xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu) + 300.0}]]]
+
 # MACRO EDGES
 # Soft blockages keep global placement 20 um clear of every macro edge,
 # where the wires turn into the pins.
@@ -37,9 +56,11 @@ foreach inst [$block getInsts] {
 # The key registers of every group feed the merge compares of all its
 # slots, about 5,800 XORs in a band about 1 mm long beside the allocator,
 # and global routing overflowed there. Every cell between those registers
-# and the next registers gets one site on each side, which spreads the
-# compares over more area. The configuration lookups of the spawn unit had
-# the same padding until they were read by number.
+# and the next registers gets two sites on each side, which spreads the
+# compares over more area. With one site the compares that feed the
+# allocator's removal registers still overflowed in most placements of
+# release 1.5 (x 3,050 to 3,240 um). The configuration lookups of the
+# spawn unit had the same padding until they were read by number.
 proc logic_after {pattern} {
     set cells [dict create]
     set nets {}
@@ -67,8 +88,8 @@ proc logic_after {pattern} {
     return [dict keys $cells]
 }
 set dense_cells [lsort -unique [logic_after u_threads.g_group*key_data*]]
-set_placement_padding -instances $dense_cells -left 1 -right 1
-puts "global_place: one site of padding on [llength $dense_cells] cells of the merge compares"
+set_placement_padding -instances $dense_cells -left 2 -right 2
+puts "global_place: two sites of padding on [llength $dense_cells] cells of the merge compares"
 
 # RESET NET
 # The core reset gets a planned tree once the registers are placed, so the
@@ -81,13 +102,18 @@ source flow/reset_net.tcl
 # gathers in the middle of the strip. At a density of 0.45 it filled the
 # middle 2.3 mm and overflowed global routing by 8,000 tracks after the
 # clock tree. At 0.30 it spreads over 3.2 mm with a few hundred, while 0.25
-# stretches the groups' wires and overflows again.
+# stretches the groups' wires and overflows again. The placer's own route
+# estimate ended with its busiest 1% at 1.09 times the demand that it aims
+# at, so it aims at 0.9 of the capacity instead of all of it. What is left
+# is a few single tracks whose places change with the placer's draw, so
+# the draw is fixed where the placer takes one.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density 0.30
+global_placement -timing_driven -density 0.30 -routability_target_rc_metric 0.9 {*}$placement_options
 
 # The density cap covers fixed taps and pin drivers, which legalization
 # would then refuse, so it goes once the cells are spread.
 odb::dbBlockage_destroy $crossing
+odb::dbBlockage_destroy $entry
 
 # REPORTS
 estimate_parasitics -placement

@@ -4,26 +4,7 @@ source flow/open.tcl
 set layout_dir $::env(LAYOUT_DIR)
 source flow/stage.tcl
 
-# LAYERS
-# met1 and met2 keep room for the pins of the cells. met3 and met4 reach
-# no cell pin and keep little.
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
-
-# Routes every net and returns the overflow in the router's final
-# congestion table. The rounds that remove overflow go on to their limit:
-# left to end early, the router stopped with a few tracks over, each still
-# gaining in every round.
-proc route_all {report} {
-    tee -variable log [list global_route -allow_congestion -verbose -congestion_iterations 100 \
-        -congestion_report_file $report]
-    if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
-        error "global_route: no congestion table in the log"
-    }
-    return $overflow
-}
+source flow/route_layers.tcl
 
 # Adds up the overflow of the global routes as they stand, from the
 # router's congestion markers, one for each gcell edge over its adjusted

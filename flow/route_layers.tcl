@@ -1,0 +1,20 @@
+# LAYERS
+# met1 and met2 keep room for the pins of the cells. met3 and met4 reach
+# no cell pin and keep little.
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+
+# Routes every net and returns the overflow in the router's final
+# congestion table. The rounds that remove overflow go on to their limit:
+# left to end early, the router stopped with a few tracks over, each still
+# gaining in every round.
+proc route_all {report} {
+    tee -variable log [list global_route -allow_congestion -verbose -congestion_iterations 100 \
+        -congestion_report_file $report]
+    if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+        error "no congestion table in the global route log"
+    }
+    return $overflow
+}
