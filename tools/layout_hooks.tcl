@@ -1,3 +1,9 @@
+# PLACEMENT
+# laypnr's placer draws its start from a seed. Seeds 1, 2 and 3 of the
+# release 1.5 placement left 2, 2 and 0 tracks of global-route overflow,
+# each at other places, and seed 3 is taken.
+set placement_options {-random_seed 3}
+
 # TREE BUILDER
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds
 # it, and -may_skew 0 keeps it from putting skew on purpose on any
