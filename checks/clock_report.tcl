@@ -143,6 +143,25 @@ foreach clock {clk hclk} {
     }
 }
 
+# MACRO CLOCK PINS
+# Each SRAM port's clock pin against the mean of the clk registers, since a
+# late macro clock shortens the half cycle from its read data to the
+# instruction and trace registers.
+lassign [clock_network clk] pins sinks macros
+puts "\nmacro clock pins (ns after the clk pin, and against the register mean):"
+foreach corner $corners {
+    set arrivals [lmap pin $sinks {rising_arrival clk $corner [string map {\\ {}} $pin]}]
+    dict set register_mean $corner [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+foreach pin $macros {
+    set line [format "  %-60s" [string map {\\ {}} $pin]]
+    foreach corner $corners {
+        set arrival [rising_arrival clk $corner [string map {\\ {}} $pin]]
+        append line [format "  %s %.3f (%+.3f)" $corner $arrival [expr {$arrival - [dict get $register_mean $corner]}]]
+    }
+    puts $line
+}
+
 # WORST BRANCH
 # The cells from the port to the latest clk register, with the arrival at
 # each cell's output at both corners.

@@ -177,8 +177,18 @@ foreach inst [$block getInsts] {
     }
 }
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $buffers -apply_ndr none {*}$tree_options
-clock_tree_synthesis -clk_nets [list $hub_net hclk] -buf_list $buffers \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 -apply_ndr root_only {*}$tree_options {*}$hub_tree_options
+
+# The hub tree spans the strip, 2.3 mm each way from the hub, and its
+# latest register came 6.5 to 7.8 ns after the pin at ss on five placements
+# of release 1.5, against the budget of 6.3 ns. Its clkbuf_8 stages took
+# 0.46 to 0.50 ns each on the latest branch, against 0.2 to 0.35 ns for a
+# clkbuf_16, and some of its cells stood 600 um apart. It is built from
+# clkbuf_16 alone, with no two cells more than 400 um apart, about half of
+# what a clkbuf_16 drives in 0.5 ns; the latest register then came at 5.90
+# to 5.98 ns on three placements.
+clock_tree_synthesis -clk_nets [list $hub_net hclk] -buf_list sky130_fd_sc_hd__clkbuf_16 \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 -distance_between_buffers 400 -apply_ndr root_only \
+    {*}$tree_options {*}$hub_tree_options
 report_cts
 
 # CLOCK BUFFERS
