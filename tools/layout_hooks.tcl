@@ -1,8 +1,8 @@
 # PLACEMENT
-# laypnr's placer draws its start from a seed. Seeds 1, 2 and 3 of the
-# release 1.5 placement left 2, 2 and 0 tracks of global-route overflow,
-# each at other places, and seed 3 is taken.
-set placement_options {-random_seed 3}
+# laypnr's placer draws its start from a seed. With the clock trees of
+# release 1.5, seeds 3 and 5 both left no global-route overflow, and seed 5
+# gave the lower skew (0.37 against 0.49 ns at ss) and setup slack.
+set placement_options {-random_seed 5}
 
 # TREE BUILDER
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds
