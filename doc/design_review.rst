@@ -471,3 +471,121 @@ The lock allows no new test, so the rows that want one stay open.
      - low
      - Corrected in the specification.
      - Reading
+
+Release 1.5 review
+------------------
+
+The port requests and port clock gates of the SRAMs (specification,
+memories) were reviewed by a reviewer who had no part in them and got
+only the requirements, the specification and the interface description.
+The review worked frames back to back with every slot live, a slot freed
+and placed again in one frame, a microcode write while disarmed followed
+by arming and a frame in the next cycle, the history frozen by a failure
+and then read over the bus, the record FIFO full with ``trace_ready`` low
+and then high, each reset in mid-frame, and a shift that ends in a frame,
+at six slots a group and again at seven and eight where pair 3 matters.
+In every case each read whose data is used was requested, no used word
+was stale or unknown, and the ports behaved as in release 1.4. The rows
+below are gaps in the specification's wording and points that want a
+test or a run. The lock allows no new test, so the rows that want one
+stay open, except where a check in the RTL covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A fetch that the request logic drops goes unseen. An unrequested
+       port holds its last word, and two slots of one assertion at one PC
+       read the same word, so a slot can step correctly on the other
+       slot's word. Release 1.4's model showed an unknown value there.
+     - medium
+     - A check in ``acu_group`` stops a run where a slot steps on a word
+       not fetched for it since its last step. On a copy of the RTL whose
+       odd port fetched only for placements, it stopped eight of the
+       sixteen bench runs.
+     - The check, in every bench run. The bench's comparison of each
+       step's instruction with the loaded microcode, which the review
+       proposed, is not possible under the lock.
+   * - E2
+     - An extra read cannot be seen: a request held at 1 behaves as
+       release 1.4 and passes every test, and the saving is lost unseen.
+     - low
+     - The sign-off power run reads each SRAM clock pin's activity, and
+       ``runs/power-1.rst`` gives the edges of each port in the workload.
+     - Open: no test counts the reads of a port; the power figure is an
+       estimate of one workload.
+   * - E3
+     - The table of port requests said a bus read of the microcode is
+       captured by the pair 0 register, and the paragraph below said the
+       instruction registers load only after a fetch.
+     - medium
+     - The specification states both load conditions in one place. The
+       RTL loads the even pair 0 register after a bus read as before.
+     - ``bus`` test (read-back of the microcode)
+   * - E4
+     - A bus read with ``UCODE_SELECT`` at 6 or 7 requests no port; the
+       specification did not say where its 0 and its completion come
+       from.
+     - low
+     - The specification says that such a read requests no port, gives
+       ``ucode_done`` three cycles after the request and returns the 0 of
+       the select. The RTL forms both outside the groups.
+     - ``bus`` test (reads at 6 and 7)
+   * - E5
+     - "Valid until the port's next request" was wrong for requests in
+       back-to-back cycles and promised more than the views state.
+     - low
+     - The specification says where every reader samples the data: at
+       the rising edge that ends the cycle after the request.
+     - Reading
+   * - E6
+     - A port's clock now stays low for as long as the port is not
+       requested, also after a selected edge. Whether the macro allows an
+       unbounded low phase is not stated.
+     - low
+     - The specification says that the views and models set no limit and
+       that no other document of the macros is at hand.
+     - Open: unchecked
+   * - E7
+     - The specification cited timing figures for the gates' enables that
+       its budgets did not hold, and ``make clock_report`` gave only the
+       macros' mean clock arrival.
+     - medium
+     - The budgets give sign-off's slack at ss for each kind of enable,
+       for the microcode read data and for the FIFO read data, and
+       ``make clock_report`` lists each SRAM clock pin.
+     - Run ``signoff-9``; ``make clock_report``
+   * - E8
+     - The edge rule for the SRAM clock pins, the exception counts and
+       the list of gated banks predate the 18 gates.
+     - low
+     - The specification's counts come from ``make exceptions`` on the
+       release 1.5 layout, and the gated banks include the SRAM ports.
+       ``make clock_report`` holds every pin of the clock network, the
+       macros' clock pins among them, to its slew limit.
+     - ``make exceptions``, ``make clock_report``
+   * - E9
+     - The reset text held for ``rst_n`` alone and said nothing of
+       ``rst_n`` asserted inside a gate's setup window.
+     - low
+     - The specification names ``rst_n`` for the shut gates, says what
+       ``hresetn`` alone does, and bounds the assertion case to the
+       microcode word written in that cycle, as release 1.4 did with the
+       chip select alone.
+     - Open: no test asserts ``rst_n`` in the cycle of a microcode write
+       and reads every word back.
+   * - E10
+     - Smaller gaps: a pair 2 placement cancelled at E+7 has been read;
+       the first fetch after arming lies in pair 3 at seven or eight slots;
+       the history read port is requested only while the history may be
+       read; a ``RECORD`` read that answers with a time word keeps the
+       word that it read.
+     - low
+     - The specification states each of them.
+     - Reading

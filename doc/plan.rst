@@ -257,9 +257,9 @@ Frame schedule
 --------------
 
 Slots step in pairs: pair *k* is slots 2\ *k* and 2\ *k*\ +1 of every group,
-twelve slots in all. Each SRAM port then makes one fetch per cycle, and each
-slot gets exactly one fetch per frame (port 0 for the even slot, port 1 for
-the odd). Slot number *s* = 8\ *g* + *i* for slot *i* of group *g*; slots
+twelve slots in all. Each microcode port then makes at most one fetch per
+cycle, and each live or newly placed slot gets exactly one fetch per frame
+(port 0 for the even slot, port 1 for the odd; see Memories). Slot number *s* = 8\ *g* + *i* for slot *i* of group *g*; slots
 step in the order of pair, then slot number.
 
 A frame is on the pins in cycle E.
@@ -285,7 +285,8 @@ E+7    place in pair 3; count drops; cancel       pair 3 fetches
 =====  =========================================  ===========================================
 
 The loop closes in four cycles: pair *k* steps at E+2+\ *k*, fetches at
-E+4+\ *k* with its new PC or the start PC just placed, captures the
+E+4+\ *k* with its new PC or the start PC just placed (a free or ended slot
+fetches nothing), captures the
 instruction at the end of E+5+\ *k* (the SRAM gives read data after the
 falling edge, so this path has half a cycle), and steps again at E+6+\ *k*.
 The hub holds two spawn sets, because S(N) lives from E+2 to E+7 and S(N+1)
@@ -386,6 +387,154 @@ every cycle in which ``trace_valid`` and ``trace_ready`` are both high at the
 pins. While ``trace_valid`` is high, ``trace_data`` holds until the word
 moves. The stream drains the FIFO only while ``CTRL.TRACE_EN`` is 1.
 
+Memories
+--------
+
+The block has nine SRAM macros, each with a read-write port 0 and a read
+port 1: a microcode copy of 256 words in every group, the record FIFO of
+512 words, and the two history SRAMs of 512 words. Each macro sits in a
+wrapper (``acu_sram_256x32`` or ``acu_sram_512x32``) with the drivers of
+its address and mask pins and one clock gate for each port.
+
+Port requests
+~~~~~~~~~~~~~
+
+A port is requested only for an access whose data can still be used when
+it is requested: a read for a slot that is live or placed in that cycle,
+for a record, or for a bus access. The macro takes the request at the
+clock edge that ends the cycle, and read data follows after the falling
+edge of the next cycle. A placement that is cancelled at E+7 has been
+read by then, and a pair 2 placement cancelled so never steps with its
+word.
+
+================  ====  ===========================================  ===========================================
+memory            port  requested in                                 its data
+================  ====  ===========================================  ===========================================
+microcode copy    0     E+4+\ *k*, for the even slot of pair *k*,    captured by pair *k*'s instruction
+                        when a placement goes into it, or when it    registers at the end of E+5+\ *k*, used at
+                        is live (placed and not ended) and the       its step at E+6+\ *k* or, when the next
+                        merge does not remove it in that cycle       frame comes later, at that frame's
+                                                                     E+2+\ *k*
+microcode copy    0     while disarmed, for a bus write (every       a write, or a read captured by the even
+                        copy) or a bus read (only the copy that      pair 0 register of the selected copy and
+                        ``UCODE_SELECT`` names)                      returned over the bus
+microcode copy    1     as port 0, for the odd slot                  as port 0
+record FIFO       0     the cycle after the report unit stages a     a write of a record or time word
+                        record, and the next one where a time word
+                        goes first
+record FIFO       1     a read for the trace stream or for a         the trace queue or the port register in the
+                        ``RECORD`` read, only while the FIFO holds   next cycle, or the bus word register; a
+                        a word                                       ``RECORD`` read that answers with a time
+                                                                     word first keeps the word that it read and
+                                                                     reads it again for the next ``RECORD`` read
+history 0 and 1   0     the two cycles in which a committed frame's  a write
+                        words reach the SRAM's registers
+history 0 and 1   1     a ``HIST`` read over the bus while the       the far read register in the next cycle,
+                        history is frozen or the block disarmed,     then the bus
+                        only in the SRAM that holds the word
+================  ====  ===========================================  ===========================================
+
+Up to release 1.4 each microcode port read in every cycle of the frame
+schedule, for free and ended slots too, and a bus read of the microcode
+read all six copies. The record FIFO and the history already read and
+wrote only for a record or a bus access.
+
+Every reader samples a port's read data at the rising edge that ends the
+cycle after the request, after the falling edge at which the data comes.
+The instruction registers of pair *k* load at the end of E+5+\ *k* only
+when a fetch went to one of the pair's slots, and the even pair 0
+register of a copy also at the end of the cycle after a bus read of that
+copy. The trace queue and the bus word register load only in the cycle
+after their read, and the history's far read register likewise. A pair
+whose even slot fetched and whose odd slot did not loads the odd register
+with port 1's last output, which that slot, being free, ended or removed,
+never steps with, since only a placement makes it live and a placement
+fetches. A bus read with ``UCODE_SELECT`` at 6 or 7 requests no port. It
+still gives ``ucode_done`` three cycles after the request, and the word 0
+comes from the select.
+
+Port clock gates
+~~~~~~~~~~~~~~~~
+
+The macros' views give the same energy for every rising edge at a clock
+pin, whether or not the port is selected, and up to release 1.4 every
+clock pin of the nine macros took every edge of ``clk``. Each port's clock
+now passes through an ``acu_clock_gate`` (sdlclkp_4) in the wrapper,
+whose enable is the port's request, the same signal that drives the chip
+select, and whose test enable is ``scan_en``. The gate's latch is open
+while the clock is low, so the request of a cycle decides whether the edge
+at its end reaches the macro. The chip select stays as it was, so a macro
+never sees a selected edge without a request, and the gate removes only
+the edges of unselected cycles.
+
+The gates bring these hazards, each met as follows.
+
+* **Enable setup.** A gate's enable must settle before the rising edge at
+  the gate's clock pin, which lies ahead of the macro's pin by the gate's
+  own delay. The microcode requests come from the allocator's placement of
+  the cycle and from the group's slot and stage registers, as the fetch
+  address already did, and the merge's removal is a register
+  (``kill``). The record FIFO's read request is formed from registers
+  alone: the FIFO pointers, the trace queue count, the read in flight,
+  the bus read state and ``TRACE_EN``. It depends neither on the read data,
+  which leaves the macro after the falling edge and feeds the trace queue's
+  clock gates (release 1.4's worst path, unchanged), nor on
+  ``trace_ready``, whose input delay of 6.0 ns reaches only the trace
+  port's register and skid register and their gates. The FIFO's write
+  request and both history requests are registers at the macro. Sign-off
+  times every gate's enable; the figures are under Budgets.
+* **Clock arrival behind the gate.** The microcode read data leaves the
+  macro after the falling edge of the macro's own clock and has half a
+  cycle to the instruction registers, so a late macro clock shortens that
+  path. The clock tree is built first behind each gate and then balanced
+  from the hub with the gates as sinks, so the macro pins are balanced
+  against the registers as before (``make clock_report`` lists the
+  macros' mean arrival against the registers').
+* **Microcode load, history read-out, resets and arming.** The latch holds
+  no state beyond one clock low phase. Every request comes from registers
+  that ``rst_n`` clears or from the bus, so after a core reset each gate
+  is shut until its port's first request, and a write or read while
+  disarmed opens it for that cycle alone. ``hresetn`` alone leaves the
+  core running, and the gates go on following its requests. It can only
+  drop a bus access of the microcode before the core performs it.
+  ``rst_n`` is asserted asynchronously and can end a request inside the
+  gate's setup window, so that a shortened edge reaches the macro while
+  its chip select falls. Release 1.4 had the same case with the chip
+  select alone. The only SRAM content that outlives a core reset is the
+  microcode, which only a bus write changes, so at most the word written
+  in that cycle is in doubt. Arming starts with every slot free. The first
+  fetch is that of the first placement of the first frame, which the
+  placement itself requests: in pair 0 at E+4 at six slots a group, and in
+  pair 3 at E+7 at seven or eight, where F3 holds every attempt back for
+  pair 3. No output of a macro is used before its first read after a
+  reset or after power-up.
+* **Scan.** ``scan_en`` opens every port gate, as it opens every other
+  clock gate, and holds every chip select off, so the macros take clock
+  edges in shift but no access, and their contents survive the shift. In
+  a capture cycle and after shift the gates follow the requests that the
+  loaded state gives, as the chip selects did in release 1.4. The tester
+  changes ``scan_en`` at least one shift period ahead of a clock edge
+  (Timing exceptions), so the latch settles before the return to
+  functional mode.
+* **Simulation.** The macros' models make a port's output unknown 1 ns
+  after every edge at its clock pin and drive read data 3 ns after the
+  falling edge. Behind the gate an unrequested cycle has no edge, so the
+  output holds its last read where release 1.4 showed an unknown value.
+  Neither is read, as above, but a missing fetch could now pass a test
+  unseen where the stale word happens to be the right one. Each group
+  therefore holds a check (an assertion in ``acu_group``) that a slot
+  steps only on a word fetched for it since its last step. On a copy of
+  the RTL whose odd port fetched only for placements it stopped eight of
+  the sixteen bench runs.
+* **Stopped clock.** A port's clock now stays low for as long as the port
+  is not requested, after a selected edge too, where release 1.4 gave
+  every macro an edge in every cycle. The macros' views and models set no
+  limit on the low phase, and the machine holds no other document of the
+  macros, so this rests on the views and is not checked further.
+
+Scan shift of the macros' contents and the gates' latches is not part of
+the chains: the gates, like the macros, are outside them.
+
 Resets
 ------
 
@@ -475,7 +624,8 @@ Clocks and test
   every clock gate, and holds the SRAM chip selects off.
 * Every register bank with an enable sits behind ``acu_clock_gate``
   (sdlclkp): configuration banks, slot pairs, counters and the history
-  staging copy.
+  staging copy. Since release 1.5 each SRAM port's clock does too
+  (Memories).
 * The eight hold-count flops of ``acu_xtrig_hold`` are scan flops in the
   clk chains like every other register (chains 1 to 7 hold 1,283 or 1,284
   flops each). Release 1.2 had built them from spare flops outside the
@@ -508,9 +658,8 @@ bound, and one between the clocks is timed against the two periods, so
 that neither is hidden by a bound written for other pins.
 
 The counts below come from ``make exceptions`` (folder
-build/exceptions/make), run on the routed database of the third sign-off
-run, whose layout was built at commit 1bfef82, with the constraints of
-commit eae3367 narrowed as described here. A bound covers an endpoint when
+build/checks/exceptions) on the routed database of release 1.5 (run
+``signoff-9``). A bound covers an endpoint when
 the timer finds a path to it under the bound's ``-from`` and ``-to``, and
 its hold false path covers the same endpoints. A case analysis covers the
 endpoints in the fan-out of the port that it holds, counted with the port
@@ -523,10 +672,10 @@ Mode ``func``:
 ==================  ======  ====================================  ====================================
 exception           covers  reason                                paths inside one clock
 ==================  ======  ====================================  ====================================
-test_mode = 0       8,197   scan test is off, and every reset     none removed, since only the bypass
+test_mode = 0       8,217   scan test is off, and every reset     none removed, since only the bypass
                             comes from its synchronizer           from the port is shut off
-scan_en = 0         9,380   scan shift is off (scan enables of    none removed, since the scan enable
-                            9,362 flops and clock gates, and 18   is a port
+scan_en = 0         9,553   scan shift is off (scan enables of    none removed, since the scan enable
+                            9,535 flops and clock gates, and 18   is a port
                             SRAM chip selects)
 rst_n, 13.333 ns    2       asynchronous, to the reset pins of    0, since the port has no clock
                             ``u_core_reset_sync``
@@ -549,13 +698,13 @@ Mode ``shift``:
 ==================  ======  ====================================  ====================================
 exception           covers  reason                                paths inside one clock
 ==================  ======  ====================================  ====================================
-scan_en = 1         9,380   shift opens every clock gate and      18 removed (the SRAM chip selects),
+scan_en = 1         9,553   shift opens every clock gate and      18 removed (the SRAM chip selects),
                             holds the SRAM chip selects off       every one timed in ``func``
-test_mode = 1       8,197   the tester bypasses the reset         8,197 removed (the synchronized
+test_mode = 1       8,217   the tester bypasses the reset         8,217 removed (the synchronized
                             synchronizers                         release into every reset and set
                                                                   pin, and into ``u_core_sync``),
                                                                   every one timed in ``func``
-rst_n, 40 ns        8,147   asynchronous, to the reset and set    0, since the port has no clock
+rst_n, 40 ns        8,167   asynchronous, to the reset and set    0, since the port has no clock
                             pins of the clk registers and the
                             first flop of ``u_core_sync``
 hresetn, 40 ns      55      asynchronous, to the reset pins of    0, since the port has no clock
@@ -570,7 +719,7 @@ clk to hclk, 40 ns  36      as in ``func``                        0, launched by
 ==================  ======  ====================================  ====================================
 
 Summed over both lines of each bound, as the sign-off command counts them,
-the bounds cover 178 endpoints in ``func`` and 16,572 in ``shift``. Nearly
+the bounds cover 178 endpoints in ``func`` and 16,612 in ``shift``. Nearly
 all of the latter are the reset and set pins that the bypass reaches,
 which is what the bound is for.
 
@@ -680,14 +829,19 @@ scripts compute it from the netlist.
   middle of the strip, so that no group is more than 2.3 mm from it. The
   broadcast nets pull every group toward the hub, so the group logic spreads
   along the middle band rather than under its own SRAM. Placement runs at a
-  target density of 0.30 with soft blockages round the macros. The global
-  route that the flow hands on has no overflow (``runs/route-6.rst``).
+  target density of 0.30 with soft blockages round the macros, and the
+  placer aims its routability at 0.9 of the capacity. The band below the
+  west half of the record FIFO is held to 20% for the wires that cross
+  under the FIFO, and the 300 um in front of the probe pins to 40%, so that
+  the logic held off the band does not pile up in the path of the probe
+  pin nets. The global route that the flow hands on has no overflow, nor
+  has a fresh global route of the final placement (``runs/route-7.rst``).
 * The merge compares behind the groups' key registers (about 5,800 XORs)
   gather many wires in little area. Every cell between those registers and
-  the next ones gets one site of padding on each side in global placement,
-  which spreads them over more area. Each group's compares lie beside its
-  own slot registers, and the groups together fill a band of about 1 mm
-  east of the record FIFO around the allocator. The configuration lookups
+  the next ones gets two sites of padding on each side in global
+  placement, which spreads them over more area. Each group's compares lie
+  beside its own slot registers, and the groups together fill a band of
+  about 1 mm east of the record FIFO around the allocator. The configuration lookups
   had the same padding until release 1.4 read them by number.
 * The six microcode SRAMs lie along the north side, groups 0 to 2 west of
   the hub and 3 to 5 east, in orientation N, with port 0 facing the group's
@@ -854,12 +1008,53 @@ The estimate for P to S(N) proved low. Release 1.4, whose spawn unit
 reads the start PC by number, meets that path with +1.48 ns at ss in
 sign-off (release 1.3: +1.73 ns), without delay on any register.
 
+Release 1.5 adds the enables of the SRAM port gates, whose clock pins
+lie ahead of the macros' by the gate's delay. Sign-off at ss (run
+``signoff-9``) gives these slacks:
+
+====================================================  ======  ==========
+path                                                  period  slack (ns)
+====================================================  ======  ==========
+placement and live slots to a microcode port gate     1       +2.73
+bus access of the microcode to a microcode port gate  1       +2.21
+placement to the microcode address pins               1       +1.80
+microcode read data to the instruction registers      half    +1.81
+record FIFO read request to its port gate             1       +3.75
+record FIFO write and history requests to the gates   1       +7.64
+record FIFO read data to the trace queue's gates      half    +0.55
+====================================================  ======  ==========
+
+The last is the block's worst setup path, as in release 1.4 (+0.86 ns).
+The FIFO's read port now takes its clock through its gate and a buffer
+behind it, and reaches the macro 0.19 ns later than in release 1.4
+(5.72 against 5.53 ns after the pin, on the falling edge that launches
+the read data). The path from the read data to the gate of the trace
+queue's second entry is 0.18 ns longer on the new placement. The ECO
+stage aimed at 0.9 ns of setup slack in a trial and gained 0.07 ns, so the
+flow keeps its aim.
+
 A trial placement is judged with ideal clocks at the slow corner: the
 worst setup slack of each clock must lie within 5% of its period, that is
 no worse than -0.67 ns on ``clk`` and -1.0 ns on ``hclk``.
 
 Static IR drop is held to 3% with 6 mW in each microcode SRAM, 4 mW in each
 FIFO or history SRAM and an estimated 25 mW of logic.
+
+Power
+~~~~~
+
+Power is judged on the sign-off workload, the testbench's ``workload``
+run on the final netlist at the typical corner. Each SRAM counts its
+views' power and a fixed share from the limits (6 mW for each microcode
+SRAM and 4 mW for each FIFO or history SRAM, 48 mW in all), so that only
+the views' part depends on the design, and nearly all of it is energy at
+the clock pins. Release 1.5 gives the workload 72.1 mW (run
+``signoff-9``): 50.8 mW in the SRAMs, 2.8 mW of them from the views, and
+21.3 mW of logic, 10.9 mW of which is clock power. Release 1.4 gave
+105.3 mW, 30.0 mW of it at the SRAM clock pins, which took an edge in
+every cycle. A workload that requests every port in every cycle would
+take those 30 mW again (``runs/power-1.rst``). Every power figure is an
+estimate, since the SRAMs have typical views only.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -876,12 +1071,17 @@ in both directions.
 
 The trunk runs from the pin along the middle of the strip to the hub and
 then turns south to the registers' mean height, where the hub tree starts.
+The hub tree is built from clkbuf_16 alone, with no two of its cells more
+than 400 um apart. With clkbuf_8 stages, which took 0.46 to 0.50 ns each,
+and cells up to 600 um apart, its latest register came 6.5 to 7.8 ns after
+the pin on the first placements of release 1.5 (``runs/clock-3.rst``).
 The hub tree aims at 0.5 ns of slew at its registers. Left to the
 library's 1.5 ns, the tree builder took 11 to 15 levels on the release 1.3
 placement and missed the budget (6.66 ns at ss). The edges at its sinks
-(clock gates, ungated registers and SRAM clock pins) are held to 0.3 ns,
-because the delay of a clock gate grows with the slew at its clock pin,
-and edges of 0.6 ns at the gates left 0.64 ns of skew after routing.
+(clock gates, the SRAM port gates among them, and ungated registers) are
+held to 0.3 ns, because the delay of a clock gate grows with the slew at
+its clock pin, and edges of 0.6 ns at the gates left 0.64 ns of skew
+after routing.
 
 ==========================================  ========  ========
 part                                        ss (ns)   ff (ns)
@@ -897,11 +1097,12 @@ routing against placement estimates         0.35      0.25
 The skew between any two clk registers and macros is held to 0.75 ns at
 both corners, and no register is delayed on purpose. ``make clock_report``
 holds the latest register to the budget and the skew to its limit at both
-corners, and lists the latest branch stage by stage. Release 1.4 has its
-latest clk register at 5.90 ns at ss and 2.16 ns at ff, with 0.42 and
-0.16 ns of skew. The sharper edges cost clock power: the hub tree takes
-8.7 mW of the workload's 105.3 mW, against 5.8 of 102.2 mW in release 1.3
-(``runs/clock-2.rst``).
+corners, lists each SRAM clock pin against the registers' mean, and lists
+the latest branch stage by stage. Release 1.5 has its latest clk register
+at 5.92 ns at ss and 2.17 ns at ff, with 0.37 and 0.13 ns of skew, and its
+SRAM clock pins lie within 0.19 ns of the registers' mean at ss. The hub
+tree, trunk included, takes 8.4 mW of the workload's estimate, against
+8.7 mW in release 1.4 (``runs/clock-3.rst``, ``runs/power-1.rst``).
 
 SRAM address and mask pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -958,3 +1159,10 @@ assertion number instead of through a one-hot tree, with global-route
 overflow at the trees as its reason (see Spawn lookups). The S(N) registers and the frame
 schedule are unchanged, and ``make spawn_equiv`` proves the module equal
 to that of release 1.3.
+
+Release 1.5 gates each SRAM port's clock by the port's request and
+requests the microcode ports only for placements and live slots, with the
+sign-off power estimate as its reason: 105.3 mW in release 1.4, of which
+30.0 mW was the SRAMs' clock-pin energy at an edge in every cycle (see
+Memories and Power). The ports and the frame schedule are unchanged, and
+the bench, coverage and mutant runs pass on the new RTL.
