@@ -261,6 +261,59 @@ script). The port paths take the flow's 0.06 ns port margin against
 registers that receive clk after the reference register, as in
 ``clock-2.rst``.
 
+Release 1.5
+-----------
+
+The same count on the release 1.5 layout (``make cell_growth`` on the
+working build whose final DEF the release run repeats), with the SRAM
+port gates, the placement of ``route-7.rst`` and the clock trees of
+``clock-3.rst``. The first column is the floorplan's netlist, which is the
+synthesized one.
+
+==================  ======  ======  ======  ======  ======  ======  ======  ===========
+kind                synth   scan    gpl     dpl     tree    grt     eco     area (um2)
+==================  ======  ======  ======  ======  ======  ======  ======  ===========
+logic               37,452  =       37,027  34,635  34,596  =       34,596  231,712
+flops               9,084   =       =       =       =       =       9,084   281,304
+clock gates         316     =       =       =       =       =       316     7,064
+gate copies         0       0       0       0       135     135     135     3,029
+clock tree          0       0       0       0       2,075   2,075   2,075   51,238
+SRAM pin drivers    336     =       =       =       =       =       336     7,853
+tie cells           2       2       2       42      42      42      42      158
+port buffers        0       0       0       271     271     271     271     1,789
+reset tree          0       0       0       318     318     318     318     5,525
+placement buffers   0       0       10,079  7,856   7,537   7,537   7,537   41,850
+slew and load       0       0       0       387     369     377     377     2,492
+setup repair        0       0       0       1,371   1,731   1,731   1,731   11,201
+rebuilt logic       0       0       0       4,275   4,227   4,227   4,227   28,419
+hold buffers        0       0       0       1       135     145     145     812
+antenna buffers     0       0       0       0       0       34      43      373
+antenna diodes      0       0       0       0       0       4       43      108
+spares and ties     0       0       0       924     924     924     924     5,863
+**all**             47,190  47,190  56,844  59,816  62,096  62,152  62,200  680,789
+==================  ======  ======  ======  ======  ======  ======  ======  ===========
+
+=============================  ===========  ===========
+figure                         release 1.4  release 1.5
+=============================  ===========  ===========
+cells                          62,846       62,200
+cells without spares and ties  61,922       61,276
+area (um2)                     696,791      680,789
+utilization with taps          50.07%       49.77%
+setup-repair buffers           1,408        1,731
+hold buffers                   134          145
+clock tree cells               2,467        2,075
+clock gate copies              115          135
+=============================  ===========  ===========
+
+The area fell by 16,000 um2 (2.3%). The clock tree takes 10,500 um2 less:
+the hub tree has 297 buffers against 456, all clkbuf_16, and the gated
+trees have fewer cells. The logic that repair rebuilds fell from 5,172 to
+4,227 cells, while setup repair added 1,731 buffers and sizes against
+1,408. The synthesized netlist has 737 fewer cells than release 1.4's
+(``units-1.rst``). The 18 SRAM port gates count with the clock gates
+(316 against 298).
+
 Not checked
 -----------
 
