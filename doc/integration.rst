@@ -6,13 +6,12 @@ the debug fabric tap (south) and the trace buffer (north). These notes cover
 what the top level needs from it. The ports and registers are in the
 interface description, and the behaviour in the specification.
 
-The hand-off views are those of release 1.4, a new layout from synthesis
-of the RTL whose spawn unit reads the configuration by assertion number.
-The outline, supply grid, port budgets and every pin (edge, layer,
-position and shape) are those of release 1.3. Cells, placement and the
-clock tree are new. Figures of release 1.4 name run ``signoff-8``, and
-those marked *views-1* come from the views of the routed layout of run
-``route-2`` (run record views-1).
+The hand-off views are those of release 1.5, a new layout from synthesis
+of the RTL whose SRAM ports take their clock through a gate opened by the
+port's request. The behaviour at the ports is that of release 1.4. The
+outline, supply grid, port budgets and every pin (edge, layer, position
+and shape) are those of release 1.3. Cells, placement and the clock tree
+are new. Figures of release 1.5 name run ``signoff-9``.
 
 Views
 -----
@@ -122,13 +121,26 @@ grid must join every strap end on both edges. Placing the block so that its
 straps continue the chip's met5 straps at the same pitch does that without
 extra shapes.
 
-The static drop inside the block was 0.43% (7.7 mV) at sign-off (run
-``signoff-8``; 0.42% in releases 1.1 to 1.3), with the supply fed only at
-the strap ends and the SRAM power taken from the specification's figures,
-so it is an estimate. The
+The static drop inside the block was 0.30% (5.4 mV) at sign-off (run
+``signoff-9``; 0.43% in release 1.4), with the supply fed only at the
+strap ends and the SRAM power taken from the specification's figures, so
+it is an estimate. The
 drops of the two levels add up against the 3% per rail of the
 specification. We claim 1% (18 mV) for the block, which leaves 2% (36 mV)
 for the chip grid from its pads to the strap ends.
+
+Power
+-----
+
+Sign-off estimates 72.1 mW for its workload at the typical corner (run
+``signoff-9``; release 1.4: 105.3 mW): 50.8 mW in the nine SRAMs, of
+which 48.0 mW is the specification's fixed share per macro and 2.8 mW the
+views' power, and 21.3 mW of logic, 10.9 mW of it clock power. The SRAMs'
+part follows the ports' use, since each port's clock now passes only in
+the cycles in which the port is requested. A use that requests every port
+in every cycle would add about 27 mW, as in release 1.4
+(``runs/power-1.rst``). Every power figure is an estimate, since the SRAMs
+have typical views only.
 
 Clocks
 ------
@@ -145,25 +157,25 @@ the standalone SDCs carry those figures.
 =====  ======  =============  ===========================
 clock  corner  mean (ns)      reference register (ns)
 =====  ======  =============  ===========================
-clk    ss      5.590          5.310 early, 5.869 late
-clk    ff      2.081          1.977 early, 2.185 late
-hclk   ss      1.629          1.555 early, 1.719 late
-hclk   ff      0.599          0.569 early, 0.629 late
+clk    ss      5.626          5.344 early, 5.907 late
+clk    ff      2.108          2.002 early, 2.213 late
+hclk   ss      1.897          1.777 early, 1.964 late
+hclk   ff      0.705          0.669 early, 0.740 late
 =====  ======  =============  ===========================
 
-The table gives the figures of release 1.4, from its generated SDC files
-(run ``signoff-8``). The clock tree is built to the budget in the
+The table gives the figures of release 1.5, from its generated SDC files
+(run ``signoff-9``). The clock tree is built to the budget in the
 specification (Clock insertion delay): the latest clk register arrives
-at 5.90 ns at ss and 2.16 ns at ff, against 6.3 and 2.6 ns, with 0.42 and
-0.16 ns of skew against the limit of 0.75 ns (``make clock_report``).
-Release 1.3 had 0.64 ns of skew at ss. The hub tree now holds the edges
-at its sinks to 0.3 ns, and the clock gates are copied within 400 um in
-both directions (``runs/clock-2.rst``).
+at 5.92 ns at ss and 2.17 ns at ff, against 6.3 and 2.6 ns, with 0.37 and
+0.13 ns of skew against the limit of 0.75 ns (``make clock_report``).
+Release 1.4 had 5.90 ns and 0.42 ns at ss. The hub tree is built from
+clkbuf_16 alone, and the 18 SRAM clock pins, each behind its port's gate,
+arrive within 0.19 ns of the registers' mean at ss (``runs/clock-3.rst``).
 
 The top should clock its own registers that talk to the block at the
 block's mean arrival. Its tree therefore reaches the block's ``clk`` pin
-5.59 ns (ss) or 2.08 ns (ff) before those registers, and the ``hclk`` pin
-1.63 ns or 0.60 ns before. The timing models carry the insertion delay as
+5.63 ns (ss) or 2.11 ns (ff) before those registers, and the ``hclk`` pin
+1.90 ns or 0.70 ns before. The timing models carry the insertion delay as
 clock-tree arcs (min and max over the registers, 5.28 and 5.72 ns for a
 rising ``clk`` with a sharp edge at ss, without derates) for a tree
 builder that reads them. The
@@ -196,17 +208,18 @@ meets hold at the port.
 ======================  ==============  ==========================
 inputs                  hold slack, ff  setup slack, ss
 ======================  ==============  ==========================
-probe_data              +0.149 ns       +4.650 ns
-probe_valid             +0.270 ns       +3.542 ns
-trace_ready             +0.274 ns       +2.609 ns
-ahb_hwdata              +0.137 ns       +8.648 ns
-ahb_haddr               +0.140 ns       +5.465 ns
-other AHB inputs        +0.157 ns       +8.150 ns
-scan_in                 +0.128 ns       +5.182 ns
+probe_data              +0.099 ns       +4.814 ns
+probe_valid             +0.249 ns       +3.894 ns
+trace_ready             +0.307 ns       +2.458 ns
+ahb_hwdata              +0.125 ns       +8.912 ns
+ahb_haddr               +0.141 ns       +5.908 ns
+other AHB inputs        +0.176 ns       +5.872 ns
+scan_in                 +0.097 ns       +5.445 ns
 ======================  ==============  ==========================
 
-The figures are sign-off's in ``func`` (run ``signoff-8``); ``shift`` gives
-the same hold slack.
+The figures are those of the views' netlist and parasitics under the
+standalone SDC, which read back within 0.52 ps of sign-off's port paths
+(run ``signoff-9``); sign-off's ``shift`` gives the same hold slack.
 
 ======================================  =====  ==================  ===================
 ports                                   clock  input max (ns)      output max (ns)
@@ -232,10 +245,10 @@ them, so the top needs no timing of its own for them beyond the minimum
 lengths.
 
 Inside, the core reset release runs through a planned tree of five buffer
-levels from its synchronizer to all 8,152 reset pins of the core
-registers (specification, Reset distribution). Recovery slack is +8.04 ns
-(ss) and removal slack +0.80 ns (ff) on those pins in ``func`` (run
-``signoff-8``; release 1.3 +7.75 and +0.84 ns), so the release takes
+levels from its synchronizer to all 8,165 reset pins of the core
+registers (specification, Reset distribution). Recovery slack is +8.11 ns
+(ss) and removal slack +0.78 ns (ff) on those pins in ``func`` (run
+``signoff-9``; release 1.4 +8.04 and +0.80 ns), so the release takes
 effect on one clock edge everywhere. In ``shift``,
 ``rst_n`` reaches the registers through the same tree within one shift
 period.
@@ -244,12 +257,13 @@ Test
 ----
 
 * Eight scan chains, ``scan_in[i]`` to ``scan_out[i]``: chain 0 holds the 90
-  hclk flops, chains 1 to 7 hold 1,283 or 1,284 clk flops each. Every
+  hclk flops, chains 1 to 7 hold 1,284 or 1,285 clk flops each. Every
   register is in a chain, the cross-trigger hold counts too, so a test
   program masks nothing. Hold ``test_mode``
   at 1 and ``scan_en`` at 1 to shift. Both clocks then run at 25 MHz.
 * ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` opens
-  every clock gate and holds the SRAM chip selects off.
+  every clock gate, the SRAM port gates too, and holds the SRAM chip
+  selects off, so the macros take clock edges in shift but no access.
 * In function both are held at 0. The SDCs hold them there by case
   analysis, so the shift paths are not in the timing models.
 * ``scan_en`` must change only at the shift rate, with no clock edge within
@@ -275,8 +289,8 @@ hub                    2     west and east part
 ``u_probe``            2     west and east part
 ``u_report``           2     west and east part
 ``u_ahb``              1     on ``hclk``
-north port registers   1     2.7 um from their centroid
-record FIFO            1     31 um outside its pin edge
+north port registers   1     2.1 um from their centroid
+record FIFO            1     30.5 um outside its pin edge
 =====================  ====  ====================================
 
 The 66 spare flops are clocked, 44 of them straight from the tree and 22
@@ -293,18 +307,20 @@ delays from the mean clock arrival through ``at_mean_arrival``, a
 procedure of the sign-off command. The generated files write the arrival
 into each port delay as a number instead, so each corner has its own file.
 Read back with the netlist and parasitics of the same corner, they gave
-the port-path slack of sign-off within 0.65 ps at ss and 0.37 ps at ff on
-591 port paths at each corner (release 1.4, ``make views_check``). The
+the port-path slack of sign-off within 0.52 ps at ss and 0.38 ps at ff on
+592 and 593 port paths (release 1.5, ``make views_check``). The
 clocks are propagated.
 
 The timing models were compared with the netlist at every port under the
-same SDC (``make views_model``). On the views of release 1.4 they agree
-within 42.6 ps at ss and 17.0 ps at ff over 544 port checks (13.5 and
-6.4 ps on release 1.3). The largest difference is at ``ahb_haddr[14]``,
-whose setup check the model reads 42.6 ps worse and whose hold check
-38.2 ps better than the netlist at ss, and the same setup check at ff
-(17.0 ps). The outputs agree within 8.4 ps at both corners. The cause of the larger input differences was not traced. The
-comparison also shows what the models hold.
+same SDC (``make views_model``). On the views of release 1.5 they agree
+within 10.5 ps at ss and 4.9 ps at ff over 544 port checks (release 1.4:
+42.6 and 17.0 ps, release 1.3: 13.5 and 6.4 ps). The largest differences
+lie at inputs that drive their wire without a port buffer, such as
+``ahb_haddr[7]``, since a model holds a port's wire only as a lumped
+capacitance; in release 1.4 such a port with a resistive wire,
+``ahb_haddr[14]``, gave the 42.6 ps (``runs/views-2.rst``). The outputs
+agree within 9.5 ps at ss. The comparison also shows what the models
+hold.
 
 * The setup and hold arcs at the inputs carry the block's derates.
 * The clock-to-output and clock-tree arcs are nominal, so the top's own 5%

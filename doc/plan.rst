@@ -583,7 +583,7 @@ Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
 The core reset leaves its synchronizer through the test bypass mux and
-reaches 8,153 pins along the strip (the RESET_B and SET_B pins of the
+reaches 8,165 pins along the strip (the RESET_B and SET_B pins of the
 ``clk`` registers and the D pin of the bridge's copy). It is distributed by
 a planned tree of buffers, built on the placed registers before any repair
 and kept out of repair afterwards. The synchronizer's two stages, the mux
@@ -596,15 +596,15 @@ level    cell    drives                                      count
 root     buf_16  the two halves                              1
 half     buf_16  the trunks of its half, at most 8           2
 trunk    buf_16  the branches of its eighth, at most 8       10
-branch   buf_16  the leaves of a 293 um tile, at most 8      48
-leaf     buf_8   at most 40 reset pins of a 147 um tile      262
+branch   buf_16  the leaves of a 293 um tile, at most 8      47
+leaf     buf_8   at most 40 reset pins of a 147 um tile      258
 =======  ======  ==========================================  =====
 
 Every reset pin is five buffers from the mux. The release reaches the
 latest pin 3.9 ns after the mux output at ss and 1.3 ns at ff, 5.1 and
 1.7 ns after the synchronizer's clock edge, well inside the 13.333 ns
-recovery window (recovery +7.75 ns at ss, removal +0.84 ns at ff in
-``func``, run ``signoff-7``). In ``shift`` the same tree carries ``rst_n``,
+recovery window (recovery +8.11 ns at ss, removal +0.78 ns at ff in
+``func`` in release 1.5, run ``signoff-9``). In ``shift`` the same tree carries ``rst_n``,
 bounded by one shift period. The bus reset (41 pins) and the bridge reset
 (11 pins) take one buffer or none, and are left to repair.
 
