@@ -318,6 +318,61 @@ Records of runs that decided something are beside this file.
      - 47,786
      - 5,657,392 (die)
      - signoff-8.rst
+   * - route-7a
+     - 6d10b84 and a working copy
+     - global route, SRAM port gates, release 1.4's flow (trial t0)
+     - +0.929
+     - 0
+     - +0.052
+     - 10
+     - 
+     - 47,049
+     - 5,657,392 (die)
+     - route-7.rst
+   * - route-7b
+     - 3fb1d4b and working copies
+     - global route or ECO stage, placement settings and seeds (trials)
+     - +0.25 to +1.08
+     - 0
+     - +0.051 to +0.075
+     - 0 to 18
+     - 0
+     - 47,049
+     - 5,657,392 (die)
+     - route-7.rst
+   * - clock-3
+     - 3fb1d4b and working copies
+     - ECO stage, hub tree settings (trials)
+     - +0.25 to +1.08
+     - 0
+     - +0.051 to +0.075
+     - 0 to 4
+     - 0
+     - 47,049
+     - 5,657,392 (die)
+     - clock-3.rst
+   * - route-7
+     - 4838976
+     - ECO stage and GDS, the release layout
+     - +0.606
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 47,049
+     - 5,657,392 (die)
+     - route-7.rst
+   * - signoff-9
+     - 4838976 (release 1.5)
+     - route-7 rebuilt from a clean checkout, sign-off and release run
+     - +0.554 (sign-off)
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 47,049
+     - 5,657,392 (die)
+     - signoff-9.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
@@ -325,16 +380,17 @@ keep-out runs are trials of the global placement keep-outs of
 committed as such.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command's
-``--record`` option (its ``acu`` rows on the layout of run ``route-6``,
-recorded in the working build of that layout and committed as 2e279fb,
+``--record`` option (its ``acu`` rows on the layout of run ``route-7``,
+recorded in the working build of that layout and committed as 4838976,
 its ``acu_xtrig`` rows on that of run ``eco-xtrig-1``).
 ``congestion-route-2.png`` to ``congestion-route-4.png``,
 ``congestion-route-5.png`` and ``congestion-route-6.png`` are drawn from the
 global-route DEFs of runs ``route-2`` to ``route-6``,
 ``congestion-route-5-before.png`` from that of run ``route-5a`` and
-``congestion-route-6-before.png`` from that of run ``route-6a``, by ``make
+``congestion-route-6-before.png`` from that of run ``route-6a`` and
+``congestion-route-7-before.png`` from that of run ``route-7a``, by ``make
 congestion_picture``, all 3,000 pixels wide. The README's
-``doc/acu_layout.png`` is drawn from the final DEF of run ``route-6``,
+``doc/acu_layout.png`` is drawn from the final DEF of run ``route-7``,
 1,200 pixels wide, by ``make layout_picture
 PICTURE_DEF=build/layout/11_eco.def PICTURE_PNG=doc/acu_layout.png
 PICTURE_WIDTH=1200`` (``flow/``).
