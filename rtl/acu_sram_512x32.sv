@@ -8,7 +8,7 @@ module acu_sram_512x32 (
   input  logic [3:0]  byte_mask0,
   input  logic [8:0]  address0,
   input  logic [31:0] write_data0,
-  output logic [31:0] read_data0,       // valid after the falling edge of the cycle after the request, held until the next read
+  output logic [31:0] read_data0,       // valid after the falling edge of the cycle after the request, up to the port's next clock edge
   // PORT 1, READ
   input  logic        enable1,          // request, as for port 0
   input  logic [8:0]  address1,
