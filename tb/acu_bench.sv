@@ -5,12 +5,12 @@ package acu_bench_pkg;
   import acu_model_pkg::*;
 
   // CROSS-TRIGGER ACCOUNTS
-  // A failure that the cross-trigger outputs still have to show, in one of the cycles from
-  // first to last.
+  // Failures that the cross-trigger outputs still have to show, in one of the cycles from
+  // first to last, with the XTRIG bits of their assertions as they stand in the cycle before.
   typedef struct {
-    longint     first;
-    longint     last;
-    logic [3:0] bits;
+    longint      first;
+    longint      last;
+    logic [31:0] assertions;
   } xtrig_failure_t;
 
   // One account of the failures to come and of the hold that the outputs have reached.
@@ -36,7 +36,7 @@ package acu_bench_pkg;
       string text;
       text = $sformatf("%0d %0d %0d %0d %0d", cut, hold.remaining[0], hold.remaining[1],
                        hold.remaining[2], hold.remaining[3]);
-      foreach (waiting[i]) text = {text, $sformatf(" %0d-%0d:%h", waiting[i].first, waiting[i].last, waiting[i].bits)};
+      foreach (waiting[i]) text = {text, $sformatf(" %0d-%0d:%h", waiting[i].first, waiting[i].last, waiting[i].assertions)};
       return text;
     endfunction
   endclass

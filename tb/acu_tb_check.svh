@@ -358,28 +358,55 @@
     xtrig_cutting = 0;
   endfunction
 
-  function void xtrig_add(longint first, longint last, logic [3:0] bits);
-    if (bits == 0) return;
+  // XTRIG WRITE IN FLIGHT
+  // A failure marks its cycle with the XTRIG bits that its assertion has in the cycle before.
+  // The model takes a write only at the end of its transfer, so an aligned write of one
+  // assertion's XTRIG, whose cycle is known, is kept here from the cycle in which it holds.
+  int         xtrig_written = -1;
+  longint     xtrig_written_from;
+  logic [3:0] xtrig_written_old;
+  logic [3:0] xtrig_written_new;
+
+  function void xtrig_write_at(int assertion, longint cycle, logic [3:0] new_bits);
+    xtrig_written      = assertion;
+    xtrig_written_from = cycle;
+    xtrig_written_old  = model.assert_cfg[assertion][7:4];
+    xtrig_written_new  = new_bits;
+  endfunction
+
+  function logic [3:0] xtrig_bits(logic [31:0] assertions, longint read_cycle);
+    logic [3:0] bits;
+    bits = '0;
+    for (int a = 0; a < 32; a++) begin
+      if (!assertions[a]) continue;
+      if (a == xtrig_written) bits |= (read_cycle >= xtrig_written_from) ? xtrig_written_new : xtrig_written_old;
+      else bits |= model.assert_cfg[a][7:4];
+    end
+    return bits;
+  endfunction
+
+  // Failures of assertions without XTRIG bits are left out, unless a write may give them some.
+  function void xtrig_add(longint first, longint last, logic [31:0] assertions);
+    for (int a = 0; a < 32; a++) begin
+      if (model.assert_cfg[a][7:4] == 0 && a != xtrig_written) assertions[a] = 1'b0;
+    end
+    if (assertions == 0) return;
     foreach (xtrig_guesses[g]) begin
-      if (!xtrig_guesses[g].cut) xtrig_guesses[g].waiting.push_back('{first: first, last: last, bits: bits});
+      if (!xtrig_guesses[g].cut) xtrig_guesses[g].waiting.push_back('{first: first, last: last, assertions: assertions});
     end
   endfunction
 
   function void expect_xtrig(longint frame_cycle);
     for (int pair = 0; pair < 4; pair++) begin
-      logic [3:0] bits;
-      bits = '0;
       for (int a = 0; a < 32; a++) begin
-        if (!model.fail_by_pair[pair][a] || model.assert_cfg[a][7:4] == 0) continue;
-        bits |= model.assert_cfg[a][7:4];
-        xtrig_known_fails++;
+        if (model.fail_by_pair[pair][a] && model.assert_cfg[a][7:4] != 0) xtrig_known_fails++;
       end
-      xtrig_add(frame_cycle + XTRIG_SHOW + pair, frame_cycle + XTRIG_SHOW + pair, bits);
+      xtrig_add(frame_cycle + XTRIG_SHOW + pair, frame_cycle + XTRIG_SHOW + pair, model.fail_by_pair[pair]);
     end
     foreach (model.fail_open[i]) begin
       if (model.assert_cfg[model.fail_open[i]][7:4] != 0) xtrig_open_fails++;
       xtrig_add(frame_cycle + XTRIG_SHOW, frame_cycle + XTRIG_SHOW + model.last_pair(),
-                model.assert_cfg[model.fail_open[i]][7:4]);
+                32'(1) << model.fail_open[i]);
     end
   endfunction
 
@@ -443,13 +470,17 @@
       acu_xtrig_guess guess;
       int             role[$];
       int             open;
+      logic [3:0]     bits[$];
       guess = xtrig_guesses[g];
       open  = 0;
       foreach (guess.waiting[i]) begin
+        bits.push_back(xtrig_bits(guess.waiting[i].assertions, pins.cycle - 1));
         if (guess.waiting[i].first > pins.cycle) begin
           role.push_back(-1);
         end else if (guess.waiting[i].last <= pins.cycle) begin
           role.push_back(-2);
+        end else if (bits[i] == 0) begin
+          role.push_back(-1);
         end else if (open == 8) begin
           fail("bench: more than eight failures may show in one cycle");
           role.push_back(-2);
@@ -464,7 +495,7 @@
         logic [3:0]     outputs;
         hit = '0;
         foreach (guess.waiting[i]) begin
-          if (role[i] == -2 || (role[i] >= 0 && choice[role[i]])) hit |= guess.waiting[i].bits;
+          if (role[i] == -2 || (role[i] >= 0 && choice[role[i]])) hit |= bits[i];
           else later.push_back(guess.waiting[i]);
         end
 
