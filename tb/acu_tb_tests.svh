@@ -376,16 +376,24 @@
   // CROSS-TRIGGERS
   // Each case places waiting attempts in chosen pairs and fails them on two frames gap cycles
   // apart. Assertions 8 to 14 wait unbounded for bit 9, which the first frame carries, and 15
-  // for bit 8, which the second carries. Their XTRIG bits differ.
+  // for bit 8, which the second carries. Their XTRIG bits differ. Assertions 16 and 17 wait
+  // for bit 9 in a window of 4095 frames, so that the timer keeps two attempts of one assertion
+  // apart.
+  localparam int         WINDOW_PC = 22;
+  localparam logic [3:0] XTRIG_OLD = 4'b0001;
+  localparam logic [3:0] XTRIG_NEW = 4'b0100;
+
   task xtrig_setup();
     int xtrig_bits[8];
-    bit_predicates(0, 17);
+    bit_predicates(0, 19);
     bit_predicates(NEVER_BIT, NEVER_BIT);
     setup_fillers(0, 0, 4);
     set_ucode(20, instruction(9, 0, FAIL, WAIT, FAIL, 0, 0));
     set_ucode(21, instruction(8, 0, FAIL, WAIT, FAIL, 0, 0));
+    set_ucode(WINDOW_PC, instruction(9, 0, FAIL, WAIT, FAIL, 0, 4095));
     xtrig_bits = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0010, 4'b0000, 4'b0001};
     for (int i = 0; i < 8; i++) set_assertion(8 + i, 32'(1) << (10 + i), 1, xtrig_bits[i], (i < 7) ? 20 : 21);
+    for (int i = 0; i < 2; i++) set_assertion(16 + i, 32'(1) << (18 + i), 1, XTRIG_OLD, WINDOW_PC);
   endtask
 
   task xtrig_place(int assertions[$], int pairs[$]);
@@ -517,6 +525,113 @@
     $display("xtrig: disarm at offsets %0d to %0d, pulses %s", DISARM_FIRST, DISARM_LAST, outcome);
   endtask
 
+  // ALIGNED WRITES TO THE CYCLE
+  // TIME counts from a written value in the cycle after the core performs the write, and a lone
+  // calibration frame then gives TIME in its own cycle, so an aligned TIME write shows the first
+  // cycle after its base in which an aligned write holds. The bench takes this cycle to be the
+  // same for every register, and measures it also for a write queued behind an aligned one.
+  int aligned_landing = -1;
+  int queued_landing  = -1;
+
+  task find_landing(bit queued, output int landing);
+    logic [31:0] value;
+    longint      base;
+    int          ticket;
+    int          leading;
+    logic [31:0] unused;
+    bit          error;
+    value = queued ? 32'h0200_0000 : 32'h0100_0000;
+    if (queued) begin
+      post_aligned(ADDR_UCODE_SELECT, {29'h0, model.ucode_select}, base, leading);
+      ticket = bus_post(1, ADDR_TIME, value, 3'd2);
+      bus_wait(leading, unused, error);
+      if (error) fail("bus: UCODE_SELECT write gave ERROR");
+    end else begin
+      post_aligned(ADDR_TIME, value, base, ticket);
+    end
+    bus_wait(ticket, unused, error);
+    if (error) fail("bus: a TIME write gave ERROR");
+    new_epoch(value - 32'(bus_end_cycle) - 3, value - 32'(bus_start_cycle) + 2);
+    calibrate();
+    landing = -1;
+    if (!epoch_known[current_epoch()]) fail("xtrig: the calibration frame fixed no TIME offset");
+    else landing = int'(value - epoch_offset[current_epoch()] - 32'(base));
+    if (queued) $display("xtrig: a queued write holds from cycle %0d after its base", landing);
+    else $display("xtrig: an aligned write holds from cycle %0d after its base", landing);
+  endtask
+
+  // Pulses that marked cycles give, as {bit, start, length}. marks holds {bits, cycle} pairs, and
+  // an output is high in each marked cycle and in the three after it.
+  function void pulses_from_marks(int marks[$], output int pulses[$]);
+    xtrig_run_t runs[$];
+    pulses.delete();
+    for (int b = 0; b < 4; b++) begin
+      int cycles[$];
+      for (int i = 0; i + 1 < marks.size(); i += 2) begin
+        if (marks[i][b]) cycles.push_back(marks[i + 1]);
+      end
+      cycles.sort();
+      foreach (cycles[c]) begin
+        int top;
+        top = runs.size() - 1;
+        if (top >= 0 && runs[top].bit_index == b && cycles[c] <= runs[top].start + runs[top].length) begin
+          runs[top].length = int'(cycles[c] - runs[top].start) + XTRIG_HOLD;
+        end else begin
+          runs.push_back('{bit_index: b, start: cycles[c], length: XTRIG_HOLD});
+        end
+      end
+    end
+    runs.sort() with (item.start * 4 + item.bit_index);
+    foreach (runs[r]) begin
+      pulses.push_back(runs[r].bit_index);
+      pulses.push_back(int'(runs[r].start));
+      pulses.push_back(runs[r].length);
+    end
+  endfunction
+
+  // XTRIG WRITE BETWEEN TWO FAILURES OF ONE FRAME
+  // An aligned write changes the XTRIG bits of one assertion from XTRIG_OLD to XTRIG_NEW, and
+  // holds from cycle W. The frame that fails the attempts placed in the given pairs is on the
+  // pins lead cycles before W. A failure in pair k of the frame at E marks cycle E+6+k with the
+  // bits that its assertion has in E+5+k, the new ones when E+5+k is W or later. The fillers
+  // stay from one round to the next, so the new attempts take the slots that the last ones left.
+  task xtrig_write_round(int assertions[$], int pairs[$], int written, int lead);
+    logic [15:0] address;
+    longint      base;
+    longint      holds;
+    longint      frame_cycle;
+    int          ticket;
+    int          first;
+    int          marks[$];
+    int          pulses[$];
+    logic [31:0] unused;
+    bit          error;
+    address = ADDR_ASSERT + 16'(16 * written + 4);
+    xtrig_place(assertions, pairs);
+    first = xtrig_runs.size();
+    post_aligned(address, assert_config(1, 1, XTRIG_NEW, WINDOW_PC), base, ticket);
+    holds       = base + aligned_landing;
+    frame_cycle = holds - lead;
+    xtrig_write_at(written, holds, XTRIG_NEW);
+    frame_at(frame_cycle, bits_frame(32'h200));
+    bus_wait(ticket, unused, error);
+    if (error) fail($sformatf("bus: XTRIG write of assertion %0d gave ERROR", written));
+    model.write(address, assert_config(1, 1, XTRIG_NEW, WINDOW_PC));
+    drain(200);
+
+    foreach (assertions[i]) begin
+      bit new_bits;
+      new_bits = assertions[i] == written && frame_cycle + 5 + pairs[i] >= holds;
+      marks.push_back(new_bits ? XTRIG_NEW : XTRIG_OLD);
+      marks.push_back(6 + pairs[i]);
+    end
+    pulses_from_marks(marks, pulses);
+    check_pulses($sformatf("XTRIG of assertion %0d written to hold %0d cycles after the failing frame", written, lead),
+                 first, frame_cycle, pulses);
+    xtrig_written = -1;
+    bus_write(address, assert_config(1, 1, XTRIG_OLD, WINDOW_PC));
+  endtask
+
   task test_xtrig();
     int last;
     power_on();
@@ -549,6 +664,18 @@
 
     xtrig_disarm_case();
     xtrig_reset_case();
+
+    // WRITES AND DISARMS TO THE CYCLE
+    find_landing(0, aligned_landing);
+    rearm();
+    for (int lead = 4; lead <= 6 + last; lead++) xtrig_write_round('{16, 16}, '{0, last}, 16, lead);
+    xtrig_write_round('{16, 17}, '{0, last}, 17, 5 + last);
+    begin
+      int landing;
+      find_landing(0, landing);
+      if (landing != aligned_landing) fail($sformatf("bench: an aligned write moved from cycle %0d to %0d after its base",
+                                                      aligned_landing, landing));
+    end
     $display("xtrig: %0d pulses", xtrig_runs.size());
 
     // PREDICATE OPERATIONS
