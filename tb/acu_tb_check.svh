@@ -422,6 +422,22 @@
     xtrig_cut_until = pins.cycle + 10;
   endfunction
 
+  // With the first disarmed cycle D known, a failure marks its cycle only when its step came in
+  // D - 3 or earlier, that is when the mark falls in D + 1 or earlier.
+  function void xtrig_disarm_at(longint disarmed);
+    foreach (xtrig_guesses[g]) begin
+      xtrig_failure_t kept[$];
+      foreach (xtrig_guesses[g].waiting[i]) begin
+        xtrig_failure_t entry;
+        entry = xtrig_guesses[g].waiting[i];
+        if (entry.first > disarmed + 1) continue;
+        if (entry.last > disarmed + 1) entry.last = disarmed + 1;
+        kept.push_back(entry);
+      end
+      xtrig_guesses[g].waiting = kept;
+    end
+  endfunction
+
   function void monitor_xtrig();
     logic [3:0]     seen;
     logic [3:0]     expected;

@@ -632,6 +632,65 @@
     bus_write(address, assert_config(1, 1, XTRIG_OLD, WINDOW_PC));
   endtask
 
+  // DISARM AROUND A FAILING STEP
+  // An aligned disarm holds from cycle D, and assertion 8 fails in pair 0 with its step in
+  // D - ahead. The failure path takes the armed state in three registers, so only a step in
+  // D - 3 or earlier marks a cycle, whose pulse then runs its four cycles, and freezes the
+  // history with the failing frame as its newest entry. The record path takes the armed state
+  // once, at the step, so the failures of steps in D - 2 and D - 1 still reach the record FIFO
+  // and a step in D gives no record.
+  task xtrig_disarm_step_round(int ahead);
+    longint       base;
+    longint       disarmed;
+    longint       frame_cycle;
+    int           ticket;
+    int           first;
+    int           written;
+    logic [127:0] overwritten;
+    logic [31:0]  value;
+    bit           error;
+    bit           frozen;
+    if (model.armed()) disarm();
+    bus_write(ADDR_HIST_RESTART, 0);
+    arm();
+    xtrig_place('{8}, '{0});
+    written     = model.history_count;
+    overwritten = model.history[written % 256];
+    first       = xtrig_runs.size();
+    post_aligned(ADDR_CTRL, CTRL_TRACE_EN, base, ticket);
+    disarmed    = base + aligned_landing;
+    frame_cycle = disarmed - ahead - 2;
+    frame_at(frame_cycle, bits_frame(32'h200));
+
+    // outcomes that the model leaves to the bench
+    frozen = ahead >= 3;
+    xtrig_disarm_at(disarmed);
+    if (ahead == 0) begin
+      for (int i = expected.size() - 1; i >= 0; i--) begin
+        if (expected[i].frame == frames.size() - 1) expected.delete(i);
+      end
+    end
+    if (!frozen) begin
+      model.history_count          = written;
+      model.history_frozen         = 0;
+      model.history[written % 256] = overwritten;
+    end
+
+    bus_wait(ticket, value, error);
+    if (error) fail("bus: aligned disarm gave ERROR");
+    model.write(ADDR_CTRL, CTRL_TRACE_EN);
+    drain(200);
+    if (frozen) check_pulses("disarm after a failing step in D - 3", first, frame_cycle, '{0, 6, 4});
+    else check_pulses($sformatf("disarm after a failing step in D - %0d", ahead), first, frame_cycle, '{});
+    bus_read(ADDR_HIST_STATUS, value);
+    if (value[8] !== frozen || value[7:0] !== 8'(frozen ? written : written - 1)) begin
+      fail($sformatf("xtrig: HIST_STATUS reads 0x%08h after a failing step in D - %0d, expected FROZEN %0d and NEWEST %0d",
+                     value, ahead, frozen, 8'(frozen ? written : written - 1)));
+    end
+    check_status(0);
+    if (frozen) check_history_frame(written % 256);
+  endtask
+
   task test_xtrig();
     int last;
     power_on();
@@ -670,6 +729,8 @@
     rearm();
     for (int lead = 4; lead <= 6 + last; lead++) xtrig_write_round('{16, 16}, '{0, last}, 16, lead);
     xtrig_write_round('{16, 17}, '{0, last}, 17, 5 + last);
+    for (int ahead = 3; ahead >= 0; ahead--) xtrig_disarm_step_round(ahead);
+    arm();
     begin
       int landing;
       find_landing(0, landing);
