@@ -691,6 +691,62 @@
     if (frozen) check_history_frame(written % 256);
   endtask
 
+  // RE-ARM AFTER A DISARM IN MID-PULSE
+  // Assertions 8 (bit 0) and 12 (bits 0 and 1) fail in pairs 0 and L of one frame, whose pair L
+  // step comes in D - 3, the last step that marks a cycle. Bit 0 is then high from E+6 to D+4 and
+  // bit 1 from D+1 to D+4, across the disarm. The arm queued behind the disarm holds from cycle A,
+  // and a frame in A places a new attempt of assertion 8, which the frame four cycles later fails
+  // in its pair k: bit 0 is high again from A+10+k for four cycles and low in between. The bus
+  // performs two writes at least 16 cycles apart, so the arm comes as early as the pins allow,
+  // though only after the hold has run out.
+  task xtrig_rearm_case();
+    longint base;
+    longint disarmed;
+    longint armed_again;
+    longint frame_cycle;
+    int     ticket;
+    int     arm_ticket;
+    int     first;
+    int     last;
+    int     pair;
+    int     marks[$];
+    int     pulses[$];
+    logic [31:0] unused;
+    bit          error;
+    last = model.last_pair();
+    rearm();
+    xtrig_place('{8, 12}, '{0, last});
+    first = xtrig_runs.size();
+    post_aligned(ADDR_CTRL, CTRL_TRACE_EN, base, ticket);
+    arm_ticket  = bus_post(1, ADDR_CTRL, CTRL_ARM | CTRL_TRACE_EN, 3'd2);
+    disarmed    = base + aligned_landing;
+    armed_again = base + queued_landing;
+    frame_cycle = disarmed - 5 - last;
+    frame_at(frame_cycle, bits_frame(32'h200));
+    xtrig_disarm_at(disarmed);
+    while (pins.cycle < disarmed) idle(1);
+    model.write(ADDR_CTRL, CTRL_TRACE_EN);
+    while (pins.cycle < armed_again) idle(1);
+    model.write(ADDR_CTRL, CTRL_ARM | CTRL_TRACE_EN);
+    frame_at(armed_again, bits_frame(32'h400));
+    pair = (model.pick_slot.size() == 1 && model.pick_slot[0] >= 0) ? model.slot_pair(model.pick_slot[0]) : -1;
+    if (pair < 0) fail("bench: the attempt after the re-arm was not placed");
+    frame_at(armed_again + 4, bits_frame(32'h200));
+    bus_wait(ticket, unused, error);
+    if (error) fail("bus: aligned disarm gave ERROR");
+    bus_wait(arm_ticket, unused, error);
+    if (error) fail("bus: arm behind the disarm gave ERROR");
+    drain(200);
+
+    marks = '{1, 6, 3, 6 + last};
+    marks.push_back(1);
+    marks.push_back(int'(armed_again - frame_cycle) + 10 + pair);
+    pulses_from_marks(marks, pulses);
+    check_pulses("re-arm after a disarm in mid-pulse", first, frame_cycle, pulses);
+    $display("xtrig: re-arm holds %0d cycles after the disarm, and the pulse across the disarm ends in D+4",
+             armed_again - disarmed);
+  endtask
+
   task test_xtrig();
     int last;
     power_on();
@@ -731,6 +787,8 @@
     xtrig_write_round('{16, 17}, '{0, last}, 17, 5 + last);
     for (int ahead = 3; ahead >= 0; ahead--) xtrig_disarm_step_round(ahead);
     arm();
+    find_landing(1, queued_landing);
+    xtrig_rearm_case();
     begin
       int landing;
       find_landing(0, landing);
