@@ -212,6 +212,7 @@
   task calibrate();
     calibrate_setup();
     if (model.ucode[0][CALIBRATION_PC] !== CALIBRATION_WORD) fail("bench: calibration microcode missing");
+    if (!model.armed()) fail("bench: calibration frame while disarmed");
     send_frame(bits_frame(32'h4000_0000), 40);
     send_frame(bits_frame(32'h0), 40);
     drain(200);
