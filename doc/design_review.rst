@@ -332,8 +332,9 @@ with the release 1.1 output over long random runs with random resets.
        the armed state in three registers and the record path in one, as
        in release 1.1; the hold does not change it.
      - ``xtrig`` (disarm at 14 offsets: the pulse runs out in mid-pulse,
-       and later failures give none). Record against pulse at D-2 and D-1
-       is not checked.
+       and later failures give none). An aligned disarm after a failing
+       step in D-3, D-2, D-1 and D checks the record, the pulse and the
+       history freeze of each.
    * - C2
      - The change takes the reset flops, the clock gate, the a21oi and
        a22oi and all inverters of four spare sets (group 0 west,
@@ -377,7 +378,8 @@ rotation past 31, a merge that meets an early placement, configuration
 writes while disarmed and while armed in each cycle of a frame, and each
 reset in each cycle of a frame. Those cases worked but for the rows below.
 The RTL was then read against each row, and no row needed an RTL change.
-The lock allows no new test, so the rows that want one stay open.
+The lock allowed no new test at the time, so the rows that wanted one were
+left open. Row D3 has since had its test.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +427,8 @@ The lock allows no new test, so the rows that want one stay open.
      - The specification gives the cycle in which ``XTRIG`` is read
        (E+5+\ *k*) and says that one frame's failures can be split; the
        interface description says so too.
-     - Open: no test writes ``XTRIG`` while armed.
+     - ``xtrig``: an aligned ``XTRIG`` write that holds before, between
+       and after the marks of two failures of one frame.
    * - D4
      - An empty rank carries the rotation's number, ``START_PC`` and
        ``REPORT_PASS``. The new text named no valid bit, so such a rank
