@@ -820,6 +820,208 @@
     if (bus_cut) writes_cut++;
   endtask
 
+  // CORE RESET AGAINST A MICROCODE WRITE
+  // An aligned TIME write and a calibration frame give the cycle W in which the core performs an
+  // aligned write, counted from the aligned base. A microcode write at the same alignment then
+  // meets rst_n at a point given in ns from the rising edge that opens W. What the point allows
+  // for the written word:
+  //   before W   the core is in reset when it would write: ERROR, and every copy holds the old word
+  //   inside W   the word is in doubt, any value in each copy; OKAY only with the new word in all
+  //   after W    the macros took the write at the edge that ends W: the new word in every copy
+  // A word in doubt may read any value, not only the old or the new one, because the reset can
+  // shorten the clock edge at a macro while its chip select falls. Every other word keeps its
+  // value, a write sent while rst_n is low ends with ERROR and changes nothing, and the first
+  // write after the release is performed.
+  typedef enum {CUT_BEFORE, CUT_INSIDE, CUT_AFTER} cut_place_t;
+
+  typedef struct {
+    int          word;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    real         point;
+    cut_place_t  place;
+    bit          placed;     // W was the same before and after the cut
+    bit          error;
+  } ucode_cut_t;
+
+  ucode_cut_t  ucode_cuts[$];
+  logic [31:0] cut_seen[int];        // by word and copy, 8 * word + copy
+  int          next_cut_word = 64;   // clear of the words that the calibration and simple_setup use
+
+  function bit image_holds(logic [31:0] data);
+    foreach (model.ucode[copy, word]) begin
+      if (model.ucode[copy][word] === data) return 1;
+    end
+    return 0;
+  endfunction
+
+  function logic [31:0] fresh_word();
+    logic [31:0] data;
+    do data = random_word(); while (image_holds(data));
+    return data;
+  endfunction
+
+  // Distinct words, so that a word written to a wrong address shows.
+  task make_image_distinct();
+    for (int word = 1; word < 256; word++) begin
+      for (int other = 0; other < word; other++) begin
+        if (model.ucode[0][other] === model.ucode[0][word]) begin
+          bus_write(ADDR_UCODE + 16'(4 * word), fresh_word());
+          break;
+        end
+      end
+    end
+  endtask
+
+  task find_write_cycle(output int delay);
+    longint      base;
+    int          ticket;
+    logic [31:0] unused;
+    bit          error;
+    calibrate_setup();
+    post_aligned(ADDR_TIME, '0, base, ticket);
+    bus_wait(ticket, unused, error);
+    if (error) fail("bus: aligned TIME write gave ERROR");
+    new_epoch(32'(-bus_end_cycle) - 3, 32'(-bus_start_cycle) + 2);
+    arm();
+    calibrate();
+    disarm();
+    if (!epoch_known[current_epoch()]) fail("bench: no calibration record after an aligned TIME write");
+
+    // A write of 0 in cycle W gives TIME 0 in cycle W + 1.
+    delay = int'(32'hFFFF_FFFF - epoch_offset[current_epoch()] - 32'(base));
+    if (delay < 10 || delay > 60) fail($sformatf("bench: an aligned write lands %0d cycles after its base", delay));
+  endtask
+
+  function string point_text(real point);
+    if (point < 0.0) return $sformatf("%0.2f ns ahead of the cycle of the write", -point);
+    if (point < clk_period) return $sformatf("%0.2f ns into the cycle of the write", point);
+    return $sformatf("%0.2f ns after the cycle of the write", point - clk_period);
+  endfunction
+
+  task cut_by_core_reset(real point, bit hold, int delay);
+    longint      base;
+    int          ticket;
+    int          word;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit          error;
+    bit          held_error;
+    word = next_cut_word;
+    next_cut_word += 3;
+    data = fresh_word();
+    post_aligned(ADDR_UCODE + 16'(4 * word), data, base, ticket);
+    if (pins.cycle >= base + delay - 3) fail("bench: the microcode write came before the cut was set up");
+    while (pins.cycle < base + delay - 3) @(posedge pins.clk);
+    #(3 * clk_period + point);
+    pins.rst_n = 1'b0;
+    core_reset_begin();
+
+    // Held: a write sent in reset. Otherwise the minimum length.
+    if (hold) begin
+      bus_wait(ticket, unused, error);
+      bus_access(1, ADDR_UCODE + 16'(4 * (word + 1)), fresh_word(), 3'd2, unused, held_error);
+      if (!held_error) fail($sformatf("microcode write to word %0d while rst_n is low ended OKAY", word + 1));
+      pins.rst_n = 1'b1;
+      core_reset_end(pins.cycle);
+    end else begin
+      #(4 * clk_period);
+      pins.rst_n = 1'b1;
+      core_reset_end(pins.cycle);
+      bus_wait(ticket, unused, error);
+    end
+
+    ucode_cuts.push_back('{word: word, old_value: model.ucode[0][word], new_value: data, point: point,
+                           place: point < 0.0 ? CUT_BEFORE : point < clk_period ? CUT_INSIDE : CUT_AFTER,
+                           placed: 0, error: error});
+    write_after_release(ADDR_UCODE + 16'(4 * (word + 2)), fresh_word(), 0);
+  endtask
+
+  // A cut whose W moved is repeated, since its point is then not known.
+  task cuts_by_core_reset();
+    real points[7];
+    int  delay;
+    int  next_delay;
+    points = '{-2.0 * clk_period - 0.2, -clk_period - 0.2, -0.2, 0.5, clk_period / 2.0 + 0.5,
+               clk_period - 0.2, clk_period + 0.2};
+    bus_write(ADDR_UCODE + 16'(4 * CALIBRATION_PC), CALIBRATION_WORD);
+    make_image_distinct();
+    find_write_cycle(delay);
+    foreach (points[i]) begin
+      for (int hold = 0; hold < 2; hold++) begin
+        for (int attempt = 0; attempt < 3; attempt++) begin
+          cut_by_core_reset(points[i], hold, delay);
+          find_write_cycle(next_delay);
+          ucode_cuts[$].placed = (next_delay == delay);
+          delay = next_delay;
+          if (ucode_cuts[$].placed) begin
+            if (points[i] < 0.0 && !ucode_cuts[$].error) begin
+              fail($sformatf("microcode write ended OKAY with rst_n %s", point_text(points[i])));
+            end
+            break;
+          end
+          if (attempt == 2) fail($sformatf("bench: W moved in three cuts at %0.2f ns", points[i]));
+        end
+      end
+    end
+  endtask
+
+  // Keeps what each copy of a cut word reads; true when the word is one.
+  function bit note_cut_word(int copy, int word, logic [31:0] value);
+    foreach (ucode_cuts[i]) begin
+      if (ucode_cuts[i].word == word) begin
+        cut_seen[8 * word + copy] = value;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function string word_outcome(ucode_cut_t cut, logic [31:0] value);
+    if (value === cut.new_value) return "new";
+    if (value === cut.old_value) return "old";
+    return $sformatf("0x%08h", value);
+  endfunction
+
+  function void check_cuts();
+    string text;
+    int    moved;
+    moved = 0;
+    foreach (ucode_cuts[i]) begin
+      ucode_cut_t  cut;
+      logic [31:0] expected;
+      bit          wrong;
+      string       copies;
+      cut = ucode_cuts[i];
+      if (!cut.placed) begin
+        moved++;
+        continue;
+      end
+      text = {text, $sformatf(" %0.2f %s", cut.point, word_outcome(cut, cut_seen[8 * cut.word]))};
+      if (cut.error) text = {text, " ERROR"};
+      else text = {text, " OKAY"};
+      expected = (cut.place == CUT_BEFORE) ? cut.old_value : cut.new_value;
+      wrong    = 0;
+      for (int copy = 0; copy < 6; copy++) begin
+        copies = {copies, " ", word_outcome(cut, cut_seen[8 * cut.word + copy])};
+        if (cut_seen[8 * cut.word + copy] !== expected) wrong = 1;
+      end
+      if (cut.place == CUT_INSIDE && cut.error) wrong = 0;
+      if (wrong) begin
+        string response;
+        string expectation;
+        response    = "OKAY";
+        expectation = "the new word in every copy";
+        if (cut.error) response = "ERROR";
+        if (cut.place == CUT_BEFORE) expectation = "the old word, since a core in reset performs nothing";
+        fail($sformatf("microcode word %0d reads%s in copies 0 to 5 after rst_n %s, which ended %s; expected %s",
+                       cut.word, copies, point_text(cut.point), response, expectation));
+      end
+    end
+    $display("ahb_reset: rst_n against a microcode write, in ns from the cycle of the write, with copy 0 and the response:%s; %0d cuts repeated after W moved",
+             text, moved);
+  endfunction
+
   task test_ahb_reset();
     logic [31:0] value;
     logic [31:0] old_value;
@@ -909,15 +1111,23 @@
       bus_check(ADDR_ASSERT + 16'(16 * a + 4));
       bus_check(ADDR_ASSERT + 16'(16 * a + 8));
     end
+
+    // MICROCODE WRITES CUT BY RST_N
+    cuts_by_core_reset();
+
+    // MICROCODE READ-BACK
     for (int copy = 0; copy < 6; copy++) begin
       bus_write(ADDR_UCODE_SELECT, copy);
       for (int w = 0; w < 256; w++) begin
         bus_read(ADDR_UCODE + 16'(4 * w), value);
-        if (value !== model.ucode[copy][w]) begin
+        if (note_cut_word(copy, w, value)) begin
+          model.ucode[copy][w] = value;
+        end else if (value !== model.ucode[copy][w]) begin
           fail($sformatf("microcode copy %0d word %0d reads 0x%08h, expected 0x%08h", copy, w, value, model.ucode[copy][w]));
         end
       end
     end
+    check_cuts();
 
     // RECORD READS CUT
     // A cut read may lose the one word that it popped, and nothing else.
