@@ -8,3 +8,16 @@ SIM_OPTIONS  = --seed 1 --threads $(SIM_THREADS) --timescale 1ns/1ps -DFUNCTIONA
 # $(call sim_rtl,FILE_LIST,TOP,PLUSARGS) and the same for netlists
 sim_rtl  = $(SIM) sim -f $(1) --top $(2) $(SIM_OPTIONS) $(3)
 sim_gate = $(SIM) sim -f $(1) --top $(2) $(SIM_OPTIONS) -nospecify $(3)
+
+# COMPILED BENCH
+# The compiled mode takes the sign-off bench's build options, so a run
+# starts from the same register values as there.
+SIM_COMPILE_OPTIONS = --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique
+
+# $(call sim_compile,FILE_LIST,TOP,BUILD_DIR,JOBS) builds BUILD_DIR/bench
+sim_compile = $(SIM) verilate $(SIM_COMPILE_OPTIONS) -f $(1) --top-module $(2) --Mdir $(3) -o bench -j $(4)
+
+# A compiled run ends with the simulator's report lines, which start with
+# a dash, and reports $error, $fatal and failed assertions as below.
+SIM_REPORT_LINES = ^-[[:space:]]
+SIM_ERROR_LINES  = %Error|%Fatal|Assertion failed
