@@ -84,3 +84,25 @@ reason = "held in clk until the next request, and read in hclk only on a new syn
 [[goal]]
 figure = "bench_xtrig_min_pulse_cycles"
 min = 4
+
+# The release aim for the workload's power, in mW.
+[[goal]]
+figure = "power_mw"
+max = 85
+
+# FAULTS
+# A hold count without its reset runs down to zero within the shortest
+# legal reset, so no bench run can see it. The four-state reset run starts
+# it unknown, and xtrig_out then stays unknown.
+[[fault]]
+name = "xtrig_hold_no_reset"
+patch = "tests/cases/xtrig_hold_no_reset.patch"
+command = "make xprop_rtl"
+says = "unknown samples"
+
+# The group's fetch check stops the run where a slot steps on a word that
+# was not fetched for it.
+[[fault]]
+name = "odd_port_live_fetch"
+patch = "tests/cases/odd_port_placement_fetch.patch"
+fails = "bench"
