@@ -331,8 +331,11 @@
   // failures give, in cycle E+6+k for a failure in pair k. Where the model does not know the pair
   // of a failing slot, or a disarm in flight may remove the failures to come, one account is kept
   // for each outcome, and those that the pins contradict are dropped.
+  // The account limit only bounds the run time. A cut keeps the head of the list, which may have
+  // lost the outcome that the pins follow, and a false mismatch comes next. At 42 slots a random
+  // run opened 1,291 accounts.
   localparam int XTRIG_SHOW     = 6;     // cycles from a frame on the pins to its pair 0 pulse
-  localparam int XTRIG_ACCOUNTS = 256;
+  localparam int XTRIG_ACCOUNTS = 4096;
 
   typedef struct {
     int     bit_index;
