@@ -74,12 +74,13 @@ early: $(LAYOUT_DIR)/6_detail_place.def
 # Rebuilds the layout to GDS with its hand-off views, runs the sign-off
 # command, then the project's own checks on the final layout: the scan
 # shift through every chain, the four-state reset run, the testbench's bus,
-# latency and cross-trigger runs on the routed netlist, clock skew,
+# latency and cross-trigger runs on the routed netlist, every testbench run
+# with seven and eight slots a group, clock skew,
 # insertion delay and clock-pin slew, global-route overflow, the floorplan
 # and scan targets, the slew at the SRAM inputs, the timing exceptions'
 # counts, and the views against sign-off. Every run and check goes ahead,
 # and the target fails if any failed.
-OWN_CHECKS := scan_shift xprop bench_netlist clock_report sram_pin_slew route_overflow floorplan_check exceptions views_check
+OWN_CHECKS := scan_shift xprop bench_netlist bench_slots clock_report sram_pin_slew route_overflow floorplan_check exceptions views_check
 
 # The layout repeats exactly only at a fixed thread count, so the sign-off
 # command's own jobs are set apart from THREADS.

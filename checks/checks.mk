@@ -80,6 +80,53 @@ bench_netlist:
 	    echo "bench_netlist: $$test PASS"; \
 	done
 
+# BENCH AT OTHER SLOT COUNTS
+# The testbench's runs from design.json, with the block built at each
+# count of BENCH_SLOTS slots a group. The model and the bench take the slot
+# count from CONFIG, and the sign-off bench keeps the default count.
+BENCH_SLOTS         ?= 7 8
+BENCH_SLOTS_DIR      = $(CHECKS_DIR)/bench_slots
+BENCH_SLOTS_JOBS    ?= 4
+BENCH_SLOTS_TIMEOUT ?= 600
+
+.PHONY: bench_slots
+bench_slots:
+	rm -rf $(BENCH_SLOTS_DIR)
+	tclsh checks/bench_slots.tcl design.json tb/kit_cells.sv $(BENCH_SLOTS_DIR) $(BENCH_SLOTS)
+	builds=""; \
+	for slots in $(BENCH_SLOTS); do \
+	    folder=$(BENCH_SLOTS_DIR)/slots_$$slots; \
+	    timeout $(SIM_TIMEOUT) $(call sim_compile,$$folder/bench.f,acu_tb,$$folder/obj,2) > $$folder/build.log 2>&1 & \
+	    builds="$$builds $$!"; \
+	done; \
+	status=0; \
+	for build in $$builds; do wait $$build || status=1; done; \
+	for slots in $(BENCH_SLOTS); do \
+	    test -x $(BENCH_SLOTS_DIR)/slots_$$slots/obj/bench \
+	        || echo "bench_slots: FAIL, no build at $$slots slots, see $(BENCH_SLOTS_DIR)/slots_$$slots/build.log"; \
+	done; \
+	exit $$status
+	xargs -P $(BENCH_SLOTS_JOBS) -L 1 sh -c 'folder=$(BENCH_SLOTS_DIR)/slots_$$0; \
+	    timeout $(BENCH_SLOTS_TIMEOUT) $$folder/obj/bench $$(cat $$folder/run_$$1.args) > $$folder/run_$$1.log 2>&1; \
+	    echo $$? > $$folder/run_$$1.status' < $(BENCH_SLOTS_DIR)/runs.txt
+	failed=0; \
+	while read -r slots index; do \
+	    folder=$(BENCH_SLOTS_DIR)/slots_$$slots; \
+	    log=$$folder/run_$$index.log; \
+	    run="$$slots slots, $$(cat $$folder/run_$$index.args)"; \
+	    last=$$(grep -v -E '$(SIM_REPORT_LINES)' $$log | grep . | tail -n 1); \
+	    if [ "$$(cat $$folder/run_$$index.status)" = 0 ] && [ "$$last" = "BENCH PASS" ] \
+	        && ! grep -q -E 'BENCH FAIL|$(SIM_ERROR_LINES)' $$log; then \
+	        echo "bench_slots: $$run: PASS"; \
+	    else \
+	        echo "bench_slots: $$run: FAIL, exit $$(cat $$folder/run_$$index.status), see $$log"; \
+	        grep -m 3 -E 'ERROR|BENCH FAIL|$(SIM_ERROR_LINES)' $$log; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done < $(BENCH_SLOTS_DIR)/runs.txt; \
+	if [ $$failed -gt 0 ]; then echo "bench_slots: FAIL, $$failed runs failed"; exit 1; fi; \
+	echo "bench_slots: PASS, $$(wc -l < $(BENCH_SLOTS_DIR)/runs.txt) runs at $(BENCH_SLOTS) slots a group"
+
 # EXCEPTIONS
 # Counts the endpoints that each exception and case analysis covers in the
 # two sign-off modes, on the final database unless EXCEPTIONS_DB names
