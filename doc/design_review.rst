@@ -509,9 +509,11 @@ stay open, except where a check in the RTL covers them.
        not fetched for it since its last step. On a copy of the RTL whose
        odd port fetched only for placements, it stopped eight of the
        sixteen bench runs.
-     - The check, in every bench run. The bench's comparison of each
-       step's instruction with the loaded microcode, which the review
-       proposed, is not possible under the lock.
+     - The check, in every bench run, and a kept fault of the sign-off
+       configuration with the odd port's live fetches removed, which the
+       bench must stop. The bench's comparison of each step's instruction
+       with the loaded microcode, which the review proposed, is not
+       possible under the lock.
    * - E2
      - An extra read cannot be seen: a request held at 1 behaves as
        release 1.4 and passes every test, and the saving is lost unseen.
