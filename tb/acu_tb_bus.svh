@@ -176,8 +176,9 @@
   endtask
 
   // BUS READY
-  // ahb_hready is this slave's ready unless another slave's data phase holds the bus. It is
-  // driven 1 ns after each rising edge of hclk, once the slave's port register has changed.
+  // ahb_hready is this slave's ready unless another slave's data phase holds the bus. It
+  // follows both as they change, as the bus multiplexer does. A process that woke on every
+  // hclk edge added a time step to every cycle, and each time step evaluates the whole block.
   function void set_other_ready(bit ready);
     pins.other_ready = ready;
     pins.ahb_hready  = pins.ahb_hreadyout & ready;
@@ -185,10 +186,7 @@
 
   task drive_ready();
     forever begin
-      @(posedge pins.hclk);
-      #1;
-      pins.ahb_hready = pins.ahb_hreadyout & pins.other_ready;
-      @(negedge pins.hclk);
+      @(pins.ahb_hreadyout or pins.other_ready);
       pins.ahb_hready = pins.ahb_hreadyout & pins.other_ready;
     end
   endtask
@@ -278,7 +276,9 @@
   endtask
 
   // SLAVE MONITOR
-  // Samples a quarter period after the falling edge, when the master's inputs have settled.
+  // Samples at each rising edge of hclk, before the slave's registers take it, which sees the
+  // cycle as the slave does. The master drives at the falling edge and resets change in the
+  // first half of a cycle, so nothing moves between the two. hclk_cycle already counts the edge.
   // In reset the slave holds ahb_hreadyout low and leaves reset through a two-cycle ERROR.
   // Outside a data phase it shows ready and OKAY, and ahb_hrdata is 0 except in the last
   // cycle of a read.
@@ -300,8 +300,7 @@
   task monitor_bus();
     forever begin
       bit last_read_cycle;
-      @(negedge pins.hclk);
-      #(hclk_period / 4.0);
+      @(posedge pins.hclk);
       last_read_cycle = 0;
       if (pins.hresetn !== 1'b1) begin
         if (pins.ahb_hreadyout !== 1'b0) fail("bus: ahb_hreadyout high during hresetn");
@@ -313,9 +312,9 @@
         1, 2: begin
           monitor_leave_count++;
           if (pins.ahb_hreadyout === 1'b1) fail("bus: ready after hresetn without an ERROR response");
-          if (pins.ahb_hresp === 1'b1 && pins.hclk_cycle - hresetn_rise_cycle != 3) begin
+          if (pins.ahb_hresp === 1'b1 && pins.hclk_cycle - 1 - hresetn_rise_cycle != 3) begin
             fail($sformatf("bus: ERROR after hresetn began %0d hclk edges after the release, expected 3",
-                           pins.hclk_cycle - hresetn_rise_cycle));
+                           pins.hclk_cycle - 1 - hresetn_rise_cycle));
           end
           monitor_leave_state = (pins.ahb_hresp === 1'b1) ? 3 : 2;
           if (monitor_leave_count > 8) begin
