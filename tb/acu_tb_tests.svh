@@ -1350,6 +1350,7 @@
     int          dropped;
     longint      start;
     int          fail_frame;
+    int          quiet;
 
     power_on();
     bit_predicates(0, 5);
@@ -1445,7 +1446,15 @@
     if (!model.history_frozen) fail("bench: the failure did not freeze the history in the model");
     trace_stall = 0;
     $display("stall: %0d cycles with trace_ready low", pins.cycle - start);
-    drain(4000);
+
+    // The dropped records stay expected, so a drain would wait out its whole limit. The
+    // stream moves while records remain, and 100 idle cycles end the wait instead.
+    quiet = 0;
+    for (int waited = 0; waited < 4000 && quiet < 100; waited++) begin
+      @(negedge pins.clk);
+      quiet = (pins.trace_valid === 1'b1) ? 0 : quiet + 1;
+    end
+    drain(0);
 
     // Every record that was not delivered must be a counted drop.
     dropped = 0;
