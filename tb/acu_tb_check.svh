@@ -293,6 +293,7 @@
 
   task monitor_trace();
     bit low;
+    bit ready;
     trace_random_state ^= trace_random_state << 13;
     trace_random_state ^= trace_random_state >> 17;
     trace_random_state ^= trace_random_state << 5;
@@ -303,7 +304,8 @@
     end else if (trace_random_low > 0 && (trace_random_state[31:20] == 0)) begin
       trace_burst_low = 40;
     end
-    pins.trace_ready = !(trace_stall || low);
+    ready = !(trace_stall || low);
+    if (pins.trace_ready !== ready) pins.trace_ready = ready;
     if (pins.rst_n !== 1'b1) begin
       if (pins.trace_valid !== 1'b0) fail("trace: trace_valid high during rst_n");
       trace_waiting = 0;
@@ -527,10 +529,12 @@
 
   // PROBE DRIVER
   // Puts one frame on the pins for the current cycle; called at a falling edge of clk.
-  // The model steps only for frames that the block must accept.
+  // The model steps only for frames that the block must accept. A pin is written only when
+  // it changes, because the simulator wakes the input process on every write through the
+  // interface, and that costs another evaluation of the whole block.
   function void frame_now(logic [127:0] data);
-    pins.probe_valid = 1'b1;
-    pins.probe_data  = data;
+    if (pins.probe_valid !== 1'b1) pins.probe_valid = 1'b1;
+    if (pins.probe_data !== data) pins.probe_data = data;
     if (core_busy() || !model.armed()) return;
     if (pins.cycle - last_accepted < 4) begin
       model.count_overrun();
