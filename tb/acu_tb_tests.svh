@@ -1643,6 +1643,9 @@
     every_slot();
     cancel_every_slot();
     survivor_every_slot();
+    cancel_at_first_step();
+    report_pass_while_armed();
+    pair_three_reserve();
   endtask
 
   // EVERY SLOT
@@ -1873,6 +1876,165 @@
     survivor_case('{list[list.size() - 2], upper[1]}, '{upper[0], list[list.size() - 1]}, 4);
     check_counters(21, 25);
     $display("merge: %0d survivor cases, %0d records so far", cases + 2, records_seen[TRACE]);
+  endtask
+
+  // CANCEL AT THE FIRST STEP
+  // Frames come back to back. Each new attempt P below takes the one free slot, in pair 1 of
+  // group g, at E+5, and is cancelled at E+7 by the key of an older attempt L of its assertion,
+  // which waits unbounded at the start PC in pair 2 for bit 7. P takes its first step at E+7 too,
+  // on the next frame, and that step must give no record, no failure signal and no live key.
+  // * Assertion 13 waits there. A new attempt of 13 comes with one of 15 on that frame, and the
+  //   one of 13 takes the free slot until its own cancel, so the one of 15 counts a drop. A live
+  //   key from P's step would merge the attempt of 13 in pair 1 and leave the slot to 15.
+  // * Assertion 12 fails there on bit 7 with XTRIG bit 2, as does its L. Only L may end: a fail
+  //   record with L's start time, marked at E+8 of that frame and not at E+7.
+  // On the same frame L of 13 passes, with a record of its own start time. Z (assertion 10) holds
+  // the free slot during the fill, until bit 12 frees it.
+  localparam int CANCEL_FAIL_PC = 60;
+  localparam int CANCEL_WAIT_PC = 62;
+
+  task cancel_at_first_step();
+    disarm();
+    set_ucode(CANCEL_FAIL_PC, instruction(7, 0, FAIL, WAIT, FAIL, 0, 0));
+    set_ucode(CANCEL_WAIT_PC, instruction(7, 0, PASS, WAIT, FAIL, 0, 0));
+    set_assertion(12, 32'h1, 1, 4'b0100, CANCEL_FAIL_PC);
+    set_assertion(13, 32'h20, 1, 0, CANCEL_WAIT_PC);
+    set_assertion(15, 32'h200, 1, 0, CANCEL_WAIT_PC);
+
+    for (int group = 0; group < 6; group++) begin
+      int free_slot;
+      int held_slot;
+      int drops_before;
+      free_slot = 8 * group + 2 + group % 2;
+      held_slot = 8 * (5 - group) + 4;
+      rearm();
+      while (model.next_fill_slot() >= 0) begin
+        int slot;
+        slot = model.next_fill_slot();
+        if (slot == free_slot) send_frame(bits_frame(32'h800), 8);
+        else if (slot == held_slot) send_frame(bits_frame(32'h1), 8);
+        else if (slot == held_slot + 1) send_frame(bits_frame(32'h20), 8);
+        else send_frame(bits_frame(32'h1_0000), 8);
+      end
+      send_frame(bits_frame(32'h1000), 8);
+      if (model.live_count() != 6 * model.slots_per_group - 1 || model.slot_live[free_slot]) begin
+        fail($sformatf("bench: slot %0d is not the only free slot", free_slot));
+      end
+      while ((model.frames_since_arm + 2) % 32 inside {14, 15}) send_frame(bits_frame(32'h0), 8);
+
+      // FRAMES BACK TO BACK
+      drops_before = model.drops[15];
+      send_frame(bits_frame(32'h0), 4);
+      send_frame(bits_frame(32'h20), 4);
+      check_cancel(free_slot, held_slot + 1);
+      send_frame(bits_frame(32'h220), 4);
+      check_cancel(free_slot, held_slot + 1);
+      if (model.drops[15] != drops_before + 1) fail("bench: the model did not drop the attempt of 15");
+      send_frame(bits_frame(32'h1), 4);
+      check_cancel(free_slot, held_slot);
+      send_frame(bits_frame(32'h80), 30);
+      if (!model.map_sure) fail("bench: the model does not know which slot holds which attempt");
+      drain();
+    end
+    check_counters(12, 15);
+    $display("merge: cancels at the first step in six groups, %0d records so far", records_seen[TRACE]);
+  endtask
+
+  function void check_cancel(int free_slot, int held_slot);
+    if (model.pick_merge_slot.size() == 0 || model.pick_merge_slot[0] != held_slot ||
+        model.live_count() != 6 * model.slots_per_group - 1) begin
+      fail($sformatf("bench: the new attempt in slot %0d was not merged into slot %0d", free_slot, held_slot));
+    end
+  endfunction
+
+  // REPORT_PASS WRITTEN WHILE ARMED
+  // Attempt A of assertion 14 waits unbounded at PC 64 for bit 14 while REPORT_PASS is written,
+  // and a new attempt of 14 then merges into it. A's pass follows the value that A started with:
+  // after a write from 1 to 0 it gives a record with A's start time, and after a write from 0
+  // to 1 none. Attempt C of 14, which starts on the frame of A's pass, takes the new value.
+  localparam int          REPORT_WAIT_PC = 64;
+  localparam logic [31:0] REPORT_TRIGGER = 32'h2000_0000;
+  localparam logic [31:0] REPORT_PASS_ON = 32'h4000;
+
+  task report_pass_while_armed();
+    disarm();
+    bit_predicates(14, 14);
+    bit_predicates(29, 29);
+    set_ucode(REPORT_WAIT_PC, instruction(14, 0, PASS, WAIT, FAIL, 0, 0));
+    for (int started = 1; started >= 0; started--) begin
+      disarm();
+      set_assertion(14, REPORT_TRIGGER, started, 0, REPORT_WAIT_PC);
+      arm();
+      send_frame(bits_frame(REPORT_TRIGGER), 8);
+      send_frame(bits_frame(32'h0), 8);
+      bus_write(ADDR_ASSERT + 16'(16 * 14 + 4), assert_config(1, !started, 0, REPORT_WAIT_PC));
+      send_frame(bits_frame(REPORT_TRIGGER), 8);
+      if (model.pick_merge_slot.size() != 1 || model.pick_merge_slot[0] < 0 || model.live_count() != 1) begin
+        fail("bench: the new attempt of 14 did not merge into A");
+      end
+      send_frame(bits_frame(REPORT_TRIGGER | REPORT_PASS_ON), 8);
+      send_frame(bits_frame(REPORT_PASS_ON), 30);
+      if (!model.map_sure) fail("bench: the model does not know which slot holds which attempt");
+      drain();
+    end
+    check_counters(14, 14);
+    $display("merge: REPORT_PASS written while armed both ways, %0d records so far", records_seen[TRACE]);
+  endtask
+
+  // PAIR 3 RESERVE ON BACK-TO-BACK FRAMES
+  // Fillers leave four slots of pair 3 free. Frame N keeps its four attempts (assertions 26 to
+  // 29) back for pair 3 and places them at E+7, the cycle in which frame N+1 counts F3. F3 is
+  // counted after those placements, so it is 0, and the four attempts of N+1 (assertions 0, 1,
+  // 2 and 4) all go early into pairs 0 to 2 with no drop. Read before them, F3 would be four,
+  // and every attempt of N+1 would wait for pair 3 and be dropped. Bit 2 then fails all eight,
+  // with XTRIG bit 0 for frame N and bit 1 for N+1, so the pulses show the pairs. At six slots a
+  // group there is no pair 3, and frame N places early too.
+  localparam int RESERVE_PC = 66;
+
+  task pair_three_reserve();
+    int    first_set[4];
+    int    second_set[4];
+    string placed;
+    first_set  = '{26, 27, 28, 29};
+    second_set = '{0, 1, 2, 4};
+    disarm();
+    set_ucode(RESERVE_PC, instruction(2, 0, FAIL, WAIT, FAIL, 0, 0));
+    foreach (first_set[i]) begin
+      set_assertion(first_set[i], 32'h8, 0, 4'b0001, RESERVE_PC);
+      set_assertion(second_set[i], 32'h10, 0, 4'b0010, RESERVE_PC);
+    end
+    arm();
+    while (model.free_in_pair(3) > 4) send_frame(bits_frame(32'h1_0000), 8);
+
+    // FRAMES N-1 TO N+1, BACK TO BACK
+    send_frame(bits_frame(32'h0), 4);
+    send_frame(bits_frame(32'h8), 4);
+    foreach (model.pick_slot[i]) begin
+      if (model.last_pair() == 3 && (model.pick_slot[i] < 0 || model.slot_pair(model.pick_slot[i]) != 3)) begin
+        fail($sformatf("bench: attempt %0d of frame N went to slot %0d, not to pair 3", i, model.pick_slot[i]));
+      end
+    end
+    placed = "";
+    foreach (model.pick_slot[i]) placed = {placed, $sformatf(" %0d", model.pick_slot[i])};
+    send_frame(bits_frame(32'h10), 8);
+    placed = {placed, " and"};
+    foreach (model.pick_slot[i]) placed = {placed, $sformatf(" %0d", model.pick_slot[i])};
+    foreach (second_set[i]) begin
+      logic [31:0] value;
+      bus_read(ADDR_ASSERT + 16'(16 * second_set[i] + 8), value);
+      if (value != 0 || model.drops[second_set[i]] != 0) begin
+        fail($sformatf("DROPS[%0d] reads %0d, model %0d: F3 of frame N+1 is counted after the pair 3 %s",
+                       second_set[i], value, model.drops[second_set[i]],
+                       "placements of frame N, so no attempt of N+1 waits for pair 3 in vain"));
+      end
+    end
+
+    send_frame(bits_frame(32'h4), 30);
+    if (!model.map_sure) fail("bench: the model does not know which slot holds which attempt");
+    drain();
+    check_counters(0, 4);
+    check_counters(26, 29);
+    $display("merge: frames N and N+1 back to back placed in slots%s, %0d records so far", placed, records_seen[TRACE]);
   endtask
 
   // TIME WORDS
