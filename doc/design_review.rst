@@ -402,9 +402,9 @@ The lock allows no new test, so the rows that want one stay open.
        cancel clears the slot ahead of the step, the failure path and the
        key leave out a cancelled slot, and a record is handed on only from
        a confirmed one.
-     - Open: no directed test. The bench compares every output with the
-       model in all its runs, but whether a run reaches this case was not
-       checked.
+     - The ``merge`` run, with frames back to back: in each group a pair 1
+       placement cancelled in the cycle of its first step, once failing
+       with a cross-trigger and once waiting
    * - D2
      - ``REPORT_PASS`` is written while an attempt waits; a new attempt
        with the new flag merges into it, and the record follows the old
@@ -415,7 +415,7 @@ The lock allows no new test, so the rows that want one stay open.
        surviving attempt's flag, taken when it started, decides. Putting
        the flag into the merge key would change the behaviour of release
        1.3 at the ports.
-     - Open: no test writes ``REPORT_PASS`` while armed.
+     - The ``merge`` run, with writes from 1 to 0 and from 0 to 1
    * - D3
      - An ``XTRIG`` write while armed falls between two failures of one
        frame, and the two are marked with different masks. The
@@ -463,7 +463,8 @@ The lock allows no new test, so the rows that want one stay open.
      - The specification says that F3 is counted after the previous
        frame's pair 3 placements. The RTL counts it so. The block is built
        at 36 slots, where pair 3 has no slot.
-     - Open: the bench runs at 36 slots only.
+     - The ``merge`` run built at 42 and 48 slots (sign-off runs it at 36,
+       where pair 3 has no slot)
    * - D8
      - Wording: where the reads sit, the scope of the proof,
        ``REPORT_PASS`` missing from the freeze note, and the floorplan's
