@@ -205,6 +205,11 @@ package acu_model_pkg;
     longint slot_free_early[48];   // pending slot is not free before this cycle
     bit     slot_known[48];        // the block holds this attempt in this slot too
 
+    // PAIR 0 PLACEMENTS CANCELLED IN THE LAST FRAME
+    int cancelled_slot[$];
+    int cancelled_assertion[$];
+    int cancelled_pc[$];
+
     // RECORD HAND-OFF
     // A group hands a record on in the cycle in which its slot ends when the group offers
     // nothing else. Otherwise the cycle depends on the report unit's order among the groups,
@@ -269,6 +274,9 @@ package acu_model_pkg;
         slot_early_frame[s] = -1;
         slot_starts[s]      = {};
       end
+      cancelled_slot.delete();
+      cancelled_assertion.delete();
+      cancelled_pc.delete();
       frames_since_arm = 0;
       report_done      = 0;
       busy_groups      = '0;
@@ -443,6 +451,18 @@ package acu_model_pkg;
       if (overruns < 16'hFFFF) overruns++;
     endfunction
 
+    // Action of one step; waits is set when the attempt stays at its PC.
+    function int step_action(logic [31:0] word, logic [31:0] vector, int timer, output bit waits);
+      int window;
+      window = word[31:20];
+      waits  = 0;
+      if (vector[word[4:0]] ^ word[5]) return word[7:6];
+      if (word[9:8] != WAIT) return word[9:8];
+      if (window != 0 && timer + 1 >= window) return word[11:10];
+      waits = 1;
+      return NEXT;
+    endfunction
+
     // A step before E+7 of the frame that placed the slot is an unconfirmed one. Pair k steps
     // at E'+2+k of the next frame E', so only a pair 0 placement's first step on a frame four
     // cycles later is affected.
@@ -532,6 +552,7 @@ package acu_model_pkg;
     function void frame(logic [127:0] data, int index, longint cycle);
       logic [31:0] vector;
       int          survivor[int];
+      bit          cancelled_keys[int];
       int          order[$];
       int          list[$];
       int          rotation;
@@ -577,26 +598,14 @@ package acu_model_pkg;
         int          slot;
         logic [31:0] word;
         int          action;
-        bit          condition;
         bit          waits;
         int          window;
         slot = order[i];
         if (!slot_live[slot]) continue;
 
-        word      = ucode[slot_group(slot)][slot_pc[slot]];
-        window    = word[31:20];
-        condition = vector[word[4:0]] ^ word[5];
-        waits     = 0;
-        if (condition) begin
-          action = word[7:6];
-        end else if (word[9:8] != WAIT) begin
-          action = word[9:8];
-        end else if (window != 0 && slot_timer[slot] + 1 >= window) begin
-          action = word[11:10];
-        end else begin
-          waits  = 1;
-          action = NEXT;
-        end
+        word   = ucode[slot_group(slot)][slot_pc[slot]];
+        window = word[31:20];
+        action = step_action(word, vector, slot_timer[slot], waits);
 
         if (waits) begin
           slot_timer[slot] = (window != 0) ? slot_timer[slot] + 1 : 0;
@@ -670,6 +679,32 @@ package acu_model_pkg;
       end
       frames_since_arm++;
 
+      // FIRST STEPS OF CANCELLED PLACEMENTS
+      // With frames four cycles apart, a pair 0 placement that the last frame cancels at E+7
+      // has stepped at E+6. Pair 0 compares the new attempts with that step's key at E+7,
+      // before the slot is cleared, so the key still merges them there. The step gives no
+      // record and no failure. An attempt with the same key lives on in a later pair, as the
+      // placement duplicated it, and it takes the merge.
+      cancelled_keys.delete();
+      if (spacing == 4) begin
+        foreach (cancelled_slot[i]) begin
+          logic [31:0] word;
+          int          action;
+          bit          waits;
+          int          pc;
+          word   = ucode[slot_group(cancelled_slot[i])][cancelled_pc[i]];
+          action = step_action(word, vector, 0, waits);
+          pc     = -1;
+          if (waits) pc = (word[31:20] == 0) ? cancelled_pc[i] : -1;
+          else if (action == NEXT) pc = (cancelled_pc[i] + 1) % 256;
+          else if (action == JUMP) pc = word[19:12];
+          if (pc >= 0) cancelled_keys[cancelled_assertion[i] * 256 + pc] = 1;
+        end
+      end
+      cancelled_slot.delete();
+      cancelled_assertion.delete();
+      cancelled_pc.delete();
+
       // MERGE NEW ATTEMPTS
       foreach (picks[i]) begin
         int key;
@@ -677,7 +712,7 @@ package acu_model_pkg;
         pick_slot.push_back(-3);
         if (survivor.exists(key)) begin
           pick_merge_slot.push_back(survivor[key]);
-          merged_pair.push_back(slot_pair(survivor[key]));
+          merged_pair.push_back(cancelled_keys.exists(key) ? 0 : slot_pair(survivor[key]));
         end else begin
           pick_merge_slot.push_back(-1);
           merged_pair.push_back(4);
@@ -737,6 +772,11 @@ package acu_model_pkg;
       foreach (picks[i]) begin
         if (pick_merge_slot[i] >= 0) begin
           if (pick_slot[i] >= 0) begin
+            if (slot_pair(pick_slot[i]) == 0) begin
+              cancelled_slot.push_back(pick_slot[i]);
+              cancelled_assertion.push_back(picks[i]);
+              cancelled_pc.push_back(slot_pc[pick_slot[i]]);
+            end
             slot_live[pick_slot[i]]        = 0;
             slot_early_frame[pick_slot[i]] = -1;
             slot_starts[pick_slot[i]]      = {};
