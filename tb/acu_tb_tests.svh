@@ -1879,34 +1879,44 @@
   endtask
 
   // CANCEL AT THE FIRST STEP
-  // Frames come back to back. Each new attempt P below takes the one free slot, in pair 1 of
-  // group g, at E+5, and is cancelled at E+7 by the key of an older attempt L of its assertion,
-  // which waits unbounded at the start PC in pair 2 for bit 7. P takes its first step at E+7 too,
-  // on the next frame, and that step must give no record, no failure signal and no live key.
-  // * Assertion 13 waits there. A new attempt of 13 comes with one of 15 on that frame, and the
-  //   one of 13 takes the free slot until its own cancel, so the one of 15 counts a drop. A live
-  //   key from P's step would merge the attempt of 13 in pair 1 and leave the slot to 15.
-  // * Assertion 12 fails there on bit 7 with XTRIG bit 2, as does its L. Only L may end: a fail
-  //   record with L's start time, marked at E+8 of that frame and not at E+7.
-  // On the same frame L of 13 passes, with a record of its own start time. Z (assertion 10) holds
-  // the free slot during the fill, until bit 12 frees it.
-  localparam int CANCEL_FAIL_PC = 60;
-  localparam int CANCEL_WAIT_PC = 62;
+  // Frames come back to back. Each new attempt P below takes the one free slot X, in pair 1 of
+  // each group and then in slots 16 and 41 of pair 0, and is cancelled at E+7 by the key of an
+  // older attempt L of its assertion, which waits unbounded at the start PC in pair 2. P takes
+  // its first step on the next frame, at E+7 in pair 1 and at E+6 in pair 0, and that step
+  // gives no record and no failure signal.
+  // * Assertion 12 fails there on bit 3 with XTRIG bit 2, as does its L. Only L ends: a fail
+  //   record with L's start time, marked at E+8 of that frame and not earlier.
+  // * Assertion 13 waits there for bit 7, and a new attempt of 13 comes with one of 15 on that
+  //   frame. In pair 1 the cancelled step gives no live key, so the attempt of 13 takes X until
+  //   its own cancel and the one of 15 counts a drop. In pair 0 the new attempts meet P's key at
+  //   E+7, before X is cleared, so the attempt of 13 merges there and the one of 15 takes X.
+  //   L of 13 passes on bit 7 with its own start time, and the attempt of 15 fails there with
+  //   XTRIG bit 1, so its mark shows the pair of its slot.
+  // Z (assertion 10) holds X during the fill until bit 12 frees it.
+  localparam int CANCEL_FAIL_PC  = 60;
+  localparam int CANCEL_OTHER_PC = 61;
+  localparam int CANCEL_WAIT_PC  = 62;
 
   task cancel_at_first_step();
+    int free_slots[$];
     disarm();
-    set_ucode(CANCEL_FAIL_PC, instruction(7, 0, FAIL, WAIT, FAIL, 0, 0));
+    set_ucode(CANCEL_FAIL_PC, instruction(3, 0, FAIL, WAIT, FAIL, 0, 0));
+    set_ucode(CANCEL_OTHER_PC, instruction(7, 0, FAIL, WAIT, FAIL, 0, 0));
     set_ucode(CANCEL_WAIT_PC, instruction(7, 0, PASS, WAIT, FAIL, 0, 0));
     set_assertion(12, 32'h1, 1, 4'b0100, CANCEL_FAIL_PC);
     set_assertion(13, 32'h20, 1, 0, CANCEL_WAIT_PC);
-    set_assertion(15, 32'h200, 1, 0, CANCEL_WAIT_PC);
+    set_assertion(15, 32'h200, 1, 4'b0010, CANCEL_OTHER_PC);
+    for (int group = 0; group < 6; group++) free_slots.push_back(8 * group + 2 + group % 2);
+    free_slots.push_back(16);
+    free_slots.push_back(41);
 
-    for (int group = 0; group < 6; group++) begin
+    foreach (free_slots[i]) begin
       int free_slot;
       int held_slot;
-      int drops_before;
-      free_slot = 8 * group + 2 + group % 2;
-      held_slot = 8 * (5 - group) + 4;
+      bit early;
+      free_slot = free_slots[i];
+      held_slot = 8 * (5 - free_slot / 8) + 4;
+      early     = model.slot_pair(free_slot) == 0;
       rearm();
       while (model.next_fill_slot() >= 0) begin
         int slot;
@@ -1920,30 +1930,37 @@
       if (model.live_count() != 6 * model.slots_per_group - 1 || model.slot_live[free_slot]) begin
         fail($sformatf("bench: slot %0d is not the only free slot", free_slot));
       end
-      while ((model.frames_since_arm + 2) % 32 inside {14, 15}) send_frame(bits_frame(32'h0), 8);
+      while ((model.frames_since_arm + (early ? 4 : 2)) % 32 inside {14, 15}) send_frame(bits_frame(32'h0), 8);
 
       // FRAMES BACK TO BACK
-      drops_before = model.drops[15];
       send_frame(bits_frame(32'h0), 4);
+      if (early) begin
+        send_frame(bits_frame(32'h1), 4);
+        check_merged(held_slot);
+        send_frame(bits_frame(32'h8), 4);
+      end
       send_frame(bits_frame(32'h20), 4);
-      check_cancel(free_slot, held_slot + 1);
+      check_merged(held_slot + 1);
       send_frame(bits_frame(32'h220), 4);
-      check_cancel(free_slot, held_slot + 1);
-      if (model.drops[15] != drops_before + 1) fail("bench: the model did not drop the attempt of 15");
-      send_frame(bits_frame(32'h1), 4);
-      check_cancel(free_slot, held_slot);
-      send_frame(bits_frame(32'h80), 30);
+      check_merged(held_slot + 1);
+      if (model.pick_slot[1] != (early ? free_slot : -2)) begin
+        fail($sformatf("bench: the attempt of 15 went to slot %0d", model.pick_slot[1]));
+      end
+      if (!early) begin
+        send_frame(bits_frame(32'h1), 4);
+        check_merged(held_slot);
+      end
+      send_frame(bits_frame(32'h88), 30);
       if (!model.map_sure) fail("bench: the model does not know which slot holds which attempt");
       drain();
     end
     check_counters(12, 15);
-    $display("merge: cancels at the first step in six groups, %0d records so far", records_seen[TRACE]);
+    $display("merge: cancels at the first step in %0d slots, %0d records so far", free_slots.size(), records_seen[TRACE]);
   endtask
 
-  function void check_cancel(int free_slot, int held_slot);
-    if (model.pick_merge_slot.size() == 0 || model.pick_merge_slot[0] != held_slot ||
-        model.live_count() != 6 * model.slots_per_group - 1) begin
-      fail($sformatf("bench: the new attempt in slot %0d was not merged into slot %0d", free_slot, held_slot));
+  function void check_merged(int held_slot);
+    if (model.pick_merge_slot.size() == 0 || model.pick_merge_slot[0] != held_slot) begin
+      fail($sformatf("bench: the new attempt was not merged into slot %0d", held_slot));
     end
   endfunction
 
