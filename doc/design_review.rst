@@ -404,7 +404,7 @@ The lock allows no new test, so the rows that want one stay open.
        a confirmed one.
      - The ``merge`` run, with frames back to back: in each group a pair 1
        placement cancelled in the cycle of its first step, once failing
-       with a cross-trigger and once waiting
+       with a cross-trigger and once waiting, and in two slots of pair 0
    * - D2
      - ``REPORT_PASS`` is written while an attempt waits; a new attempt
        with the new flag merges into it, and the record follows the old
