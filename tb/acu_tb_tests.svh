@@ -1921,10 +1921,10 @@
       while (model.next_fill_slot() >= 0) begin
         int slot;
         slot = model.next_fill_slot();
-        if (slot == free_slot) send_frame(bits_frame(32'h800), 8);
-        else if (slot == held_slot) send_frame(bits_frame(32'h1), 8);
-        else if (slot == held_slot + 1) send_frame(bits_frame(32'h20), 8);
-        else send_frame(bits_frame(32'h1_0000), 8);
+        if (slot == free_slot) send_frame(bits_frame(32'h800), 5);
+        else if (slot == held_slot) send_frame(bits_frame(32'h1), 5);
+        else if (slot == held_slot + 1) send_frame(bits_frame(32'h20), 5);
+        else send_frame(bits_frame(32'h1_0000), 5);
       end
       send_frame(bits_frame(32'h1000), 8);
       if (model.live_count() != 6 * model.slots_per_group - 1 || model.slot_live[free_slot]) begin
