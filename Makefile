@@ -53,14 +53,14 @@ check-cells-synth: $(SYNTH_NETLIST) $(APPROVED_CELLS)
 equiv: equiv-synth $(if $(PLACED_NETLIST),equiv-placed)
 
 # LANDING CHECKS
-# The function checks, then the flow through detailed placement with its
-# equivalence proof, the early constraint run on the placed DEF and the
-# floorplan check.
+# The function checks, the bench at 42 and 48 slots, then the flow through
+# detailed placement with its equivalence proof, the early constraint run on
+# the placed DEF and the floorplan check.
 SIGNOFF_CONFIG := signoff/acu.toml
 
 .PHONY: ci ci-function ci-layout early
 
-ci: ci-function ci-layout
+ci: ci-function bench_slots ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
@@ -89,18 +89,32 @@ SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff own_checks
 
 own_checks:
-	failed=""; \
+	mkdir -p $(CHECKS_DIR)
+	failed=""; open=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) XPROP_NETLIST=$(FINAL_NETLIST) \
-	        BENCH_NETLIST=$(FINAL_NETLIST) BENCH_TESTS="bus latency xtrig" \
+	        BENCH_NETLIST=$(FINAL_NETLIST) BENCH_TESTS="bus latency xtrig" > $(CHECKS_DIR)/$$check.out 2>&1 \
 	        || failed="$$failed $$check"; \
+	    cat $(CHECKS_DIR)/$$check.out; \
+	    grep -q -E "^$$check: OPEN" $(CHECKS_DIR)/$$check.out && open="$$open $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "own checks open:$$open (signoff/pending); the others passed"; exit 0; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
+# An open item (SIGNOFF OPEN, or an own check that prints OPEN) exits 0 as
+# the sign-off command does, and the last line says that it is open.
 signoff: views synth
+	mkdir -p $(CHECKS_DIR)
 	failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || failed="$$failed acu"; \
-	$(MAKE) --no-print-directory own_checks || failed="$$failed own_checks"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) | tee $(CHECKS_DIR)/signoff.out; \
+	[ $${PIPESTATUS[0]} = 0 ] || failed="$$failed acu"; \
+	$(MAKE) --no-print-directory own_checks | tee $(CHECKS_DIR)/own_checks.out; \
+	[ $${PIPESTATUS[0]} = 0 ] || failed="$$failed own_checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if ! tail -n 1 $(CHECKS_DIR)/signoff.out | grep -q '^SIGNOFF PASS' \
+	    || grep -q '^own checks open' $(CHECKS_DIR)/own_checks.out; then \
+	    echo "signoff: open items remain (signoff/pending): $$(tail -n 1 $(CHECKS_DIR)/signoff.out); $$(tail -n 1 $(CHECKS_DIR)/own_checks.out)"; \
+	    exit 0; \
+	fi; \
 	echo "signoff: the sign-off command and every own check passed"

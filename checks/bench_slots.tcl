@@ -94,6 +94,7 @@ foreach slots $slot_counts {
     foreach plusargs $runs {
         incr index
         write_file $folder/run_$index.args "$plusargs +period_ns=$period\n"
+        write_file $folder/run_$index.name "[string map {+ {} { } ,} [string trim $plusargs]]\n"
     }
 }
 

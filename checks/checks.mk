@@ -89,10 +89,18 @@ BENCH_SLOTS_DIR      = $(CHECKS_DIR)/bench_slots
 BENCH_SLOTS_JOBS    ?= 4
 BENCH_SLOTS_TIMEOUT ?= 600
 
+# A run that fails on the released RTL stands in signoff/pending as
+# bench_slots:RUN (RUN as the sign-off command names it). Such a run still
+# runs and prints its failure, and the check is then open, not passed. A
+# row whose run passes at every size fails the check.
+BENCH_SLOTS_PENDING ?= signoff/pending
+BENCH_SLOTS_KEYS     = $(BENCH_SLOTS_DIR)/pending_keys.txt
+
 .PHONY: bench_slots
 bench_slots:
 	rm -rf $(BENCH_SLOTS_DIR)
 	tclsh checks/bench_slots.tcl design.json tb/kit_cells.sv $(BENCH_SLOTS_DIR) $(BENCH_SLOTS)
+	{ grep -o -E '^bench_slots:[^[:space:]]+' $(BENCH_SLOTS_PENDING) || true; } > $(BENCH_SLOTS_KEYS)
 	builds=""; \
 	for slots in $(BENCH_SLOTS); do \
 	    folder=$(BENCH_SLOTS_DIR)/slots_$$slots; \
@@ -109,22 +117,35 @@ bench_slots:
 	xargs -P $(BENCH_SLOTS_JOBS) -L 1 sh -c 'folder=$(BENCH_SLOTS_DIR)/slots_$$0; \
 	    timeout $(BENCH_SLOTS_TIMEOUT) $$folder/obj/bench $$(cat $$folder/run_$$1.args) > $$folder/run_$$1.log 2>&1; \
 	    echo $$? > $$folder/run_$$1.status' < $(BENCH_SLOTS_DIR)/runs.txt
-	failed=0; \
+	failed=0; open=0; listed_failing=""; \
 	while read -r slots index; do \
 	    folder=$(BENCH_SLOTS_DIR)/slots_$$slots; \
 	    log=$$folder/run_$$index.log; \
+	    name=$$(cat $$folder/run_$$index.name); \
 	    run="$$slots slots, $$(cat $$folder/run_$$index.args)"; \
 	    last=$$(grep -v -E '$(SIM_REPORT_LINES)' $$log | grep . | tail -n 1); \
 	    if [ "$$(cat $$folder/run_$$index.status)" = 0 ] && [ "$$last" = "BENCH PASS" ] \
 	        && ! grep -q -E 'BENCH FAIL|$(SIM_ERROR_LINES)' $$log; then \
 	        echo "bench_slots: $$run: PASS"; \
+	    elif grep -q -x -F "bench_slots:$$name" $(BENCH_SLOTS_KEYS); then \
+	        echo "bench_slots: $$run: FAIL, listed in $(BENCH_SLOTS_PENDING), see $$log"; \
+	        grep -m 3 -E 'ERROR|BENCH FAIL|$(SIM_ERROR_LINES)' $$log; \
+	        open=$$((open + 1)); listed_failing="$$listed_failing $$name"; \
 	    else \
 	        echo "bench_slots: $$run: FAIL, exit $$(cat $$folder/run_$$index.status), see $$log"; \
 	        grep -m 3 -E 'ERROR|BENCH FAIL|$(SIM_ERROR_LINES)' $$log; \
 	        failed=$$((failed + 1)); \
 	    fi; \
 	done < $(BENCH_SLOTS_DIR)/runs.txt; \
+	for key in $$(cat $(BENCH_SLOTS_KEYS)); do \
+	    case " $$listed_failing " in \
+	        *" $${key#bench_slots:} "*) ;; \
+	        *) echo "bench_slots: FAIL, $$key stands in $(BENCH_SLOTS_PENDING) but that run passes at every size"; \
+	           failed=$$((failed + 1)) ;; \
+	    esac; \
+	done; \
 	if [ $$failed -gt 0 ]; then echo "bench_slots: FAIL, $$failed runs failed"; exit 1; fi; \
+	if [ $$open -gt 0 ]; then echo "bench_slots: OPEN, $$open runs fail as $(BENCH_SLOTS_PENDING) lists"; exit 0; fi; \
 	echo "bench_slots: PASS, $$(wc -l < $(BENCH_SLOTS_DIR)/runs.txt) runs at $(BENCH_SLOTS) slots a group"
 
 # EXCEPTIONS
