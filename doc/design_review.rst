@@ -312,6 +312,8 @@ disarmed, the fail latency and the frame rate are run by the patched
 bench, which compares every output with the model in every cycle of all
 its runs. No test here re-arms during a hold, and none compares the hold
 with the release 1.1 output over long random runs with random resets.
+Release 1.6 added the re-arm case and a fault for the reset of the hold
+counts (rows F3 and F4 below).
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +381,7 @@ writes while disarmed and while armed in each cycle of a frame, and each
 reset in each cycle of a frame. Those cases worked but for the rows below.
 The RTL was then read against each row, and no row needed an RTL change.
 The lock allowed no new test at the time, so the rows that wanted one were
-left open. Row D3 has since had its test.
+left open. Rows D1, D2, D3 and D7 have had their tests since release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +468,8 @@ left open. Row D3 has since had its test.
      - The specification says that F3 is counted after the previous
        frame's pair 3 placements. The RTL counts it so. The block is built
        at 36 slots, where pair 3 has no slot.
-     - The ``merge`` run built at 42 and 48 slots (sign-off runs it at 36,
-       where pair 3 has no slot)
+     - The ``merge`` run built at 42 and 48 slots by ``make bench_slots``
+       (sign-off runs it at 36, where pair 3 has no slot)
    * - D8
      - Wording: where the reads sit, the scope of the proof,
        ``REPORT_PASS`` missing from the freeze note, and the floorplan's
@@ -491,8 +493,9 @@ at six slots a group and again at seven and eight where pair 3 matters.
 In every case each read whose data is used was requested, no used word
 was stale or unknown, and the ports behaved as in release 1.4. The rows
 below are gaps in the specification's wording and points that want a
-test or a run. The lock allows no new test, so the rows that want one
-stay open, except where a check in the RTL covers them.
+test or a run. The lock allowed no new test at the time, so the rows that
+wanted one were left open, except where a check in the RTL covered them.
+Release 1.6 added a fault for E1, a goal for E2 and a test for E9.
 
 .. list-table::
    :header-rows: 1
@@ -515,17 +518,23 @@ stay open, except where a check in the RTL covers them.
        sixteen bench runs.
      - The check, in every bench run, and a kept fault of the sign-off
        configuration with the odd port's live fetches removed, which the
-       bench must stop. The bench's comparison of each step's instruction
-       with the loaded microcode, which the review proposed, is not
-       possible under the lock.
+       bench must stop (``odd_port_live_fetch``). The bench's comparison
+       of each step's instruction with the loaded microcode, which the
+       review proposed, would need the bench to reach inside the block,
+       which the sign-off bench does not do.
    * - E2
      - An extra read cannot be seen: a request held at 1 behaves as
        release 1.4 and passes every test, and the saving is lost unseen.
      - low
      - The sign-off power run reads each SRAM clock pin's activity, and
        ``runs/power-1.rst`` gives the edges of each port in the workload.
-     - Open: no test counts the reads of a port; the power figure is an
-       estimate of one workload.
+     - A goal of the sign-off configuration holds the workload's power to
+       the release aim of 85 mW. Release 1.4's layout, whose ports take
+       every edge, gives 105.27 mW and fails it (``runs/signoff-10.rst``).
+       The goal sees a port requested in most cycles, not a few extra
+       reads: at 72.1 mW the margin of 12.9 mW would hide about eight of
+       the eighteen ports requested in every cycle, at about 1.5 mW each
+       (``runs/power-1.rst``). No test counts the reads of a port.
    * - E3
      - The table of port requests said a bus read of the microcode is
        captured by the pair 0 register, and the paragraph below said the
@@ -584,8 +593,9 @@ stay open, except where a check in the RTL covers them.
        ``hresetn`` alone does, and bounds the assertion case to the
        microcode word written in that cycle, as release 1.4 did with the
        chip select alone.
-     - Open: no test asserts ``rst_n`` in the cycle of a microcode write
-       and reads every word back.
+     - ``ahb_reset``: ``rst_n`` at seven points around the cycle of a
+       microcode write, then every word of the six copies read back. The
+       run fails on the released RTL (row F1).
    * - E10
      - Smaller gaps: a pair 2 placement cancelled at E+7 has been read;
        the first fetch after arming lies in pair 3 at seven or eight slots;
@@ -595,3 +605,95 @@ stay open, except where a check in the RTL covers them.
      - low
      - The specification states each of them.
      - Reading
+
+Release 1.6 tests
+-----------------
+
+Release 1.6 keeps the RTL of release 1.5 and adds the tests that the rows
+above wanted: C1, D1, D2, D3, D7, E1, E2 and E9, a re-arm during a hold and
+the reset of the hold counts. Each new case was seen failing once on a
+copy of the RTL or the model with its behaviour removed
+(``runs/signoff-10.rst``). The rows below are what the new tests, and the
+work of writing them, found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``rst_n`` falls in the cycle before the core performs a microcode
+       write, 13.53 ns or 0.2 ns ahead of the edge that opens the write's
+       cycle. All six copies take the new word, and the transfer ends with
+       ERROR. The specification says that a core in reset performs
+       nothing and answers ERROR, and an ERROR response means that the
+       access was not performed. The bridge reads ``rst_n`` through two
+       flops, so that none of its registers samples the reset as it falls,
+       and for those two cycles it still starts an access, which the
+       microcode request passes on.
+     - medium
+     - Open, for the next release. A register that ``rst_n`` clears, in
+       the microcode request, makes all twelve runs pass on a copy of the
+       RTL (``runs/signoff-10.rst``).
+     - ``ahb_reset``, which fails; ``signoff/pending``
+   * - F2
+     - The specification accepts a frame in the cycle in which
+       ``probe_valid`` is high and the block is armed. The RTL registers
+       ``probe_valid`` and takes the armed state one cycle later, so a
+       frame on the pins in the last disarmed cycle before an arm is
+       accepted.
+     - low
+     - Open. The bus sets the cycle of the arm write freely, so software
+       cannot tell the two apart, but the text and the RTL differ by one
+       cycle. The wording wants settling before a test is written.
+     - Open: found on a throw-away bench, no kept test
+   * - F3
+     - A re-arm during a hold cannot be made at the ports. Two bus writes
+       reach the core at least 16 cycles apart, and a pulse across a
+       disarm ends by D+4, so the hold has run out before the arm.
+     - low
+     - None needed. A change that cleared the counts at the arm shows at
+       no port.
+     - ``xtrig``: the arm at the earliest cycle that the bus allows after
+       a disarm in mid-pulse, then a failure, every cycle checked
+   * - F4
+     - The reset of the hold counts cannot be seen at a legal reset
+       length, since a count of at most 3 runs out during any reset of 4
+       cycles or more.
+     - low
+     - A kept fault removes that reset; the four-state reset run then
+       reads ``xtrig_out`` unknown (589 unknown samples).
+     - Fault ``xtrig_hold_no_reset`` (``make xprop_rtl``)
+   * - F5
+     - A pair 0 placement cancelled at E+7 still merges the next frame's
+       new attempts with the key of its E+6 step, because those attempts
+       are compared with pair 0 before the cancel clears the slot. The
+       model had dropped the cancelled placement at the end of its frame.
+       No record is lost, only slot use and drops change.
+     - low
+     - The model follows the specification's merging rule (the E+6 step
+       survives a slot of a later pair) and its placement schedule. The
+       placement text, which says that the outcome of the cancelled step
+       is discarded, does not mention its key.
+     - ``merge`` (the cancel cases in two slots of pair 0)
+   * - F6
+     - While one run fails, the sign-off command judges neither coverage
+       nor mutants, and gate-level runs fail on that run too.
+     - medium
+     - Open until F1 is fixed. The same checks on a copy of the RTL with
+       the fix of F1 are recorded in ``runs/signoff-10.rst``.
+     - ``signoff/pending``
+   * - F7
+     - From the same inputs the simulator's compiled mode, which runs
+       ``make bench_slots``, and the sign-off bench's simulator give
+       different records and cross-trigger outputs in the ``workload``
+       run from cycle 3,241, at 36 slots too. Both pass against the
+       model.
+     - low
+     - Open: the cause is not known, so a run of ``make bench_slots``
+       does not repeat the sign-off run of its name.
+     - Not checked
