@@ -11,7 +11,9 @@ of the RTL whose SRAM ports take their clock through a gate opened by the
 port's request. The behaviour at the ports is that of release 1.4. The
 outline, supply grid, port budgets and every pin (edge, layer, position
 and shape) are those of release 1.3. Cells, placement and the clock tree
-are new. Figures of release 1.5 name run ``signoff-9``.
+are new. Figures of release 1.5 name run ``signoff-9``. Release 1.6 adds
+tests and changes neither the RTL nor the layout, so these views stand for
+it too.
 
 Views
 -----
@@ -252,6 +254,14 @@ registers (specification, Reset distribution). Recovery slack is +8.11 ns
 effect on one clock edge everywhere. In ``shift``,
 ``rst_n`` reaches the registers through the same tree within one shift
 period.
+
+A known fault of this release concerns software that writes the microcode
+around a core reset (design review F1). A microcode write that reaches the
+core within two cycles after ``rst_n`` falls is still performed in all six
+copies, while the transfer ends with ERROR. Software that sees ERROR on a
+microcode write after a core reset should therefore read the word back, or
+write the microcode again, before it arms the block. Every other word keeps
+its value.
 
 Test
 ----
