@@ -373,6 +373,18 @@ Records of runs that decided something are beside this file.
      - 47,049
      - 5,657,392 (die)
      - signoff-9.rst
+   * - signoff-10
+     - c68133c (release 1.6)
+     - release 1.5's layout rebuilt from a clean checkout (same final DEF),
+       sign-off with the new bench, faults and goal, and release run
+     - +0.554 (sign-off)
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 47,049
+     - 5,657,392 (die)
+     - signoff-10.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
