@@ -213,8 +213,8 @@ entry                    what it plants                 what caught it
 =======================  =============================  ==========================================
 xtrig_hold_no_reset      no reset on the hold counts    ``make xprop_rtl``: "xprop: FAIL, 589
                                                         unknown samples"
-odd_port_live_fetch      the odd microcode port fetches the check in ``acu_group`` stops the
-                         only for placements            ``workload`` run (it stops 8 of 12)
+odd_port_live_fetch      the odd microcode port         the check in ``acu_group`` stops the
+                         fetches only for placements    ``workload`` run (it stops 8 of 12)
 goal power_mw            at most 85 mW                  release 1.4's layout and RTL, whose ports
                                                         take every edge: "fail power_mw: 105.27
                                                         (at most 85)"
