@@ -514,8 +514,8 @@ Release 1.6 added a fault for E1, a goal for E2 and a test for E9.
      - medium
      - A check in ``acu_group`` stops a run where a slot steps on a word
        not fetched for it since its last step. On a copy of the RTL whose
-       odd port fetched only for placements, it stopped eight of the
-       sixteen bench runs.
+       odd port fetched only for placements, it stops eight of the
+       twelve bench runs.
      - The check, in every bench run, and a kept fault of the sign-off
        configuration with the odd port's live fetches removed, which the
        bench must stop (``odd_port_live_fetch``). The bench's comparison

@@ -524,8 +524,9 @@ The gates bring these hazards, each met as follows.
   unseen where the stale word happens to be the right one. Each group
   therefore holds a check (an assertion in ``acu_group``) that a slot
   steps only on a word fetched for it since its last step. On a copy of
-  the RTL whose odd port fetched only for placements it stopped eight of
-  the sixteen bench runs.
+  the RTL whose odd port fetches only for placements it stops eight of
+  the twelve bench runs, and the sign-off configuration keeps that copy
+  as a fault that the bench must catch.
 * **Stopped clock.** A port's clock now stays low for as long as the port
   is not requested, after a selected edge too, where release 1.4 gave
   every macro an edge in every cycle. The macros' views and models set no
