@@ -307,8 +307,22 @@ module acu_regs #(
     end
   end
 
+  // CORE RUNNING
+  // The bridge sees the core reset two cycles late, and the microcode is
+  // the one state that the reset does not clear, so its request is also
+  // cut by this register, which rst_n clears at once.
+  logic core_running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
   // REQUESTS TO OTHER UNITS
-  assign ucode_request = access_go & is_ucode & ~ctrl_arm & (access_state == A_IDLE);
+  assign ucode_request = access_go & core_running & is_ucode & ~ctrl_arm & (access_state == A_IDLE);
   assign ucode_write = access_write;
   assign ucode_address = access_address[9:2];
   assign ucode_write_data = access_data;
