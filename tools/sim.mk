@@ -21,3 +21,8 @@ sim_compile = $(SIM) verilate $(SIM_COMPILE_OPTIONS) -f $(1) --top-module $(2) -
 # a dash, and reports $error, $fatal and failed assertions as below.
 SIM_REPORT_LINES = ^-[[:space:]]
 SIM_ERROR_LINES  = %Error|%Fatal|Assertion failed
+
+# DUMPS
+# The simulator names the top module as the first scope of a dump, so
+# $(call sim_vcd_scope,TOP/INSTANCE) is the path of INSTANCE there.
+sim_vcd_scope = $(1)
