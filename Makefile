@@ -34,6 +34,7 @@ include flow/flow.mk
 include checks/checks.mk
 include checks/sram_slew.mk
 include checks/growth.mk
+include flow/power.mk
 
 include tools/tools.mk
 

@@ -144,6 +144,31 @@ in every cycle would add about 27 mW, as in release 1.4
 (``runs/power-1.rst``). Every power figure is an estimate, since the SRAMs
 have typical views only.
 
+For an upper figure, ``make power_peak`` takes the activity of the bench
+run that keeps the most microcode ports fetching. It measures each run's
+port duty on the RTL, and the ``stall`` run leads by far (72% of its
+cycles against 6% in the workload), because its counter sweep holds all
+36 slots live and every port then fetches in three cycles of four. The
+final netlist runs over 4,000 cycles of that sweep (200.000 to 253.332
+us), and the router reads the dump with the final database and its
+slow-corner parasitics and reports the power at the typical corner, as
+sign-off does. The same script gives the workload's figure beside it.
+On release 1.6's layout:
+
+=============================  ==========  ==========
+figure (mW)                    workload    ``stall``
+                                           sweep
+=============================  ==========  ==========
+total                          72.1        100.0
+SRAMs (views and fixed share)  50.7        61.1
+logic                          21.4        38.9
+clock (part of logic)          11.5        15.2
+=============================  ==========  ==========
+
+The sweep sends the same frame in every cycle, so the predicate compares
+and the history data toggle less than under changing frames, and the
+figure is not a bound. The target judges nothing.
+
 Clocks
 ------
 
