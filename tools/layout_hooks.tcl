@@ -1,8 +1,10 @@
 # PLACEMENT
-# laypnr's placer draws its start from a seed. With the clock trees of
-# release 1.5, seeds 3 and 5 both left no global-route overflow, and seed 5
-# gave the lower skew (0.37 against 0.49 ns at ss) and setup slack.
-set placement_options {-random_seed 5}
+# laypnr's placer draws its start from a seed, and the depth of the hub
+# tree follows the draw. On release 1.7's netlist seed 5, release 1.5's
+# draw, gave the hub tree 14 levels and its latest register 6.54 ns at ss,
+# over the budget of 6.3 ns. Of seeds 1, 3, 4, 5 and 6 only seed 3 kept
+# both the budget (5.85 ns) and a global route without overflow.
+set placement_options {-random_seed 3}
 
 # TREE BUILDER
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds
