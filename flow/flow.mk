@@ -109,7 +109,7 @@ $(GDS_FILE): flow/gds.py $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 	tail -n 2 $(LAYOUT_DIR)/gds.log
 
 .PHONY: floorplan pdn scan_swap global_place scan_stitch place cts global_route detail_route finish eco gds
-.PHONY: floorplan_check layout_picture congestion_picture clock_report worst_paths route_overflow
+.PHONY: floorplan_check layout_picture congestion_picture clock_report worst_paths route_overflow reset_cut
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 scan_swap: $(LAYOUT_DIR)/3_scan_swap.odb
@@ -192,6 +192,18 @@ worst_paths: $(PATHS_DB) checks/worst_paths.tcl
 		$(LAYOUT) checks/worst_paths.tcl > $(LAYOUT_DIR)/worst_paths.log 2>&1 \
 		|| { tail -n 30 $(LAYOUT_DIR)/worst_paths.log; exit 1; }
 	sed -n '/^group /,$$p' $(LAYOUT_DIR)/worst_paths.log
+
+# RESET CUT
+# How far ahead of a clk edge rst_n must fall at ss for the microcode
+# write at that edge to be cut: the path through core_running to each
+# microcode macro's port 0 select and its port clock gate's enable.
+CUT_DB ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+CUT_SPEF ?= $(LAYOUT_DIR)/$(FINAL_STAGE).slow.spef
+reset_cut: $(CUT_DB) checks/reset_cut.tcl
+	$(LAYOUT_ENV) CUT_DB=$(CUT_DB) CUT_SPEF=$(CUT_SPEF) \
+		$(LAYOUT) checks/reset_cut.tcl > $(LAYOUT_DIR)/reset_cut.log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_DIR)/reset_cut.log; exit 1; }
+	sed -n '/^pin /,$$p' $(LAYOUT_DIR)/reset_cut.log
 
 # PICTURES
 # The router's database is not readable by OpenROAD, so the picture is drawn
