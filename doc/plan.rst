@@ -44,10 +44,16 @@ Operation
 Frames and predicates
 ~~~~~~~~~~~~~~~~~~~~~
 
-A frame is accepted in the cycle in which ``probe_valid`` is high, the block
-is armed, and at least four cycles have passed since the last accepted frame.
-A frame that comes sooner is dropped and counted in ``OVERRUNS``. A frame
-that comes while the block is disarmed is ignored and not counted. The
+A frame is accepted when ``probe_valid`` is high in a cycle, the block is
+armed in the cycle after it, and at least four cycles have passed since the
+last accepted frame. A frame that comes sooner is dropped and counted in
+``OVERRUNS``. A frame that comes while the block is disarmed is ignored and
+not counted. The block registers ``probe_valid`` before it reads the armed
+state, so a frame on the pins in the cycle in which an arm write is
+performed is accepted, and one in the cycle of a disarm write is ignored.
+Software cannot see this cycle, because every bus write reaches the core
+through the request synchronizer, whose delay varies by a cycle with the
+phase of ``hclk``. The
 frame's timestamp is the value of the free-running 32-bit cycle counter
 ``TIME`` in the cycle in which the frame is on the pins.
 
@@ -337,8 +343,16 @@ Placement
   until the end of E+7. An early placement whose attempt a later pair matches is
   cancelled at E+7: the slot is cleared, and the outcome of a first step
   that it may already have taken (a pair 0 placement steps at E+6 and a
-  pair 1 placement at E+7 when frames are back to back) is discarded. An unconfirmed slot offers no
-  record and raises no failure signal.
+  pair 1 placement at E+7 when frames are back to back) is discarded. An
+  unconfirmed slot offers no record and raises no failure signal.
+* The key of a pair 0 placement's E+6 step is the one exception. The next
+  frame compares its new attempts with pair 0 at its own E+3, which is this
+  frame's E+7, before the cancel clears the slot, so a new attempt with
+  that key is merged into the cancelled slot and takes no slot. The
+  attempt of the later pair that caused the cancel holds the same key
+  after its step, so the merged attempt's future is still followed and no
+  record is lost. Only slot use and drops differ from a merge into the
+  surviving slot.
 * At E+7 every attempt that is neither merged nor placed goes into a free
   slot of pair 3, or counts one drop for its assertion.
 
@@ -579,6 +593,80 @@ ends with ERROR and never with OKAY.
 No port accepts a transfer while the logic behind it is in reset: the probe
 ignores frames during a core reset, the trace stream holds ``trace_valid``
 low, and the AHB slave holds ``ahb_hreadyout`` low until its reset has ended.
+
+Bus requests and the resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk half of the bridge starts each access with a one-cycle request to
+the core (``access_go``), and the core passes it on to the unit that
+performs it. The bridge reads ``rst_n`` through two flops, so for up to
+two cycles after ``rst_n`` falls it can still start an access. Every
+request must therefore be cut in the core itself. The table gives what
+cuts each request. Under ``hresetn`` alone the core keeps running, so an
+access that the clk half has started is performed, and one that it has
+not yet seen is dropped. Either way the slave ends the transfer with
+ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - request
+     - cut on ``rst_n`` by
+     - on ``hresetn`` alone
+   * - ``CTRL``, ``UCODE_SELECT``, ``PRED_*``, ``ANTECEDENT`` and ``ASSERT_CFG`` writes
+     - the reset of the target registers, which holds them while ``rst_n`` is low
+     - performed if started, else dropped
+   * - ``TIME`` and ``OVERRUNS`` writes
+     - the reset of the probe's counters
+     - as above
+   * - ``HIST_RESTART`` write
+     - the reset of the report unit's history state
+     - as above
+   * - ``DROPS`` write
+     - the reset of the drop counters
+     - as above
+   * - ``UCODE`` write or read
+     - ``core_running`` in the request (below), and the reset of the read-back
+     - as above; a started access runs to its end in the core, and its answer is dropped
+   * - ``RECORD`` read
+     - the reset of the FIFO pointer and the bus read state
+     - as above; a record popped after the bridge reset is lost
+   * - ``HIST`` read
+     - the reset of the history read state
+     - as above
+   * - other register reads
+     - the reset of the result register
+     - as above
+
+Every target but one is a register that ``rst_n`` clears, so a request
+that reaches it while ``rst_n`` is low changes nothing. The microcode is
+the exception, since no reset clears an SRAM. Its request is also gated by
+``core_running``, a register that ``rst_n`` clears at once and that is set
+in the first cycle after the core reset ends. The bridge starts no access
+until two cycles later, so no request is left over to be performed after
+the reset. Release 1.6 and earlier lacked this gate, and a microcode write
+whose cycle fell in the two cycles after ``rst_n`` fell was performed in
+all six copies while the transfer ended with ERROR (design review F1).
+
+In silicon ``rst_n`` must reach the microcode macros' port 0 selects and
+their port clock gates' enables before the clk edge that ends the write's
+cycle. On the release 1.7 layout the latest of these twelve pins needs
+``rst_n`` to fall 9.09 ns ahead of that edge at the ``clk`` port at
+ss, with the setup uncertainty (``make reset_cut``, run ``signoff-11``).
+The path runs from the pin through the synchronizer's clear, the reset
+tree and ``core_running`` to the port 0 gate of group 5. A
+write whose cycle ends less than that after ``rst_n`` falls may leave the
+old word, the new word, or, where the gate's enable falls inside its setup
+window, a word in doubt, in the addressed entry of any copy. The transfer
+ends with ERROR in each case, as it does for a write that was performed
+but whose completion had not reached the bridge when ``rst_n`` fell, up
+to four cycles after the write's cycle. An ERROR around a core reset
+therefore does not say whether a microcode word was written, and software
+reads the word back or writes it again (integration notes). Of the
+``ahb_reset`` run's points, those 40.20, 26.87, 13.53 and 12.83 ns ahead
+of that edge lie outside this window, and those 6.17 and 0.20 ns ahead lie
+inside it, where the run checks only what the RTL does without delays.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
