@@ -636,10 +636,13 @@ work of writing them, found.
        and for those two cycles it still starts an access, which the
        microcode request passes on.
      - medium
-     - Open, for the next release. A register that ``rst_n`` clears, in
-       the microcode request, makes all twelve runs pass on a copy of the
-       RTL (``runs/signoff-10.rst``).
-     - ``ahb_reset``, which fails; ``signoff/pending``
+     - Fixed in release 1.7. The microcode request is also gated by
+       ``core_running``, a register that ``rst_n`` clears at once and that
+       is set in the first cycle after the reset, two cycles before the
+       bridge can start an access. The specification's reset section
+       gives what cuts each bus request on each reset (row G1), and how far
+       ahead of the edge ``rst_n`` must fall in silicon (row G3).
+     - ``ahb_reset`` on the RTL and on both netlists (run ``signoff-11``)
    * - F2
      - The specification accepts a frame in the cycle in which
        ``probe_valid`` is high and the block is armed. The RTL registers
@@ -647,10 +650,16 @@ work of writing them, found.
        frame on the pins in the last disarmed cycle before an arm is
        accepted.
      - low
-     - Open. The bus sets the cycle of the arm write freely, so software
-       cannot tell the two apart, but the text and the RTL differ by one
-       cycle. The wording wants settling before a test is written.
-     - Open: found on a throw-away bench, no kept test
+     - The specification now states the block's behaviour: a frame is
+       accepted when the block is armed in the cycle after the frame is
+       on the pins, so the frame in the cycle of an arm write is accepted
+       and the one in the cycle of a disarm write is not. Every bus write
+       reaches the core through a synchronizer whose delay varies by a
+       cycle, so software cannot see the difference, and the RTL stays as
+       it is.
+     - Open: found on a throw-away bench in release 1.6. The testbench is
+       locked in release 1.7, so the kept test comes with its next
+       release.
    * - F3
      - A re-arm during a hold cannot be made at the ports. Two bus writes
        reach the core at least 16 cycles apart, and a pulse across a
@@ -676,17 +685,18 @@ work of writing them, found.
        No record is lost, only slot use and drops change.
      - low
      - The model follows the specification's merging rule (the E+6 step
-       survives a slot of a later pair) and its placement schedule. The
-       placement text, which says that the outcome of the cancelled step
-       is discarded, does not mention its key.
+       survives a slot of a later pair) and its placement schedule. Since
+       release 1.7 the placement text states the exception: the next
+       frame compares its attempts with pair 0 at this frame's E+7, before
+       the cancel clears the slot, so the E+6 key still merges them.
      - ``merge`` (the cancel cases in two slots of pair 0)
    * - F6
      - While one run fails, the sign-off command judges neither coverage
        nor mutants, and gate-level runs fail on that run too.
      - medium
-     - Open until F1 is fixed. The same checks on a copy of the RTL with
-       the fix of F1 are recorded in ``runs/signoff-10.rst``.
-     - ``signoff/pending``
+     - Closed with F1 in release 1.7: every run passes, so coverage and
+       mutants are judged again.
+     - Coverage and mutants in run ``signoff-11``
    * - F7
      - From the same inputs the simulator's compiled mode, which runs
        ``make bench_slots``, and the sign-off bench's simulator give
@@ -694,6 +704,77 @@ work of writing them, found.
        run from cycle 3,241, at 36 slots too. Both pass against the
        model.
      - low
-     - Open: the cause is not known, so a run of ``make bench_slots``
-       does not repeat the sign-off run of its name.
-     - Not checked
+     - Found in release 1.7: a fault of the testbench. ``random_frame()``
+       draws four words as the operands of one concatenation, whose order
+       of evaluation the language leaves open. The compiled mode draws
+       them left to right, and the sign-off bench's simulator in another
+       order, so the block gets different frames from cycle 3,151 of the
+       ``workload`` run. Six calls in the tests that take two draws as
+       arguments change the ``reset`` and ``random`` runs the same way.
+       The RTL is not involved: with the draws fixed, both simulators give
+       the same ports and internal signals in every cycle of the
+       workload. The fix, ``tb/draw_order.patch``, is for the next
+       testbench release, since this one is locked. A second difference,
+       a count that the sign-off bench's simulator prints as 0 in the
+       ``ahb_reset`` run, is that simulator's, and is written up in the
+       tool notes with the smallest case of each.
+     - A copy of the testbench with the patch gives the same lines in
+       both simulators in all twelve runs at 36 slots. Until the patch is
+       in, ``make bench_slots`` does not repeat the sign-off run of its
+       name.
+
+Release 1.7 review
+------------------
+
+Release 1.7 fixes F1 in the RTL and lays the block out again. Every
+request that the bridge hands to the core was read in the RTL against
+both resets, and the rows below are what that reading found. The testbench
+is locked in this release, so a row that wants a new test gets it with the
+next testbench release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Any request that the bridge starts in the two cycles after
+       ``rst_n`` falls reaches the core, as in F1. Each would be the same
+       fault if its target kept its state through the reset.
+     - medium
+     - None needed beyond F1. Every other target (the configuration
+       banks, ``CTRL``, ``UCODE_SELECT``, the probe's counters, the drop
+       counters, the history and FIFO state, the result register) is a
+       register that ``rst_n`` clears and holds while it is low, so the
+       request changes nothing. The specification's reset section lists
+       each request with what cuts it on ``rst_n`` and on ``hresetn``.
+     - Reading of ``acu_regs``, ``acu_probe``, ``acu_alloc``,
+       ``acu_report`` and ``acu_threads``. The locked testbench has no
+       case for a register write cut by ``rst_n``.
+   * - G2
+     - ``hresetn`` alone in the cycles after the clk half has started a
+       ``RECORD`` read: the core pops the word, and the reset drops its
+       answer, so that record is lost. The transfer ends with ERROR.
+     - low
+     - The specification's reset section states it. ``hresetn`` leaves
+       the core running, so an access that was started is performed, as
+       the specification already said for writes. After an ERROR on a
+       ``RECORD`` read around an AHB reset, software cannot tell whether
+       a word was popped.
+     - Not tested; wants a case in the next testbench release
+   * - G3
+     - The F1 cases 0.2 ns ahead of an edge hold only in zero-delay
+       simulation. In silicon ``rst_n`` must reach the macros' selects and
+       their port clock gates before the edge that ends the write's cycle.
+     - medium
+     - The specification gives the lead from the final layout at ss
+       (``make reset_cut``) and what software sees inside it: the word
+       may be old, new or in doubt, and the transfer ends with ERROR.
+       The integration notes keep their advice to read back or rewrite a
+       word written around a core reset.
+     - ``make reset_cut`` (run ``signoff-11``); it fails on release 1.6's
+       layout, which has no ``core_running``
