@@ -672,7 +672,7 @@ Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
 The core reset leaves its synchronizer through the test bypass mux and
-reaches 8,165 pins along the strip (the RESET_B and SET_B pins of the
+reaches 8,166 pins along the strip (the RESET_B and SET_B pins of the
 ``clk`` registers and the D pin of the bridge's copy). It is distributed by
 a planned tree of buffers, built on the placed registers before any repair
 and kept out of repair afterwards. The synchronizer's two stages, the mux
@@ -686,14 +686,15 @@ root     buf_16  the two halves                              1
 half     buf_16  the trunks of its half, at most 8           2
 trunk    buf_16  the branches of its eighth, at most 8       10
 branch   buf_16  the leaves of a 293 um tile, at most 8      47
-leaf     buf_8   at most 40 reset pins of a 147 um tile      258
+leaf     buf_8   at most 40 reset pins of a 147 um tile      257
 =======  ======  ==========================================  =====
 
-Every reset pin is five buffers from the mux. The release reaches the
-latest pin 3.9 ns after the mux output at ss and 1.3 ns at ff, 5.1 and
-1.7 ns after the synchronizer's clock edge, well inside the 13.333 ns
-recovery window (recovery +8.11 ns at ss, removal +0.78 ns at ff in
-``func`` in release 1.5, run ``signoff-9``). In ``shift`` the same tree carries ``rst_n``,
+Every reset pin is five buffers from the mux. In release 1.5 the release
+reached the latest pin 3.9 ns after the mux output at ss and 1.3 ns at ff,
+5.1 and 1.7 ns after the synchronizer's clock edge, well inside the
+13.333 ns recovery window. Release 1.7 has recovery +8.36 ns at ss and
+removal +0.75 ns at ff on these pins in ``func`` (run ``signoff-11``;
+release 1.5 +8.11 and +0.78 ns). In ``shift`` the same tree carries ``rst_n``,
 bounded by one shift period. The bus reset (41 pins) and the bridge reset
 (11 pins) take one buffer or none, and are left to repair.
 
@@ -1120,7 +1121,8 @@ behind it, and reaches the macro 0.19 ns later than in release 1.4
 the read data). The path from the read data to the gate of the trace
 queue's second entry is 0.18 ns longer on the new placement. The ECO
 stage aimed at 0.9 ns of setup slack in a trial and gained 0.07 ns, so the
-flow keeps its aim.
+flow keeps its aim. On the release 1.7 layout the same path is still the
+worst, with +0.77 ns at ss (run ``signoff-11``).
 
 A trial placement is judged with ideal clocks at the slow corner: the
 worst setup slack of each clock must lie within 5% of its period, that is
@@ -1142,8 +1144,12 @@ the clock pins. Release 1.5 gives the workload 72.1 mW (run
 21.3 mW of logic, 10.9 mW of which is clock power. Release 1.4 gave
 105.3 mW, 30.0 mW of it at the SRAM clock pins, which took an edge in
 every cycle. A workload that requests every port in every cycle would
-take those 30 mW again (``runs/power-1.rst``). Every power figure is an
-estimate, since the SRAMs have typical views only.
+take those 30 mW again (``runs/power-1.rst``). Release 1.7 gives the
+workload 71.9 mW (run ``signoff-11``). With the activity of the ``stall``
+run, whose microcode ports fetch in three cycles of four with every slot
+live, the same layout takes 100.1 mW (``make power_peak``, integration
+notes). Every power figure is an estimate, since the SRAMs have typical
+views only.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
