@@ -6,14 +6,13 @@ the debug fabric tap (south) and the trace buffer (north). These notes cover
 what the top level needs from it. The ports and registers are in the
 interface description, and the behaviour in the specification.
 
-The hand-off views are those of release 1.5, a new layout from synthesis
-of the RTL whose SRAM ports take their clock through a gate opened by the
-port's request. The behaviour at the ports is that of release 1.4. The
-outline, supply grid, port budgets and every pin (edge, layer, position
-and shape) are those of release 1.3. Cells, placement and the clock tree
-are new. Figures of release 1.5 name run ``signoff-9``. Release 1.6 adds
-tests and changes neither the RTL nor the layout, so these views stand for
-it too.
+The hand-off views are those of release 1.7, a new layout from synthesis
+of the RTL whose microcode request is also cut by the core reset (design
+review F1). The behaviour at the ports is that of release 1.4, but for a
+microcode write around a core reset (Resets below). The outline, supply
+grid, port budgets and every pin (edge, layer, position and shape) are
+those of release 1.3. Cells, placement and the clock tree are new.
+Figures of release 1.7 name run ``signoff-11``.
 
 Views
 -----
@@ -123,8 +122,8 @@ grid must join every strap end on both edges. Placing the block so that its
 straps continue the chip's met5 straps at the same pitch does that without
 extra shapes.
 
-The static drop inside the block was 0.30% (5.4 mV) at sign-off (run
-``signoff-9``; 0.43% in release 1.4), with the supply fed only at the
+The static drop inside the block was 0.30% (5.3 mV) at sign-off (run
+``signoff-11``; 0.30% in release 1.5, 0.43% in release 1.4), with the supply fed only at the
 strap ends and the SRAM power taken from the specification's figures, so
 it is an estimate. The
 drops of the two levels add up against the 3% per rail of the
@@ -134,10 +133,11 @@ for the chip grid from its pads to the strap ends.
 Power
 -----
 
-Sign-off estimates 72.1 mW for its workload at the typical corner (run
-``signoff-9``; release 1.4: 105.3 mW): 50.8 mW in the nine SRAMs, of
-which 48.0 mW is the specification's fixed share per macro and 2.8 mW the
-views' power, and 21.3 mW of logic, 10.9 mW of it clock power. The SRAMs'
+Sign-off estimates 71.9 mW for its workload at the typical corner (run
+``signoff-11``; release 1.5: 72.1 mW, release 1.4: 105.3 mW): 50.8 mW in
+the nine SRAMs, of which 48.0 mW is the specification's fixed share per
+macro and 2.8 mW the views' power, and 21.2 mW of logic, 10.6 mW of it
+clock power. The SRAMs'
 part follows the ports' use, since each port's clock now passes only in
 the cycles in which the port is requested. A use that requests every port
 in every cycle would add about 27 mW, as in release 1.4
@@ -150,19 +150,20 @@ port duty on the RTL, and the ``stall`` run leads by far (72% of its
 cycles against 6% in the workload), because its counter sweep holds all
 36 slots live and every port then fetches in three cycles of four. The
 final netlist runs over 4,000 cycles of that sweep (200.000 to 253.332
-us), and the router reads the dump with the final database and its
+us), and the layout tool reads the dump with the final database and its
 slow-corner parasitics and reports the power at the typical corner, as
-sign-off does. The same script gives the workload's figure beside it.
-On release 1.6's layout:
+sign-off does. The same script gives the workload's figure beside it,
+within 0.04 mW of sign-off's. On the release 1.7 layout (run
+``signoff-11``):
 
 =============================  ==========  ==========
 figure (mW)                    workload    ``stall``
                                            sweep
 =============================  ==========  ==========
-total                          72.1        100.0
+total                          72.0        100.1
 SRAMs (views and fixed share)  50.7        61.1
-logic                          21.4        38.9
-clock (part of logic)          11.5        15.2
+logic                          21.2        39.0
+clock (part of logic)          11.2        15.1
 =============================  ==========  ==========
 
 The sweep sends the same frame in every cycle, so the predicate compares
@@ -184,26 +185,27 @@ the standalone SDCs carry those figures.
 =====  ======  =============  ===========================
 clock  corner  mean (ns)      reference register (ns)
 =====  ======  =============  ===========================
-clk    ss      5.626          5.344 early, 5.907 late
-clk    ff      2.108          2.002 early, 2.213 late
-hclk   ss      1.897          1.777 early, 1.964 late
-hclk   ff      0.705          0.669 early, 0.740 late
+clk    ss      5.547          5.270 early, 5.825 late
+clk    ff      2.080          1.976 early, 2.184 late
+hclk   ss      1.847          1.787 early, 1.975 late
+hclk   ff      0.685          0.649 early, 0.717 late
 =====  ======  =============  ===========================
 
-The table gives the figures of release 1.5, from its generated SDC files
-(run ``signoff-9``). The clock tree is built to the budget in the
+The table gives the figures of release 1.7, from its generated SDC files
+(run ``signoff-11``). The clock tree is built to the budget in the
 specification (Clock insertion delay): the latest clk register arrives
-at 5.92 ns at ss and 2.17 ns at ff, against 6.3 and 2.6 ns, with 0.37 and
-0.13 ns of skew against the limit of 0.75 ns (``make clock_report``).
-Release 1.4 had 5.90 ns and 0.42 ns at ss. The hub tree is built from
+at 5.85 ns at ss and 2.14 ns at ff, against 6.3 and 2.6 ns, with 0.44 and
+0.15 ns of skew against the limit of 0.75 ns (``make clock_report``).
+Release 1.5 had 5.92 ns and 0.37 ns at ss. The hub tree is built from
 clkbuf_16 alone, and the 18 SRAM clock pins, each behind its port's gate,
-arrive within 0.19 ns of the registers' mean at ss (``runs/clock-3.rst``).
+arrive within 0.19 ns of the registers' mean at ss (``runs/clock-3.rst``,
+``runs/clock-4.rst``).
 
 The top should clock its own registers that talk to the block at the
 block's mean arrival. Its tree therefore reaches the block's ``clk`` pin
-5.63 ns (ss) or 2.11 ns (ff) before those registers, and the ``hclk`` pin
-1.90 ns or 0.70 ns before. The timing models carry the insertion delay as
-clock-tree arcs (min and max over the registers, 5.28 and 5.72 ns for a
+5.55 ns (ss) or 2.08 ns (ff) before those registers, and the ``hclk`` pin
+1.85 ns or 0.69 ns before. The timing models carry the insertion delay as
+clock-tree arcs (min and max over the registers, 5.24 and 5.71 ns for a
 rising ``clk`` with a sharp edge at ss, without derates) for a tree
 builder that reads them. The
 block's delay scales by 2.7 between the corners, which the top's tree will not match exactly. We balance at the slow
@@ -235,18 +237,18 @@ meets hold at the port.
 ======================  ==============  ==========================
 inputs                  hold slack, ff  setup slack, ss
 ======================  ==============  ==========================
-probe_data              +0.099 ns       +4.814 ns
-probe_valid             +0.249 ns       +3.894 ns
-trace_ready             +0.307 ns       +2.458 ns
-ahb_hwdata              +0.125 ns       +8.912 ns
-ahb_haddr               +0.141 ns       +5.908 ns
-other AHB inputs        +0.176 ns       +5.872 ns
-scan_in                 +0.097 ns       +5.445 ns
+probe_data              +0.134 ns       +4.741 ns
+probe_valid             +0.308 ns       +3.196 ns
+trace_ready             +0.312 ns       +2.543 ns
+ahb_hwdata              +0.127 ns       +8.537 ns
+ahb_haddr               +0.162 ns       +4.723 ns
+other AHB inputs        +0.236 ns       +6.896 ns
+scan_in                 +0.162 ns       +5.207 ns
 ======================  ==============  ==========================
 
-The figures are those of the views' netlist and parasitics under the
-standalone SDC, which read back within 0.52 ps of sign-off's port paths
-(run ``signoff-9``); sign-off's ``shift`` gives the same hold slack.
+The figures are sign-off's (run ``signoff-11``), which the views'
+netlist and parasitics under the standalone SDC read back within 0.82 ps;
+sign-off's ``shift`` gives the same hold slack.
 
 ======================================  =====  ==================  ===================
 ports                                   clock  input max (ns)      output max (ns)
@@ -272,21 +274,26 @@ them, so the top needs no timing of its own for them beyond the minimum
 lengths.
 
 Inside, the core reset release runs through a planned tree of five buffer
-levels from its synchronizer to all 8,165 reset pins of the core
-registers (specification, Reset distribution). Recovery slack is +8.11 ns
-(ss) and removal slack +0.78 ns (ff) on those pins in ``func`` (run
-``signoff-9``; release 1.4 +8.04 and +0.80 ns), so the release takes
+levels from its synchronizer to all 8,166 reset pins of the core
+registers (specification, Reset distribution). Recovery slack is +8.36 ns
+(ss) and removal slack +0.75 ns (ff) on those pins in ``func`` (run
+``signoff-11``; release 1.5 +8.11 and +0.78 ns), so the release takes
 effect on one clock edge everywhere. In ``shift``,
 ``rst_n`` reaches the registers through the same tree within one shift
 period.
 
-A known fault of this release concerns software that writes the microcode
-around a core reset (design review F1). A microcode write that reaches the
-core within two cycles after ``rst_n`` falls is still performed in all six
-copies, while the transfer ends with ERROR. Software that sees ERROR on a
-microcode write after a core reset should therefore read the word back, or
-write the microcode again, before it arms the block. Every other word keeps
-its value.
+Up to release 1.6 a microcode write that reached the core within two
+cycles after ``rst_n`` fell was performed in all six copies while the
+transfer ended with ERROR (design review F1). Release 1.7 cuts that
+request with the core reset. In silicon ``rst_n`` must fall at least
+9.09 ns ahead of the ``clk`` edge that ends the write's cycle
+(specification, Bus requests and the resets). A write whose cycle ends
+closer to the fall can leave the old word, the new word or a word in
+doubt, and its transfer ends with ERROR, as does a write performed up to
+four cycles before the fall. Software that sees ERROR on a microcode
+write around a core reset should therefore read the word back, or write
+the microcode again, before it arms the block. Every other word keeps its
+value.
 
 Test
 ----
@@ -324,7 +331,7 @@ hub                    2     west and east part
 ``u_probe``            2     west and east part
 ``u_report``           2     west and east part
 ``u_ahb``              1     on ``hclk``
-north port registers   1     2.1 um from their centroid
+north port registers   1     0.9 um from their centroid
 record FIFO            1     30.5 um outside its pin edge
 =====================  ====  ====================================
 
@@ -342,20 +349,19 @@ delays from the mean clock arrival through ``at_mean_arrival``, a
 procedure of the sign-off command. The generated files write the arrival
 into each port delay as a number instead, so each corner has its own file.
 Read back with the netlist and parasitics of the same corner, they gave
-the port-path slack of sign-off within 0.52 ps at ss and 0.38 ps at ff on
-592 and 593 port paths (release 1.5, ``make views_check``). The
+the port-path slack of sign-off within 0.82 ps at ss and 0.50 ps at ff on
+588 and 589 port paths (release 1.7, ``make views_check``). The
 clocks are propagated.
 
 The timing models were compared with the netlist at every port under the
-same SDC (``make views_model``). On the views of release 1.5 they agree
-within 10.5 ps at ss and 4.9 ps at ff over 544 port checks (release 1.4:
-42.6 and 17.0 ps, release 1.3: 13.5 and 6.4 ps). The largest differences
-lie at inputs that drive their wire without a port buffer, such as
-``ahb_haddr[7]``, since a model holds a port's wire only as a lumped
-capacitance; in release 1.4 such a port with a resistive wire,
-``ahb_haddr[14]``, gave the 42.6 ps (``runs/views-2.rst``). The outputs
-agree within 9.5 ps at ss. The comparison also shows what the models
-hold.
+same SDC (``make views_model``). On the views of release 1.7 they agree
+within 9.5 ps at ss and 3.0 ps at ff over 544 port checks (release 1.5:
+10.5 and 4.9 ps, release 1.4: 42.6 and 17.0 ps). The largest difference
+is now at an output, ``trace_data[2]`` at ss, and the inputs agree within
+5.6 ps. A model holds a port's wire only as a lumped capacitance, which
+in release 1.4 gave 42.6 ps at an input with a resistive wire,
+``ahb_haddr[14]`` (``runs/views-2.rst``). The comparison also shows what
+the models hold.
 
 * The setup and hold arcs at the inputs carry the block's derates.
 * The clock-to-output and clock-tree arcs are nominal, so the top's own 5%
