@@ -385,6 +385,30 @@ Records of runs that decided something are beside this file.
      - 47,049
      - 5,657,392 (die)
      - signoff-10.rst
+   * - clock-4
+     - 83ed10c's flow and working copies
+     - ECO stage, release 1.7's netlist on five seeds and three flow
+       changes (trials)
+     - +0.132 to +0.828
+     - 0
+     - +0.036 to +0.062
+     - 0 to 13
+     - 0
+     - 47,618
+     - 5,657,392 (die)
+     - clock-4.rst
+   * - signoff-11
+     - b7c48c3 (release 1.7)
+     - new layout of the fixed RTL from a clean checkout, sign-off and
+       release run
+     - +0.766 (sign-off)
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 47,618
+     - 5,657,392 (die)
+     - signoff-11.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
@@ -392,8 +416,9 @@ keep-out runs are trials of the global placement keep-outs of
 committed as such.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command's
-``--record`` option (its ``acu`` rows on the layout of run ``route-7``,
-recorded in the working build of that layout and committed as 4838976,
+``--record`` option (its ``acu`` rows on the layout of run ``signoff-11``,
+recorded in the working build of that layout, the seed 3 trial of run
+``clock-4``, and committed as 83ed10c,
 its ``acu_xtrig`` rows on that of run ``eco-xtrig-1``).
 ``congestion-route-2.png`` to ``congestion-route-4.png``,
 ``congestion-route-5.png`` and ``congestion-route-6.png`` are drawn from the
@@ -402,7 +427,7 @@ global-route DEFs of runs ``route-2`` to ``route-6``,
 ``congestion-route-6-before.png`` from that of run ``route-6a`` and
 ``congestion-route-7-before.png`` from that of run ``route-7a``, by ``make
 congestion_picture``, all 3,000 pixels wide. The README's
-``doc/acu_layout.png`` is drawn from the final DEF of run ``route-7``,
+``doc/acu_layout.png`` is drawn from the final DEF of run ``signoff-11``,
 1,200 pixels wide, by ``make layout_picture
 PICTURE_DEF=build/layout/11_eco.def PICTURE_PNG=doc/acu_layout.png
 PICTURE_WIDTH=1200`` (``flow/``).
