@@ -255,6 +255,13 @@ Not run or not checked
 * The reset lead rests on the macros' typical views, and the cases inside
   it are simulated without delays only.
 * The fresh route's 2 tracks stay; the flow's handed-on route, which
-  ``make route_overflow`` judges, has none.
+  ``make route_overflow`` judges, has none. A fresh route of the same
+  layout's earlier stages, run after the release with ``make
+  route_overflow FRESH_ROUTE_DB=...``, gave 3 tracks on the global-route
+  stage's placement and 0 on those of detailed routing and of the finish
+  stage. The ECO stage then changed 27 cells (9 resized, 9 buffers for
+  slew and load, 1 hold buffer), and the fresh route of its result has
+  the 2 tracks. A count that moves by a few cells is not a margin, and
+  the specification's routing target rests on the judged route.
 * DRC density and the SRAMs' interiors, and SRAM figures beyond their
   typical views, as in release 1.5.
