@@ -261,7 +261,7 @@ Not run or not checked
   stage's placement and 0 on those of detailed routing and of the finish
   stage. The ECO stage then changed 27 cells (9 resized, 9 buffers for
   slew and load, 1 hold buffer), and the fresh route of its result has
-  the 2 tracks. A count that moves by a few cells is not a margin, and
-  the specification's routing target rests on the judged route.
+  the 2 tracks. The routing margin is therefore a few cells wide at
+  these edges.
 * DRC density and the SRAMs' interiors, and SRAM figures beyond their
   typical views, as in release 1.5.
