@@ -24,7 +24,21 @@ PLACED_NETLIST := $(LAYOUT_DIR)/6_detail_place.v
 PORT_HOLD_MARGIN ?= 0.06
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) SETUP_DIR=$(SETUP_DIR) \
-	SRAM_LIB_DIR=$(LAYOUT_DIR)/lib LAYOUT_HOOKS=$(LAYOUT_HOOKS) ACU_TEST_PORTS_FREE=1
+	SRAM_LIB_DIR=$(LAYOUT_DIR)/lib LAYOUT_HOOKS=$(LAYOUT_HOOKS) ACU_TEST_PORTS_FREE=1 \
+	PLACE_SEED=$(PLACE_SEED)
+
+# PLACER SEED
+# The placer draws its start from this seed. The stamp file holds the
+# value and changes only with it, so that another seed places again and
+# the same seed does not.
+PLACE_SEED ?= 3
+PLACE_SEED_STAMP := $(LAYOUT_DIR)/place_seed
+$(PLACE_SEED_STAMP): FORCE
+	@mkdir -p $(LAYOUT_DIR)
+	@echo $(PLACE_SEED) | cmp -s - $@ || echo $(PLACE_SEED) > $@
+
+.PHONY: FORCE
+FORCE:
 LAYOUT_COMMON = flow/open.tcl flow/cut_resistance.tcl $(LAYOUT_SDC) $(SETUP_DIR)/cells.tcl $(SRAM_LIB_COPIES)
 LAYOUT_STAGE = flow/stage.tcl flow/hooks.tcl $(LAYOUT_HOOKS) $(LAYOUT_COMMON)
 
@@ -57,7 +71,7 @@ $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/1_floorplan
 $(LAYOUT_DIR)/3_scan_swap.odb: flow/scan_swap.tcl flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/2_pdn.odb
 	$(call layout_stage,flow/scan_swap.tcl,3_scan_swap)
 
-$(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl flow/reset_net.tcl flow/hooks.tcl $$(LAYOUT_HOOKS) $(LAYOUT_COMMON) $(LAYOUT_DIR)/3_scan_swap.odb
+$(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl flow/reset_net.tcl flow/hooks.tcl $$(LAYOUT_HOOKS) $(LAYOUT_COMMON) $(PLACE_SEED_STAMP) $(LAYOUT_DIR)/3_scan_swap.odb
 	$(call layout_stage,flow/global_place.tcl,4_global_place)
 
 $(LAYOUT_DIR)/5_scan_stitch.odb: flow/scan_stitch.tcl flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_global_place.odb
@@ -225,5 +239,22 @@ congestion_picture: $(CONGESTION_DEF) $(LAYOUT_DIR)/congestion.rpt flow/congesti
 		CONGESTION_REPORT=$(LAYOUT_DIR)/congestion.rpt \
 		$(OPENROAD) -exit -no_init -threads $(LAYOUT_THREADS) flow/congestion_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 		|| { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# The clk tree from the hub, walked on CLOCK_DB, with each edge coloured by
+# its level below the tree's root. The walk's text and log are kept beside
+# the picture. The database is no prerequisite, so that a picture of another
+# build's layout never reruns a stage there, and the walk fails on a missing
+# one.
+CLOCK_PICTURE ?= $(LAYOUT_DIR)/clock_tree.png
+CLOCK_PICTURE_WIDTH ?= 2400
+PYTHON_EXE ?= python3
+.PHONY: clock_picture
+clock_picture: flow/clock_tree_dump.tcl flow/clock_picture.py
+	@mkdir -p $(dir $(CLOCK_PICTURE))
+	$(LAYOUT_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_TREE_DUMP=$(basename $(CLOCK_PICTURE)).txt \
+		$(LAYOUT) flow/clock_tree_dump.tcl > $(basename $(CLOCK_PICTURE)).log 2>&1 \
+		|| { tail -n 20 $(basename $(CLOCK_PICTURE)).log; exit 1; }
+	$(PYTHON_EXE) flow/clock_picture.py $(basename $(CLOCK_PICTURE)).txt $(CLOCK_PICTURE) $(CLOCK_PICTURE_WIDTH)
+	@grep '^clock_tree: ' $(basename $(CLOCK_PICTURE)).log
 
 include flow/views.mk

@@ -1,7 +1,10 @@
 # LAYERS
 # met1 and met2 keep room for the pins of the cells. met3 and met4 reach
-# no cell pin and keep little.
-set_global_routing_layer_adjustment met1 0.30
+# no cell pin and keep little. With 30% kept on met1 the global route
+# overflowed by one to four single met1 tracks among the merge compares,
+# where met3 above had room, on most placements. With 25% it has none,
+# and the detailed router still leaves no violation.
+set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
