@@ -1,10 +1,7 @@
 # PLACEMENT
-# laypnr's placer draws its start from a seed, and the depth of the hub
-# tree follows the draw. On release 1.7's netlist seed 5, release 1.5's
-# draw, gave the hub tree 14 levels and its latest register 6.54 ns at ss,
-# over the budget of 6.3 ns. Of seeds 1, 3, 4, 5 and 6 only seed 3 kept
-# both the budget (5.85 ns) and a global route without overflow.
-set placement_options {-random_seed 3}
+# laypnr's placer draws its start from a seed, which make passes as
+# PLACE_SEED.
+set placement_options [list -random_seed $::env(PLACE_SEED)]
 
 # TREE BUILDER
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds
