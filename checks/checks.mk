@@ -176,6 +176,22 @@ exceptions:
 	done; \
 	exit $$status
 
+# HOLD BUFFERS
+# Counts the buffers of hold repair on the final database, or on HOLD_DB,
+# by what they pad: probe_data inputs, other inputs, or paths between
+# registers. The database is not a prerequisite, so that the target reads
+# another build's folder without rebuilding it. A missing database fails
+# the target.
+HOLD_DB  ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+HOLD_LOG  = $(CHECKS_DIR)/hold_buffers_$(basename $(notdir $(HOLD_DB))).log
+
+.PHONY: hold_buffers
+hold_buffers: checks/hold_buffers.tcl
+	mkdir -p $(CHECKS_DIR)
+	HOLD_DB=$(HOLD_DB) $(LAYOUT) checks/hold_buffers.tcl > $(HOLD_LOG) 2>&1 \
+	    || { tail -n 5 $(HOLD_LOG); exit 1; }
+	grep '^hold_buffers:' $(HOLD_LOG)
+
 # SPAWN UNIT AGAINST AN EARLIER RELEASE
 # Proves that the S(N) registers of the spawn unit follow those of release
 # 1.3 in every cycle. The clock gate cell is taken as an AND of clock and
