@@ -203,7 +203,9 @@ proc move_pin {iterm net} {
     $cell setDoNotTouch $held
 }
 
-# Places a clkbuf_16 of the tree, driven by a net, and returns its own net.
+# Places a clkbuf_16 of the tree, driven by a net, and returns its own
+# net. A net never takes the name of a cell, which a Verilog netlist
+# cannot hold.
 proc tree_cell {net x y name} {
     global block tree_master tree_cells
     set units [$block getDbUnitsPerMicron]
@@ -211,7 +213,7 @@ proc tree_cell {net x y name} {
     $cell setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
     [$cell findITerm X] connect $output
     lappend tree_cells $cell
@@ -365,7 +367,7 @@ for {set round 1} {$round <= 6} {incr round} {
             set tap_net [$block findNet $tap]
             set name "clock_pad_[incr padded_taps]"
             set pad [odb::dbInst_create $block $tree_master $name]
-            set pad_net [odb::dbNet_create $block $name]
+            set pad_net [odb::dbNet_create $block ${name}_clk]
             $pad_net setSigType CLOCK
             foreach iterm [$tap_net getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -461,7 +463,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         set pad_name "clock_leaf_pad_[incr leaf_pads]"
         set pad [odb::dbInst_create $block $pad_master $pad_name]
-        set pad_net [odb::dbNet_create $block $pad_name]
+        set pad_net [odb::dbNet_create $block ${pad_name}_clk]
         $pad_net setSigType CLOCK
         $pad setLocation {*}[$driver getLocation]
         $pad setPlacementStatus PLACED
