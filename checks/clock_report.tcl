@@ -148,18 +148,28 @@ foreach clock {clk hclk} {
 # late macro clock shortens the half cycle from its read data to the
 # instruction and trace registers.
 lassign [clock_network clk] pins sinks macros
+set macro_misses {}
 puts "\nmacro clock pins (ns after the clk pin, and against the register mean):"
 foreach corner $corners {
     set arrivals [lmap pin $sinks {rising_arrival clk $corner [string map {\\ {}} $pin]}]
     dict set register_mean $corner [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
+set max_macro_offset $::env(CLOCK_MAX_MACRO_OFFSET)
 foreach pin $macros {
     set line [format "  %-60s" [string map {\\ {}} $pin]]
     foreach corner $corners {
         set arrival [rising_arrival clk $corner [string map {\\ {}} $pin]]
-        append line [format "  %s %.3f (%+.3f)" $corner $arrival [expr {$arrival - [dict get $register_mean $corner]}]]
+        set offset [expr {$arrival - [dict get $register_mean $corner]}]
+        append line [format "  %s %.3f (%+.3f)" $corner $arrival $offset]
+        if {abs($offset) > $max_macro_offset} {
+            lappend macro_misses "clock_report: [string map {\\ {}} $pin] lies [format %+.3f $offset] ns from the register mean at $corner, beyond $max_macro_offset ns"
+        }
     }
     puts $line
+}
+foreach miss $macro_misses {
+    puts $miss
+    incr failures
 }
 
 # WORST BRANCH

@@ -160,16 +160,21 @@ pin_plan:
 # CLOCKS
 # Skew, insertion delay and the slew at every pin of each clock's tree at
 # both corners, on the final database by default, with the latest clk
-# branch listed stage by stage. The skew limit and the insertion-delay
-# budgets are the specification's (Budgets, clock insertion delay). The
-# slew limit is half of the 1.5 ns that the cell library allows.
+# branch listed stage by stage. The skew limit is the planned tree's aim
+# and the insertion-delay budgets are the specification's (Budgets, clock
+# insertion delay). The slew limit is half of the 1.5 ns that the cell
+# library allows. Each SRAM clock pin must lie within 0.25 ns of the
+# register mean, since a late macro clock takes from the half-cycle paths
+# behind its read data.
 CLOCK_DB ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
-CLOCK_MAX_SKEW ?= 0.75
+CLOCK_MAX_SKEW ?= 0.5
 CLOCK_MAX_SLEW ?= 0.75
+CLOCK_MAX_MACRO_OFFSET ?= 0.25
 CLOCK_MAX_LATENCY_SLOW ?= 6.3
 CLOCK_MAX_LATENCY_FAST ?= 2.6
 clock_report: $(CLOCK_DB) checks/clock_report.tcl
 	$(LAYOUT_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
+		CLOCK_MAX_MACRO_OFFSET=$(CLOCK_MAX_MACRO_OFFSET) \
 		CLOCK_MAX_LATENCY_SLOW=$(CLOCK_MAX_LATENCY_SLOW) CLOCK_MAX_LATENCY_FAST=$(CLOCK_MAX_LATENCY_FAST) \
 		$(LAYOUT) checks/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1 \
 		|| { tail -n 40 $(LAYOUT_DIR)/clock_report.log; exit 1; }
