@@ -104,11 +104,12 @@ source flow/reset_net.tcl
 # clock tree. At 0.30 it spreads over 3.2 mm with a few hundred, while 0.25
 # stretches the groups' wires and overflows again. The placer's own route
 # estimate ended with its busiest 1% at 1.09 times the demand that it aims
-# at, so it aims at 0.9 of the capacity instead of all of it. What is left
-# is a few single tracks whose places change with the placer's draw, so
-# the draw is fixed where the placer takes one.
+# at, so it aims below the capacity. At 0.9 of it, a fresh global route of
+# the final placement still kept one to seven single tracks of overflow on
+# three of five placer seeds, each where the draw had put it. At 0.85 it
+# kept none on the same seeds.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density 0.30 -routability_target_rc_metric 0.9 {*}$placement_options
+global_placement -timing_driven -density 0.30 -routability_target_rc_metric 0.85 {*}$placement_options
 
 # The density cap covers fixed taps and pin drivers, which legalization
 # would then refuse, so it goes once the cells are spread.
