@@ -181,23 +181,25 @@ clock_report: $(CLOCK_DB) checks/clock_report.tcl
 	sed -n '/^clock /,$$p' $(LAYOUT_DIR)/clock_report.log
 
 # OVERFLOW
-# Global routing must end with no overflow; the count is the one that the
-# global route stage prints for the routes that it hands on, from the
-# router's congestion markers. A missing log fails the check. A fresh
-# global route of the final placement is reported beside it, and not
-# judged.
+# Global routing must end with no overflow, both in the routes that the
+# global route stage hands on, counted from the router's congestion
+# markers, and in a fresh global route of the final placement. A missing
+# log or count fails the check.
 ROUTE_LOG ?= $(LAYOUT_DIR)/8_global_route.log
 FRESH_ROUTE_DB ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 route_overflow: $(FRESH_ROUTE_DB) flow/fresh_route.tcl flow/route_layers.tcl
 	@$(LAYOUT_ENV) FRESH_ROUTE_DB=$(FRESH_ROUTE_DB) $(LAYOUT) flow/fresh_route.tcl > $(LAYOUT_DIR)/fresh_route.log 2>&1 \
 		|| { tail -n 30 $(LAYOUT_DIR)/fresh_route.log; exit 1; }
-	@grep -E '^fresh_route: overflow [0-9]+ tracks' $(LAYOUT_DIR)/fresh_route.log \
-		|| { echo "route_overflow: no fresh route count in $(LAYOUT_DIR)/fresh_route.log"; exit 1; }
-	@line=$$(grep -E '^global_route: overflow [0-9]+ tracks' $(ROUTE_LOG)) \
+	@fresh=$$(grep -E '^fresh_route: overflow [0-9]+ tracks' $(LAYOUT_DIR)/fresh_route.log) \
+		|| { echo "route_overflow: no fresh route count in $(LAYOUT_DIR)/fresh_route.log"; exit 1; }; \
+	echo "$$fresh"; \
+	line=$$(grep -E '^global_route: overflow [0-9]+ tracks' $(ROUTE_LOG)) \
 		|| { echo "route_overflow: no overflow count in $(ROUTE_LOG)"; exit 1; }; \
 	echo "$$line"; \
 	tracks=$$(echo "$$line" | sed -E 's/^global_route: overflow ([0-9]+) tracks.*/\1/'); \
-	if [ "$$tracks" -ne 0 ]; then echo "route_overflow: FAIL, $$tracks tracks"; exit 1; fi; \
+	fresh_tracks=$$(echo "$$fresh" | sed -E 's/^fresh_route: overflow ([0-9]+) tracks.*/\1/'); \
+	if [ "$$tracks" -ne 0 ] || [ "$$fresh_tracks" -ne 0 ]; then \
+	    echo "route_overflow: FAIL, $$tracks tracks handed on, $$fresh_tracks on a fresh route"; exit 1; fi; \
 	echo "route_overflow: PASS"
 
 # WORST PATHS
