@@ -354,59 +354,47 @@ proc tap_middles {} {
     return $middles
 }
 
-# The first pad of a tap drives its tree and is a clkbuf_16. A later pad
-# goes ahead of it and drives that pad alone, so a clkbuf_2 serves, which
-# took 0.9 mW off the workload's power on seed 3. The first
-# pads are taken to add 0.25 ns, and each later round uses what the pads of
-# each kind added on average in the rounds before.
-set chain_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+# The first pads are taken to add 0.25 ns, and each later round uses what
+# the pads of the round before added on average.
 set middles [tap_middles]
 set centre [tcl::mathfunc::max {*}[dict values $middles]]
-set pad_delays [dict create first 0.25 chain 0.25]
+set pad_delay 0.25
 set padded_taps 0
-set tap_pads [dict create]
-for {set round 1} {$round <= 10} {incr round} {
-    set padded [dict create first {} chain {}]
+for {set round 1} {$round <= 6} {incr round} {
+    set padded {}
     dict for {tap middle} $middles {
-        set kind [expr {[dict exists $tap_pads $tap] ? "chain" : "first"}]
-        if {$centre - $middle <= [dict get $pad_delays $kind] / 2} continue
-        set tap_net [$block findNet $tap]
-        set name "clock_pad_[incr padded_taps]"
-        set pad [odb::dbInst_create $block [expr {$kind eq "first" ? $tree_master : $chain_master}] $name]
-        set pad_net [odb::dbNet_create $block ${name}_clk]
-        $pad_net setSigType CLOCK
-        foreach iterm [$tap_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $pad setLocation {*}[[$iterm getInst] getLocation]
-            } else {
-                move_pin $iterm $pad_net
+        if {$centre - $middle > $pad_delay / 2} {
+            set tap_net [$block findNet $tap]
+            set name "clock_pad_[incr padded_taps]"
+            set pad [odb::dbInst_create $block $tree_master $name]
+            set pad_net [odb::dbNet_create $block ${name}_clk]
+            $pad_net setSigType CLOCK
+            foreach iterm [$tap_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $pad setLocation {*}[[$iterm getInst] getLocation]
+                } else {
+                    move_pin $iterm $pad_net
+                }
             }
+            $pad setPlacementStatus PLACED
+            [$pad findITerm A] connect $tap_net
+            [$pad findITerm X] connect $pad_net
+            lappend padded $tap
         }
-        $pad setPlacementStatus PLACED
-        [$pad findITerm A] connect $tap_net
-        [$pad findITerm X] connect $pad_net
-        dict incr tap_pads $tap
-        dict lappend padded $kind $tap
     }
-    set count [expr {[llength [dict get $padded first]] + [llength [dict get $padded chain]]}]
-    if {!$count} break
+    if {![llength $padded]} break
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     set before $middles
     set middles [tap_middles]
-    foreach kind {first chain} {
-        set taps [dict get $padded $kind]
-        if {![llength $taps]} continue
-        set added 0.0
-        foreach tap $taps {
-            set added [expr {$added + [dict get $middles $tap] - [dict get $before $tap]}]
-        }
-        dict set pad_delays $kind [expr {$added / [llength $taps]}]
+    set added 0.0
+    foreach tap $padded {
+        set added [expr {$added + [dict get $middles $tap] - [dict get $before $tap]}]
     }
+    set pad_delay [expr {$added / [llength $padded]}]
     set values [dict values $middles]
-    puts [format "cts: leaf balance round %d, %d taps padded (pads add %.3f ns first, %.3f ns ahead of one), taps centred %.3f to %.3f ns against %.3f" \
-        $round $count [dict get $pad_delays first] [dict get $pad_delays chain] \
-        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $centre]
+    puts [format "cts: leaf balance round %d, %d taps padded by %.3f ns, taps centred %.3f to %.3f ns against %.3f" \
+        $round [llength $padded] $pad_delay [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $centre]
 }
 
 # LEAF DRIVERS
