@@ -2,19 +2,19 @@ name,figure,value
 acu,bench_fail_latency_cycles,10
 acu,bench_frame_cycles,4
 acu,bench_xtrig_min_pulse_cycles,4
-acu,cell_area_um2,699948
+acu,cell_area_um2,707721
 acu,core_area_um2,5.49675e+06
 acu,die_area_um2,5.65739e+06
 acu,excepted_endpoints,16792
 acu,exceptions,20
-acu,hold_slack_ns,0.084866
+acu,hold_slack_ns,0.084017
 acu,max_delays_ns,73.333
 acu,period_ns,13.333
-acu,power_mw,71.9394
-acu,setup_slack_ns,0.765915
+acu,power_mw,78.8828
+acu,setup_slack_ns,0.623315
 acu,synth_cells,47609
-acu,timed_endpoints,54722
-acu,wire_length_um,5.67888e+06
+acu,timed_endpoints,54724
+acu,wire_length_um,5.7134e+06
 acu_xtrig,bench_fail_latency_cycles,10
 acu_xtrig,bench_frame_cycles,4
 acu_xtrig,bench_xtrig_min_pulse_cycles,4
