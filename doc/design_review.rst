@@ -778,3 +778,88 @@ next testbench release.
        word written around a core reset.
      - ``make reset_cut`` (run ``signoff-11``); it fails on release 1.6's
        layout, which has no ``core_running``
+
+Release 1.8 review
+------------------
+
+Release 1.8 plans the clk distribution from the hub to the clock gates
+(specification, clock insertion delay). The new structure was reviewed
+on the specification alone, by a reviewer who had no part in it, after
+the flow change and before the release run. The reviewer worked the
+insertion delay and skew at both corners and in both modes, the scan
+shift clock, hclk, the SRAM port clocks, power and the routing tracks
+beside the macros. The rows below are the faults it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The tap balance as written compares each tap with "the latest tap,
+       round by round". A clkbuf_16 pad adds about 0.22 ns, more than half
+       a stage, so a padded tap can become the new latest one, and a
+       64-tap model with the reference taken again each round kept moving
+       the latest tap by 0.04 ns a round without end.
+     - medium
+     - The text now says what the clock-tree script does: the reference
+       is the latest tap before any padding and stays fixed, and a tap is
+       padded only while it lies more than half a pad ahead of it, the pad
+       being what the round before added on average. The rounds end in
+       three to six on the five seeds.
+     - The clock-tree stage's log (one line a round, with the taps' range
+       against the fixed reference) and ``make clock_report`` on the five
+       seeds of ``runs/clock-5.rst``
+   * - H2
+     - Inside one tap the gated registers come 0.72 to 1.0 ns after the
+       ungated ones (gate and one level of tree). Neither a whole-tap pad
+       nor a single clkbuf_2 closes that, so the skew figure rests on a
+       step the text did not name.
+     - medium
+     - The text names it: the tree builder makes each tap's tree after
+       the trees behind the gates and balances the gated branches of the
+       tile against its ungated registers. The leaf step runs in up to
+       three rounds.
+     - ``make clock_report``, whose skew limit is now the 0.5 ns aim:
+       0.33 to 0.45 ns at ss on the five seeds (``runs/clock-5.rst``)
+   * - H3
+     - The reviewer read the tree's box as a fixed 3.0 by 0.72 mm and
+       found the SRAM clock pins on the north faces and at the strip's
+       ends outside it, with no step that balances macro clock pins, while
+       the half-cycle paths behind the read data depend on them.
+     - medium
+     - The box is the bounding box of every sink of the hub net, and the
+       SRAM port gates, which sit beside their macros, are among those
+       sinks, so no sink lies outside it. The text now says so. Both
+       balance steps time the SRAM clock pins with the registers. ``make
+       clock_report`` now fails where an SRAM clock pin lies more than
+       0.25 ns from the register mean at either corner.
+     - ``make clock_report`` (seed 3: -0.143 to +0.062 ns at ss; it fails
+       with a limit of 0.05 ns); the half-cycle slacks of run
+       ``signoff-12`` in the specification's budgets
+   * - H4
+     - The clock section gave only the latest register's budget, while
+       the top balances against the mean arrival, at one corner, and
+       nothing for hclk. The ff row of the table also took the ss branch
+       (2.20 ns) where the latest ff register is at 2.22 ns.
+     - low
+     - The section now says that the top balances against the mean
+       arrival, which the integration notes give with the reference
+       register for both clocks at both corners, and what a top balanced
+       at ss loses at ff. Each row of the table is taken at its own
+       corner's latest register.
+     - Integration notes, clocks (figures of run ``signoff-12``)
+   * - H5
+     - "Clocks and test" put the whole bridge in ``acu_ahb`` while the
+       units table puts its clk half in ``acu_regs``, and nothing said
+       whether the bridge's clk registers lie within the tree.
+     - low
+     - The text names the crossing from ``acu_ahb`` to ``acu_regs``. The
+       bridge's clk registers are sinks of the hub net like every other
+       register, so they lie within the tree's box.
+     - Reading of the specification; ``make clock_report`` reaches all
+       9,076 clk sinks

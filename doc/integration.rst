@@ -185,27 +185,30 @@ the standalone SDCs carry those figures.
 =====  ======  =============  ===========================
 clock  corner  mean (ns)      reference register (ns)
 =====  ======  =============  ===========================
-clk    ss      5.547          5.270 early, 5.825 late
-clk    ff      2.080          1.976 early, 2.184 late
-hclk   ss      1.847          1.787 early, 1.975 late
-hclk   ff      0.685          0.649 early, 0.717 late
+clk    ss      5.562          5.284 early, 5.840 late
+clk    ff      2.095          1.990 early, 2.200 late
+hclk   ss      1.872          1.753 early, 1.937 late
+hclk   ff      0.695          0.660 early, 0.730 late
 =====  ======  =============  ===========================
 
-The table gives the figures of release 1.7, from its generated SDC files
-(run ``signoff-11``). The clock tree is built to the budget in the
-specification (Clock insertion delay): the latest clk register arrives
-at 5.85 ns at ss and 2.14 ns at ff, against 6.3 and 2.6 ns, with 0.44 and
-0.15 ns of skew against the limit of 0.75 ns (``make clock_report``).
-Release 1.5 had 5.92 ns and 0.37 ns at ss. The hub tree is built from
-clkbuf_16 alone, and the 18 SRAM clock pins, each behind its port's gate,
-arrive within 0.19 ns of the registers' mean at ss (``runs/clock-3.rst``,
-``runs/clock-4.rst``).
+The table gives the figures of release 1.8, from its generated SDC files
+(run ``signoff-12``). The clk distribution from the pin to the clock gates
+is planned (specification, Clock insertion delay): a trunk to the hub and
+an H-tree of fixed cells to 63 taps, six stages from the hub to every tap,
+with the tree builder's trees only below the taps. The latest clk register
+arrives at 5.97 ns at ss and 2.21 ns at ff, against the budgets of 6.3 and
+2.6 ns, with 0.35 and 0.14 ns of skew (``make clock_report``). On five
+placer seeds the latest register lay within 5.77 to 6.05 ns at ss
+(``runs/clock-5.rst``), so an ECO or a derivative moves the insertion
+delay by a few tenths of a ns at most. The 18 SRAM clock pins, each behind
+its port's gate, arrive within 0.25 ns of the registers' mean at both
+corners, which ``make clock_report`` holds (-0.16 to +0.07 ns at ss).
 
 The top should clock its own registers that talk to the block at the
 block's mean arrival. Its tree therefore reaches the block's ``clk`` pin
-5.55 ns (ss) or 2.08 ns (ff) before those registers, and the ``hclk`` pin
-1.85 ns or 0.69 ns before. The timing models carry the insertion delay as
-clock-tree arcs (min and max over the registers, 5.24 and 5.71 ns for a
+5.56 ns (ss) or 2.10 ns (ff) before those registers, and the ``hclk`` pin
+1.87 ns or 0.70 ns before. The timing models carry the insertion delay as
+clock-tree arcs (min and max over the registers, 5.32 and 5.66 ns for a
 rising ``clk`` with a sharp edge at ss, without derates) for a tree
 builder that reads them. The
 block's delay scales by 2.7 between the corners, which the top's tree will not match exactly. We balance at the slow
@@ -286,7 +289,7 @@ Up to release 1.6 a microcode write that reached the core within two
 cycles after ``rst_n`` fell was performed in all six copies while the
 transfer ended with ERROR (design review F1). Release 1.7 cuts that
 request with the core reset. In silicon ``rst_n`` must fall at least
-9.09 ns ahead of the ``clk`` edge that ends the write's cycle
+8.63 ns ahead of the ``clk`` edge that ends the write's cycle
 (specification, Bus requests and the resets). A write whose cycle ends
 closer to the fall can leave the old word, the new word or a word in
 doubt, and its transfer ends with ERROR, as does a write performed up to

@@ -651,11 +651,12 @@ all six copies while the transfer ended with ERROR (design review F1).
 
 In silicon ``rst_n`` must reach the microcode macros' port 0 selects and
 their port clock gates' enables before the clk edge that ends the write's
-cycle. On the release 1.7 layout the latest of these twelve pins needs
-``rst_n`` to fall 9.09 ns ahead of that edge at the ``clk`` port at
-ss, with the setup uncertainty (``make reset_cut``, run ``signoff-11``).
-The path runs from the pin through the synchronizer's clear, the reset
-tree and ``core_running`` to the port 0 gate of group 5. A
+cycle. On the release 1.8 layout the latest of these twelve pins needs
+``rst_n`` to fall 8.63 ns ahead of that edge at the ``clk`` port at
+ss, with the setup uncertainty (``make reset_cut``, run ``signoff-12``;
+release 1.7 needed 9.09 ns). The path runs from the pin through the
+synchronizer's clear, the reset tree and ``core_running`` to the port 0
+select of group 1's macro. A
 write whose cycle ends less than that after ``rst_n`` falls may leave the
 old word, the new word, or, where the gate's enable falls inside its setup
 window, a word in doubt, in the addressed entry of any copy. The transfer
@@ -703,7 +704,8 @@ Clocks and test
 
 * ``clk`` is 13.333 ns in mode ``func`` and 40 ns in mode ``shift``;
   ``hclk`` is 20 ns and 40 ns. They are asynchronous.
-* Only the bridge in ``acu_ahb`` crosses between them. Each crossing is a
+* Only the bridge crosses between them, from its hclk half in ``acu_ahb``
+  to its clk half in ``acu_regs`` and back. Each crossing is a
   toggle through a synchronizer (request: four flops into clk; acknowledge:
   two flops into hclk), and the held address, write data and read data are
   qualified by those toggles.
@@ -920,12 +922,14 @@ scripts compute it from the netlist.
   broadcast nets pull every group toward the hub, so the group logic spreads
   along the middle band rather than under its own SRAM. Placement runs at a
   target density of 0.30 with soft blockages round the macros, and the
-  placer aims its routability at 0.9 of the capacity. The band below the
+  placer aims its routability at 0.85 of the capacity. The band below the
   west half of the record FIFO is held to 20% for the wires that cross
   under the FIFO, and the 300 um in front of the probe pins to 40%, so that
   the logic held off the band does not pile up in the path of the probe
-  pin nets. The global route that the flow hands on has no overflow, nor
-  has a fresh global route of the final placement (``runs/route-7.rst``).
+  pin nets. The global route keeps 25% of met1 for the cells' pins. The
+  global route that the flow hands on has no overflow, nor has a fresh
+  global route of the final placement, on each of five placer seeds
+  (``runs/clock-5.rst``, ``runs/signoff-12.rst``).
 * The merge compares behind the groups' key registers (about 5,800 XORs)
   gather many wires in little area. Every cell between those registers and
   the next ones gets two sites of padding on each side in global
@@ -1155,49 +1159,102 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top level must balance the ``clk`` pin against the block's insertion
-delay, so the tree is built to a budget. The farthest register lies about
-5.3 mm from the west clock pin (4.7 mm along the strip and 0.6 mm across).
-A clkbuf_16 on the double-width met3 rule drives 780 um in 0.52 ns at ss and
-0.21 ns at ff, which is 0.67 and 0.27 ns per mm. A balanced tree cannot run
-straight to every register, and its branch points add about four stages.
-Below the distribution sit one clock gate and a local tree, because every
-clock gate is copied so that its registers lie within 400 um of each other
-in both directions.
+delay, so the tree is built to a budget, and its depth and delay follow
+the floorplan rather than the placement. The distribution from the pin to
+the clock gates is planned and placed by the clock-tree script. The tree
+builder makes only the local trees below the leaves and behind the gates.
 
-The trunk runs from the pin along the middle of the strip to the hub and
-then turns south to the registers' mean height, where the hub tree starts.
-The hub tree is built from clkbuf_16 alone, with no two of its cells more
-than 400 um apart. With clkbuf_8 stages, which took 0.46 to 0.50 ns each,
-and cells up to 600 um apart, its latest register came 6.5 to 7.8 ns after
-the pin on the first placements of release 1.5 (``runs/clock-3.rst``).
-The hub tree aims at 0.5 ns of slew at its registers. Left to the
-library's 1.5 ns, the tree builder took 11 to 15 levels on the release 1.3
-placement and missed the budget (6.66 ns at ss). The edges at its sinks
-(clock gates, the SRAM port gates among them, and ungated registers) are
-held to 0.3 ns, because the delay of a clock gate grows with the slew at
-its clock pin, and edges of 0.6 ns at the gates left 0.64 ns of skew
-after routing.
+* **Trunk.** Five clkbuf_16 run from the west pin along the middle of the
+  strip to the hub under the record FIFO, and then turn south to the
+  registers' mean height, about 2.6 mm in all. Its stages are up to 640 um
+  long and use double width and spacing.
+* **H-tree.** From the hub, the tree covers the bounding box of every
+  sink of the hub net (clock gates and their copies, the SRAM port gates
+  beside their macros, and ungated registers, the bridge's clk half among
+  them), grown to be symmetric about the hub, so no sink lies outside it.
+  It is about 3.0 mm along the strip and 0.72 mm across. The first two levels halve it along the strip, and the next two
+  halve it in both directions, which gives 16 columns by 4 rows of tiles
+  of about 190 by 180 um. Every arm from a branch point has a clkbuf_16 of
+  its own at the branch point, and the arms of the first level, about
+  760 um long, have a repeater halfway. A path from the hub to a tile
+  therefore passes six clkbuf_16 (two on the first level, one on each
+  later level and the leaf's tap) and about 1.7 mm of wire, the same for
+  every tile, with no stage driving more than about 400 um. The arms of
+  the first two levels use the trunk's double rule. Tiles without a sink
+  get no branch.
+* **Taps and local trees.** The tap, a clkbuf_16 at the tile's centre,
+  drives the tile's sinks through a local tree of clusters of up to 24
+  sinks within 120 um, with edges of at most 0.3 ns at the sinks, because
+  the delay of a clock gate grows with the slew at its clock pin. Each
+  clock gate is copied so that its registers lie within 400 um of each
+  other, and every copy sits at the centre of its registers, so a gate's
+  tree is one or two levels deep.
+* **Balance.** The tree builder makes the trees behind the gates first,
+  and then each tap's tree, which sees the delay behind its gates and
+  balances the gated branches of its tile against the ungated registers.
+  The local trees still differ from tap to tap, and a tile of ungated
+  registers has no gate to wait for. Two steps follow, each timed at ss
+  with placement estimates, its registers and SRAM clock pins alike.
 
-==========================================  ========  ========
-part                                        ss (ns)   ff (ns)
-==========================================  ========  ========
-5.3 mm of buffered met3                     3.6       1.45
-four branch stages of clkbuf_8              1.2       0.45
-one clock gate (sdlclkp_4)                  0.55      0.2
-local tree behind the gate, two stages      0.6       0.25
-routing against placement estimates         0.35      0.25
-**budget for the latest register**          **6.3**   **2.6**
-==========================================  ========  ========
+  * Each tap's midway arrival, between its earliest and latest sink, is
+    compared with that of the latest tap before any padding, which stays
+    the reference. A tap more than half a pad ahead of it gets a
+    clkbuf_16 at its root, round by round, for up to six rounds, where a
+    pad is what the pads of the round before added on average (0.21 ns at
+    ss). A tap ends at most half a pad behind the reference, and none is
+    moved past it by more than the pads' spread.
+  * Then each cell that drives sinks alone (a leaf buffer, or a gate with
+    no tree behind it) and whose latest sink comes more than 0.25 ns before
+    the block's latest sink gets a clkbuf_2 at its clock input, in up to
+    three rounds (about 0.16 ns each at ss).
+
+  No register is delayed for a data path.
+* Every cell of the trunk and the H-tree, taps included, is fixed and kept
+  out of repair.
+
+A clkbuf_16 stage of the trunk or the H-tree takes 0.32 to 0.52 ns at ss
+and 0.12 to 0.19 ns at ff, so the planned part of the path is fixed at
+about 4.3 ns at ss. What varies with the placement is the slowest tap's
+local tree, since the balance brings every other tap to it. The budget
+follows the stages of the latest register on the release layout (run
+``signoff-12``):
+
+==========================================================  ========  ========
+part                                                        ss (ns)   ff (ns)
+==========================================================  ========  ========
+trunk, 5 clkbuf_16 over 2.6 mm, stages up to 640 um         2.21      0.83
+H-tree, 6 clkbuf_16 over 1.7 mm, stages up to 400 um        2.13      0.79
+below the tap: its balance pads, the local tree, the clock  1.64      0.60
+gate and the tree behind it, after routing
+**latest register**                                         **5.98**  **2.22**
+margin                                                      0.32      0.38
+**budget for the latest register**                          **6.3**   **2.6**
+==========================================================  ========  ========
+
+Each row is taken on the latest register of its own corner, which at ff
+lies on another branch than at ss.
+
+The part below the tap is the one that the placement moves. On the five
+placer seeds of ``runs/clock-5.rst`` the latest register came at 5.97 to
+6.08 ns at ss and 2.20 to 2.24 ns at ff.
+
+The top level balances its clock against the block's mean register
+arrival, not against this budget (Clocks and test). The integration notes
+give the mean and the reference register of each clock at ss and ff from
+the final layout. The block's delay scales by about 2.7 between the
+corners and a top-level tree of clkbuf stages by about 2.5, so a top
+balanced at ss arrives up to about 0.2 ns late at ff, which the ports'
+hold figures at ff must absorb.
 
 The skew between any two clk registers and macros is held to 0.75 ns at
-both corners, and no register is delayed on purpose. ``make clock_report``
+both corners, and the planned tree aims at 0.5 ns. ``make clock_report``
 holds the latest register to the budget and the skew to its limit at both
 corners, lists each SRAM clock pin against the registers' mean, and lists
-the latest branch stage by stage. Release 1.5 has its latest clk register
-at 5.92 ns at ss and 2.17 ns at ff, with 0.37 and 0.13 ns of skew, and its
-SRAM clock pins lie within 0.19 ns of the registers' mean at ss. The hub
-tree, trunk included, takes 8.4 mW of the workload's estimate, against
-8.7 mW in release 1.4 (``runs/clock-3.rst``, ``runs/power-1.rst``).
+the latest branch stage by stage. Release 1.8 has its latest clk register
+at 5.98 ns at ss and 2.22 ns at ff, with 0.33 and 0.14 ns of skew (run
+``signoff-12``). Release 1.7, whose hub tree the tree builder made, had
+5.85 and 2.14 ns with 0.44 and 0.15 ns, and on three of five placer
+seeds it missed the budget (``runs/clock-4.rst``).
 
 SRAM address and mask pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
