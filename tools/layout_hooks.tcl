@@ -6,30 +6,20 @@ set placement_options [list -random_seed $::env(PLACE_SEED)]
 # TREE BUILDER
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds
 # it, and -may_skew 0 keeps it from putting skew on purpose on any
-# register. The bound is 150 ps on every tree. On the same placement a
-# bound of 450 ps gave a later tree, not an earlier one (latest clk
-# register at ss 6.50 against 5.84 ns at the tree stage). Sinks go to the
-# lowest level in clusters of up to 24 within 120 um: the hub tree drove
-# most of its 1,034 sinks through a buffer of their own, about ten levels
-# deep, and its latest register came 7.08 ns after the pin at ss. With the
-# clusters it came at 6.14 ns on the same placement.
+# register. The bound is 150 ps on every tree; a bound of 50 ps on the
+# trees below the taps gave 0.71 ns of skew against 0.41 ns at the tree
+# stage. Sinks go to the lowest level in clusters of up to 24 within
+# 120 um: release 1.5's hub tree drove most of its 1,034 sinks through a
+# buffer of their own without them, about ten levels deep.
 set tree_options {-max_skew 0.15 -may_skew 0 -sink_clustering_size 24 -sink_clustering_max_diameter 120}
 
-# The hub and hclk trees aim at 0.5 ns of slew at their registers. Left to
-# the library's 1.5 ns, the hub tree took 11 to 15 levels and its latest
-# register came 6.66 ns after the pin at ss on the release 1.3 placement,
-# against 5.32 ns with this aim at the tree stage. The trees behind the
-# clock gates keep the default, which gave them sharper edges at their
-# leaf buffers (0.49 against 0.71 ns at ss).
-#
-# The aim alone left edges of up to 0.6 ns at the clock pins of the gates,
-# where the gate delay grows by about 0.5 ns per ns of input slew, and a
-# single leaf drove up to 25 gates whose branches ended 0.33 ns apart. Skew
-# at ss came to 0.47 ns at the tree stage and 0.64 ns after routing. The
-# limit of 0.3 ns at the sinks makes the leaves aim at 0.24 ns while the
-# levels above keep the 0.5 ns aim, and took skew at the tree stage to
-# 0.29 ns. It also made the tree 0.57 ns later, which the clock gate
-# copies of the clock-tree script win back.
+# The trees below the taps and the hclk tree aim at 0.5 ns of slew at
+# their registers, with 0.3 ns at their sinks. Left to the library's
+# 1.5 ns, release 1.3's hub tree took 11 to 15 levels. Edges of 0.6 ns at
+# the clock pins of the gates, where the gate delay grows by about 0.5 ns
+# per ns of input slew, left 0.64 ns of skew after routing. The trees
+# behind the clock gates keep the default, which gave them sharper edges
+# at their leaf buffers (0.49 against 0.71 ns at ss).
 set hub_tree_options {-max_slew 0.5 -max_sink_slew 0.3}
 
 # TIE CELLS
