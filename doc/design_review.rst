@@ -850,8 +850,9 @@ beside the macros. The rows below are the faults it showed.
      - The section now says that the top balances against the mean
        arrival, which the integration notes give with the reference
        register for both clocks at both corners, and what a top balanced
-       at ss loses at ff. Each row of the table is taken at its own
-       corner's latest register.
+       at ss loses at ff. The table now adds up at both corners, taken on
+       the release layout's latest register, which is the same at ss and
+       ff.
      - Integration notes, clocks (figures of run ``signoff-12``)
    * - H5
      - "Clocks and test" put the whole bridge in ``acu_ahb`` while the

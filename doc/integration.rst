@@ -122,8 +122,8 @@ grid must join every strap end on both edges. Placing the block so that its
 straps continue the chip's met5 straps at the same pitch does that without
 extra shapes.
 
-The static drop inside the block was 0.30% (5.3 mV) at sign-off (run
-``signoff-11``; 0.30% in release 1.5, 0.43% in release 1.4), with the supply fed only at the
+The static drop inside the block was 0.31% (5.7 mV) at sign-off (run
+``signoff-12``; 0.30% in releases 1.5 and 1.7, 0.43% in release 1.4), with the supply fed only at the
 strap ends and the SRAM power taken from the specification's figures, so
 it is an estimate. The
 drops of the two levels add up against the 3% per rail of the
@@ -133,11 +133,14 @@ for the chip grid from its pads to the strap ends.
 Power
 -----
 
-Sign-off estimates 71.9 mW for its workload at the typical corner (run
-``signoff-11``; release 1.5: 72.1 mW, release 1.4: 105.3 mW): 50.8 mW in
-the nine SRAMs, of which 48.0 mW is the specification's fixed share per
-macro and 2.8 mW the views' power, and 21.2 mW of logic, 10.6 mW of it
-clock power. The SRAMs'
+Sign-off estimates 78.9 mW for its workload at the typical corner (run
+``signoff-12``; release 1.7: 71.9 mW, release 1.5: 72.1 mW, release 1.4:
+105.3 mW): 50.8 mW in the nine SRAMs, of which 48.0 mW is the
+specification's fixed share per macro and 2.8 mW the views' power, and
+28.1 mW of logic, 17.6 mW of it clock power. The planned clk
+distribution of release 1.8 added about 7 mW of clock power, most of it
+in the H-tree's fixed cells and in the pads that balance its taps
+(``runs/signoff-12.rst``). The SRAMs'
 part follows the ports' use, since each port's clock now passes only in
 the cycles in which the port is requested. A use that requests every port
 in every cycle would add about 27 mW, as in release 1.4
@@ -153,17 +156,17 @@ final netlist runs over 4,000 cycles of that sweep (200.000 to 253.332
 us), and the layout tool reads the dump with the final database and its
 slow-corner parasitics and reports the power at the typical corner, as
 sign-off does. The same script gives the workload's figure beside it,
-within 0.04 mW of sign-off's. On the release 1.7 layout (run
-``signoff-11``):
+within 0.2 mW of sign-off's. On the release 1.8 layout (run
+``signoff-12``):
 
 =============================  ==========  ==========
 figure (mW)                    workload    ``stall``
                                            sweep
 =============================  ==========  ==========
-total                          72.0        100.1
+total                          79.1        107.1
 SRAMs (views and fixed share)  50.7        61.1
-logic                          21.2        39.0
-clock (part of logic)          11.2        15.1
+logic                          28.3        46.0
+clock (part of logic)          18.3        22.2
 =============================  ==========  ==========
 
 The sweep sends the same frame in every cycle, so the predicate compares

@@ -1102,31 +1102,32 @@ The estimate for P to S(N) proved low. Release 1.4, whose spawn unit
 reads the start PC by number, meets that path with +1.48 ns at ss in
 sign-off (release 1.3: +1.73 ns), without delay on any register.
 
-Release 1.5 adds the enables of the SRAM port gates, whose clock pins
-lie ahead of the macros' by the gate's delay. Sign-off at ss (run
-``signoff-9``) gives these slacks:
+Release 1.5 added the enables of the SRAM port gates, whose clock pins
+lie ahead of the macros' by the gate's delay. Sign-off at ss gives these
+worst slacks, each over the endpoints that the row names (runs
+``signoff-11`` and ``signoff-12``):
 
-====================================================  ======  ==========
-path                                                  period  slack (ns)
-====================================================  ======  ==========
-placement and live slots to a microcode port gate     1       +2.73
-bus access of the microcode to a microcode port gate  1       +2.21
-placement to the microcode address pins               1       +1.80
-microcode read data to the instruction registers      half    +1.81
-record FIFO read request to its port gate             1       +3.75
-record FIFO write and history requests to the gates   1       +7.64
-record FIFO read data to the trace queue's gates      half    +0.55
-====================================================  ======  ==========
+====================================================  ======  =========  ==========
+path                                                  period  1.7 (ns)   1.8 (ns)
+====================================================  ======  =========  ==========
+placement and live slots to a microcode port gate     1       +2.30      +2.17
+bus access of the microcode to a microcode port gate  1       +3.28      over +2.17
+placement to the microcode address pins               1       +2.11      +1.76
+microcode read data to the instruction registers      half    +2.12      +2.12
+record FIFO read request to its port gate             1       +4.71      +3.66
+record FIFO write and history requests to the gates   1       +7.23      +6.72
+record FIFO read data to the trace queue's gates      half    +0.77      +0.62
+====================================================  ======  =========  ==========
 
-The last is the block's worst setup path, as in release 1.4 (+0.86 ns).
-The FIFO's read port now takes its clock through its gate and a buffer
-behind it, and reaches the macro 0.19 ns later than in release 1.4
-(5.72 against 5.53 ns after the pin, on the falling edge that launches
-the read data). The path from the read data to the gate of the trace
-queue's second entry is 0.18 ns longer on the new placement. The ECO
-stage aimed at 0.9 ns of setup slack in a trial and gained 0.07 ns, so the
-flow keeps its aim. On the release 1.7 layout the same path is still the
-worst, with +0.77 ns at ss (run ``signoff-11``).
+The last is the block's worst setup path, as in releases 1.4 to 1.7.
+The FIFO's read port takes its clock through its gate and a buffer
+behind it, and on the release 1.8 layout reaches the macro 5.73 ns after
+the pin on the falling edge that launches the read data, as in release
+1.7, while the trace queue's gate takes its clock straight from a tap's
+pads. The path from the read data to the gate of the second entry is
+0.14 ns longer than in release 1.7 on the new placement
+(``runs/signoff-12.rst``). In release 1.8 no bus access is the worst path
+at a microcode port gate.
 
 A trial placement is judged with ideal clocks at the slow corner: the
 worst setup slack of each clock must lie within 5% of its period, that is
@@ -1149,9 +1150,14 @@ the clock pins. Release 1.5 gives the workload 72.1 mW (run
 105.3 mW, 30.0 mW of it at the SRAM clock pins, which took an edge in
 every cycle. A workload that requests every port in every cycle would
 take those 30 mW again (``runs/power-1.rst``). Release 1.7 gives the
-workload 71.9 mW (run ``signoff-11``). With the activity of the ``stall``
-run, whose microcode ports fetch in three cycles of four with every slot
-live, the same layout takes 100.1 mW (``make power_peak``, integration
+workload 71.9 mW (run ``signoff-11``), 10.6 mW of it clock power.
+Release 1.8 gives 78.9 mW (run ``signoff-12``), against the aim of at
+most 85 mW. Its clock power is 17.6 mW: the planned tree's fixed cells
+take 3.5 mW and the clkbuf_16 pads that balance the taps 3.2 mW, while
+the tree builder's trees below the taps take what the hub tree and its
+local trees took before. With the activity of the ``stall`` run, whose
+microcode ports fetch in three cycles of four with every slot live, the
+release 1.8 layout takes 107.1 mW (``make power_peak``, integration
 notes). Every power figure is an estimate, since the SRAMs have typical
 views only.
 
@@ -1172,8 +1178,9 @@ builder makes only the local trees below the leaves and behind the gates.
   sink of the hub net (clock gates and their copies, the SRAM port gates
   beside their macros, and ungated registers, the bridge's clk half among
   them), grown to be symmetric about the hub, so no sink lies outside it.
-  It is about 3.0 mm along the strip and 0.72 mm across. The first two levels halve it along the strip, and the next two
-  halve it in both directions, which gives 16 columns by 4 rows of tiles
+  It is about 3.0 mm along the strip and 0.72 mm across. The first two
+  levels halve it along the strip, and the next two halve it in both
+  directions, which gives 16 columns by 4 rows of tiles
   of about 190 by 180 um. Every arm from a branch point has a clkbuf_16 of
   its own at the branch point, and the arms of the first level, about
   760 um long, have a repeater halfway. A path from the hub to a tile
@@ -1212,8 +1219,8 @@ builder makes only the local trees below the leaves and behind the gates.
 * Every cell of the trunk and the H-tree, taps included, is fixed and kept
   out of repair.
 
-A clkbuf_16 stage of the trunk or the H-tree takes 0.32 to 0.52 ns at ss
-and 0.12 to 0.19 ns at ff, so the planned part of the path is fixed at
+A clkbuf_16 stage of the trunk or the H-tree takes 0.22 to 0.52 ns at ss
+and 0.08 to 0.19 ns at ff, so the planned part of the path is fixed at
 about 4.3 ns at ss. What varies with the placement is the slowest tap's
 local tree, since the balance brings every other tap to it. The budget
 follows the stages of the latest register on the release layout (run
@@ -1222,21 +1229,21 @@ follows the stages of the latest register on the release layout (run
 ==========================================================  ========  ========
 part                                                        ss (ns)   ff (ns)
 ==========================================================  ========  ========
-trunk, 5 clkbuf_16 over 2.6 mm, stages up to 640 um         2.21      0.83
-H-tree, 6 clkbuf_16 over 1.7 mm, stages up to 400 um        2.13      0.79
+trunk, 5 clkbuf_16 over 2.6 mm, stages up to 640 um         2.23      0.83
+H-tree, 6 clkbuf_16 over 1.7 mm, stages up to 400 um        2.10      0.78
 below the tap: its balance pads, the local tree, the clock  1.64      0.60
 gate and the tree behind it, after routing
-**latest register**                                         **5.98**  **2.22**
-margin                                                      0.32      0.38
+**latest register**                                         **5.97**  **2.21**
+margin                                                      0.33      0.39
 **budget for the latest register**                          **6.3**   **2.6**
 ==========================================================  ========  ========
 
-Each row is taken on the latest register of its own corner, which at ff
-lies on another branch than at ss.
+The latest register is the same at both corners on the release layout,
+behind three of its tap's balance pads.
 
 The part below the tap is the one that the placement moves. On the five
-placer seeds of ``runs/clock-5.rst`` the latest register came at 5.97 to
-6.08 ns at ss and 2.20 to 2.24 ns at ff.
+placer seeds of ``runs/clock-5.rst`` the latest register came at 5.77 to
+6.05 ns at ss and 2.13 to 2.24 ns at ff.
 
 The top level balances its clock against the block's mean register
 arrival, not against this budget (Clocks and test). The integration notes
@@ -1251,7 +1258,7 @@ both corners, and the planned tree aims at 0.5 ns. ``make clock_report``
 holds the latest register to the budget and the skew to its limit at both
 corners, lists each SRAM clock pin against the registers' mean, and lists
 the latest branch stage by stage. Release 1.8 has its latest clk register
-at 5.98 ns at ss and 2.22 ns at ff, with 0.33 and 0.14 ns of skew (run
+at 5.97 ns at ss and 2.21 ns at ff, with 0.35 and 0.14 ns of skew (run
 ``signoff-12``). Release 1.7, whose hub tree the tree builder made, had
 5.85 and 2.14 ns with 0.44 and 0.15 ns, and on three of five placer
 seeds it missed the budget (``runs/clock-4.rst``).
