@@ -409,6 +409,30 @@ Records of runs that decided something are beside this file.
      - 47,618
      - 5,657,392 (die)
      - signoff-11.rst
+   * - clock-5
+     - b846df5
+     - ECO stage, the planned clk distribution on five placer seeds,
+       and the trials before it
+     - +0.413 to +0.713
+     - 0
+     - +0.027 to +0.065
+     - 0 (handed on and fresh, five seeds)
+     - 0
+     - 47,618
+     - 5,657,392 (die)
+     - clock-5.rst
+   * - signoff-12
+     - 00566f9 (release 1.8)
+     - planned clk distribution from a clean checkout, sign-off and
+       release run
+     - +0.623 (sign-off)
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 47,618
+     - 5,657,392 (die)
+     - signoff-12.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
@@ -416,9 +440,9 @@ keep-out runs are trials of the global placement keep-outs of
 committed as such.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command's
-``--record`` option (its ``acu`` rows on the layout of run ``signoff-11``,
-recorded in the working build of that layout, the seed 3 trial of run
-``clock-4``, and committed as 83ed10c,
+``--record`` option (its ``acu`` rows on the layout of run ``signoff-12``,
+recorded in the working build of that layout, the seed 3 run of
+``clock-5``, and committed as cfb83f4,
 its ``acu_xtrig`` rows on that of run ``eco-xtrig-1``).
 ``congestion-route-2.png`` to ``congestion-route-4.png``,
 ``congestion-route-5.png`` and ``congestion-route-6.png`` are drawn from the
@@ -426,8 +450,15 @@ global-route DEFs of runs ``route-2`` to ``route-6``,
 ``congestion-route-5-before.png`` from that of run ``route-5a`` and
 ``congestion-route-6-before.png`` from that of run ``route-6a`` and
 ``congestion-route-7-before.png`` from that of run ``route-7a``, by ``make
-congestion_picture``, all 3,000 pixels wide. The README's
-``doc/acu_layout.png`` is drawn from the final DEF of run ``signoff-11``,
+congestion_picture``, all 3,000 pixels wide. ``congestion-route-8-before.png``
+and ``congestion-route-8.png`` are drawn by the same script from the final
+DEFs of runs ``signoff-11`` and ``signoff-12`` with the reports of their
+fresh global routes. ``clock-5-seed3-before.png`` and
+``clock-5-seed5-before.png`` are drawn by ``make clock_picture`` from the
+clock-tree stage's databases of release 1.7's seed 3 and seed 5 layouts,
+and ``clock-5-release.png`` from the final database of run
+``signoff-12``, 2,400 pixels wide. The README's
+``doc/acu_layout.png`` is drawn from the final DEF of run ``signoff-12``,
 1,200 pixels wide, by ``make layout_picture
 PICTURE_DEF=build/layout/11_eco.def PICTURE_PNG=doc/acu_layout.png
 PICTURE_WIDTH=1200`` (``flow/``).
