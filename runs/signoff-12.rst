@@ -298,6 +298,12 @@ Not run or not checked
   flow's own and ``make clock_report``'s (``clock-5.rst``).
 * The power of each class of clock cell comes from a working session, not
   a committed target, and the stall sweep's figure is no bound.
+* The need for the ``probe_data`` hold buffers and the port margin's share
+  of them were measured on release 1.7's layout in working sessions, not
+  on release 1.8's.
+* The design review of the new structure ran after the flow change had
+  been committed, not before it; its findings changed the text and
+  ``make clock_report``, and none asked for a change of the layout.
 * The reset lead rests on the macros' typical views, and the cases inside
   it are simulated without delays only.
 * DRC density and the SRAMs' interiors, and SRAM figures beyond their
