@@ -78,8 +78,15 @@ package acu_bench_pkg;
       return low + int'(random_word() % (high - low + 1));
     endfunction
 
+    // The words are drawn one statement at a time, most significant first,
+    // because the order in which a simulator evaluates the operands of a
+    // concatenation is not defined.
     function logic [127:0] random_frame();
-      return {random_word(), random_word(), random_word(), random_word()};
+      logic [127:0] frame;
+      for (int word = 3; word >= 0; word--) begin
+        frame[32 * word +: 32] = random_word();
+      end
+      return frame;
     endfunction
 
     function void fail(string text);

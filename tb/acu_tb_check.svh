@@ -569,11 +569,27 @@
     end
   endfunction
 
+  // PORT LOG
+  // Every word that moves on the trace stream and every change of xtrig_out is printed with its
+  // cycle, so that runs in two simulators can be compared line by line.
+  logic [3:0] logged_xtrig = 4'b0000;
+
+  function void log_ports();
+    if (pins.rst_n === 1'b1 && pins.trace_valid === 1'b1 && pins.trace_ready === 1'b1) begin
+      $display("trace %0d %08h", pins.cycle, pins.trace_data);
+    end
+    if (pins.xtrig_out !== logged_xtrig) begin
+      $display("xtrig %0d %b", pins.cycle, pins.xtrig_out);
+      logged_xtrig = pins.xtrig_out;
+    end
+  endfunction
+
   task monitor_core();
     forever begin
       @(negedge pins.clk);
       monitor_trace();
       monitor_xtrig();
+      log_ports();
     end
   endtask
 

@@ -183,7 +183,9 @@
   // TRAFFIC
   task traffic(int count, int gap_low, int gap_high, logic [31:0] bit_mask);
     for (int i = 0; i < count; i++) begin
-      send_frame(bits_frame(random_word() & bit_mask), random_range(gap_low, gap_high));
+      logic [127:0] frame;
+      frame = bits_frame(random_word() & bit_mask);
+      send_frame(frame, random_range(gap_low, gap_high));
     end
   endtask
 
@@ -958,8 +960,10 @@
       restart_simple();
       for (int p = 16; p < 30; p++) bus_write(ADDR_PRED + 16'(8 * p + 4), random_word());
       for (int a = 6; a < 12; a++) begin
+        int xtrig;
         bus_write(ADDR_ASSERT + 16'(16 * a), random_word() & SIMPLE_BITS);
-        bus_write(ADDR_ASSERT + 16'(16 * a + 4), assert_config(1, 1, random_range(0, 15), random_range(1, 3)));
+        xtrig = random_range(0, 15);
+        bus_write(ADDR_ASSERT + 16'(16 * a + 4), assert_config(1, 1, xtrig, random_range(1, 3)));
       end
       trace_random_low = 30;
       fork
@@ -1233,17 +1237,22 @@
   function void check_cuts();
     string text;
     int    moved;
+
+    // Count the repeated cuts in a loop of their own. The sign-off bench's
+    // simulator dropped an increment made just ahead of a continue and
+    // printed a count of 0.
     moved = 0;
+    foreach (ucode_cuts[i]) begin
+      if (!ucode_cuts[i].placed) moved++;
+    end
+
     foreach (ucode_cuts[i]) begin
       ucode_cut_t  cut;
       logic [31:0] expected;
       bit          wrong;
       string       copies;
       cut = ucode_cuts[i];
-      if (!cut.placed) begin
-        moved++;
-        continue;
-      end
+      if (!cut.placed) continue;
       text = {text, $sformatf(" %0.2f %s", cut.point, word_outcome(cut, cut_seen[8 * cut.word]))};
       if (cut.error) text = {text, " ERROR"};
       else text = {text, " OKAY"};
@@ -2641,23 +2650,31 @@
       int on_true;
       int on_false;
       int on_time;
+      int pred;
+      int invert;
+      int target;
       int windows[6];
       windows  = '{0, 1, 2, 3, 5, 8};
       on_true  = random_range(0, 3);
       on_false = (random_word() % 2) ? WAIT : random_range(1, 3);
       on_time  = random_range(0, 3);
+      pred     = random_range(0, 29);
+      invert   = random_word() % 2;
+      target   = (w & 8'hF8) | random_range(0, 7);
       bus_write(ADDR_UCODE + 16'(4 * w),
-                instruction(random_range(0, 29), random_word() % 2, on_true, on_false, on_time,
-                            (w & 8'hF8) | random_range(0, 7), windows[random_range(0, 5)]));
+                instruction(pred, invert, on_true, on_false, on_time, target, windows[random_range(0, 5)]));
     end
 
     for (int a = 0; a < 31; a++) begin
       logic [31:0] antecedent;
+      bit report_pass;
+      int xtrig;
       antecedent = 32'h8000_0000;
       repeat (random_range(0, 2)) antecedent[random_range(0, 29)] = 1'b1;
       bus_write(ADDR_ASSERT + 16'(16 * a), antecedent);
-      bus_write(ADDR_ASSERT + 16'(16 * a + 4),
-                assert_config(a < active, random_word() % 3 != 0, random_range(0, 15), 8 * random_range(0, 31)));
+      report_pass = random_word() % 3 != 0;
+      xtrig       = random_range(0, 15);
+      bus_write(ADDR_ASSERT + 16'(16 * a + 4), assert_config(a < active, report_pass, xtrig, 8 * random_range(0, 31)));
     end
     calibrate_setup();
   endtask
@@ -2712,15 +2729,23 @@
         0: begin
           for (int i = 0; i < 4; i++) begin
             int a;
-            a = random_range(0, 30);
-            bus_write(ADDR_ASSERT + 16'(16 * a + 4), assert_config(1, 1, random_range(0, 15), 8 * random_range(0, 31)));
-            bus_write(ADDR_PRED + 16'(8 * random_range(0, 29) + 4), random_word());
+            int xtrig;
+            int p;
+            a     = random_range(0, 30);
+            xtrig = random_range(0, 15);
+            bus_write(ADDR_ASSERT + 16'(16 * a + 4), assert_config(1, 1, xtrig, 8 * random_range(0, 31)));
+            p = random_range(0, 29);
+            bus_write(ADDR_PRED + 16'(8 * p + 4), random_word());
           end
           bus_write(ADDR_HIST_RESTART, 0);
         end
         1: begin
           disarm();
-          for (int i = 0; i < 8; i++) bus_write(ADDR_UCODE + 16'(4 * random_range(0, CALIBRATION_PC - 1)), random_word());
+          for (int i = 0; i < 8; i++) begin
+            int pc;
+            pc = random_range(0, CALIBRATION_PC - 1);
+            bus_write(ADDR_UCODE + 16'(4 * pc), random_word());
+          end
           arm();
         end
         2: begin
