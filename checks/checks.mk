@@ -84,7 +84,7 @@ bench_netlist:
 # The testbench's runs from design.json, with the block built at each
 # count of BENCH_SLOTS slots a group. The model and the bench take the slot
 # count from CONFIG, and the sign-off bench keeps the default count.
-BENCH_SLOTS         ?= 7 8
+BENCH_SLOTS         ?= 6 7 8
 BENCH_SLOTS_DIR      = $(CHECKS_DIR)/bench_slots
 BENCH_SLOTS_JOBS    ?= 4
 BENCH_SLOTS_TIMEOUT ?= 600
@@ -147,6 +147,21 @@ bench_slots:
 	if [ $$failed -gt 0 ]; then echo "bench_slots: FAIL, $$failed runs failed"; exit 1; fi; \
 	if [ $$open -gt 0 ]; then echo "bench_slots: OPEN, $$open runs fail as $(BENCH_SLOTS_PENDING) lists"; exit 0; fi; \
 	echo "bench_slots: PASS, $$(wc -l < $(BENCH_SLOTS_DIR)/runs.txt) runs at $(BENCH_SLOTS) slots a group"
+
+# BENCH IN BOTH SIMULATORS
+# The sign-off bench's runs against the compiled mode's runs at the same
+# 36 slots from make bench_slots, bench line by bench line: trace words,
+# cross-trigger changes, FIGURE lines, errors and the last line. It fails
+# on the first difference in a run, on a missing run and on a run without
+# its last BENCH line. make ci points BENCH_COMPARE_LOGS at its own run.
+BENCH_COMPARE_LOGS  ?= build/signoff/acu/bench
+BENCH_COMPARE_SLOTS ?= 6
+BENCH_COMPARE_SKIP   = $(SIM_REPORT_LINES)|^SIGNOFF |^%
+
+.PHONY: bench_compare
+bench_compare:
+	tclsh checks/bench_compare.tcl design.json $(BENCH_COMPARE_LOGS) \
+	    $(BENCH_SLOTS_DIR)/slots_$(BENCH_COMPARE_SLOTS) '$(BENCH_COMPARE_SKIP)'
 
 # EXCEPTIONS
 # Counts the endpoints that each exception and case analysis covers in the
