@@ -750,6 +750,85 @@
              armed_again - disarmed);
   endtask
 
+  // ARM AND DISARM TO THE CYCLE
+  // Frames are on the pins in every cycle around an aligned arm that holds from A and an aligned
+  // disarm that holds from D. Each accepted frame starts a calibration attempt that passes on the
+  // next one, so the records give the cycles of the accepted frames. The block reads the armed
+  // state in the cycle after a frame, so the frame in A - 1 is the first taken, and the one in
+  // D - 1 is neither taken nor counted in OVERRUNS.
+  // Nothing that a frame in D - 2 or later starts reaches the pins, so that edge shows only in
+  // OVERRUNS. The frames before the disarm start in D - 13 - residue, which moves the spacing
+  // check across D - 1, and OVERRUNS is read after each edge.
+
+  // A record that its group would hand on in D or later is lost. A slot placed early offers
+  // nothing before the end of E+7 of its frame, so the pass on the next frame's step is handed
+  // on at E+8.
+  function void drop_disarmed_records(longint disarmed);
+    for (int i = expected.size() - 1; i >= 0; i--) begin
+      int     pair;
+      longint hand_on;
+      pair    = model.slot_pair(expected[i].slot);
+      hand_on = frames[expected[i].frame].cycle + 2 + pair;
+      if (pair < 3 && hand_on < frames[expected[i].starts[0]].cycle + 8) hand_on = frames[expected[i].starts[0]].cycle + 8;
+      if (hand_on >= disarmed) expected.delete(i);
+    end
+  endfunction
+
+  // The model takes the CTRL write in the cycle in which the core performs it, because a frame
+  // counts by the armed state of the cycle after it.
+  task frames_every_cycle(longint first, longint last, longint write_cycle, logic [31:0] ctrl);
+    while (pins.cycle < first) @(negedge pins.clk);
+    if (pins.cycle != first) fail($sformatf("bench: cycle %0d has passed", first));
+    while (pins.cycle <= last) begin
+      if (pins.cycle == write_cycle) begin
+        if (!ctrl[0]) drop_disarmed_records(write_cycle + 1);
+        model.write(ADDR_CTRL, ctrl);
+      end
+      frame_now({64'(pins.cycle), 64'h4000_0000});
+      @(negedge pins.clk);
+    end
+    pins.probe_valid = 1'b0;
+  endtask
+
+  task arm_edge_round(int residue);
+    longint      base;
+    longint      armed_from;
+    longint      disarmed_from;
+    int          first_index;
+    int          ticket;
+    int          arm_overruns;
+    logic [31:0] unused;
+    bit          error;
+    if (model.armed()) disarm();
+    bus_write(ADDR_OVERRUNS, 0);
+
+    // ARM
+    post_aligned(ADDR_CTRL, CTRL_ARM | CTRL_TRACE_EN, base, ticket);
+    armed_from  = base + aligned_landing;
+    first_index = frames.size();
+    fork
+      frames_every_cycle(armed_from - 4, armed_from + 9, armed_from - 1, CTRL_ARM | CTRL_TRACE_EN);
+      bus_wait(ticket, unused, error);
+    join
+    if (error) fail("bus: aligned arm gave ERROR");
+    arm_overruns = model.overruns;
+    bus_check(ADDR_OVERRUNS);
+    bus_write(ADDR_OVERRUNS, 0);
+
+    // DISARM
+    post_aligned(ADDR_CTRL, CTRL_TRACE_EN, base, ticket);
+    disarmed_from = base + aligned_landing;
+    fork
+      frames_every_cycle(disarmed_from - 13 - residue, disarmed_from + 3, disarmed_from - 1, CTRL_TRACE_EN);
+      bus_wait(ticket, unused, error);
+    join
+    if (error) fail("bus: aligned disarm gave ERROR");
+    drain(200);
+    bus_check(ADDR_OVERRUNS);
+    $display("xtrig: frames in every cycle from A - 4 and from D - %0d: taken from A - %0d to D - %0d, OVERRUNS %0d and %0d",
+             13 + residue, armed_from - frames[first_index].cycle, disarmed_from - last_accepted, arm_overruns, model.overruns);
+  endtask
+
   task test_xtrig();
     int last;
     power_on();
@@ -792,6 +871,12 @@
     arm();
     find_landing(1, queued_landing);
     xtrig_rearm_case();
+    for (int residue = 0; residue < 4; residue++) arm_edge_round(residue);
+
+    // The block writes no frame whose E+4 is disarmed into the history, which the model does not
+    // follow, so the history starts again.
+    bus_write(ADDR_HIST_RESTART, 0);
+    arm();
     begin
       int landing;
       find_landing(0, landing);
