@@ -235,7 +235,11 @@ History
 The history keeps the last 256 accepted frames, 128 bits each. Frame slot
 *f* (0 to 255) holds the frame written as the *f*-th modulo 256 since the
 history was last restarted. While armed and not frozen, each accepted frame
-is written after every slot has stepped it. A failure of frame *N* freezes
+is written after every slot has stepped it. The write is made in the
+frame's cycle E+4 and only while the block is still armed, so a frame
+taken in the three cycles before the cycle in which the core performs a
+disarm write is abandoned and not written.
+A failure of frame *N* freezes
 the history: frame *N* is the newest entry, and no later frame is written.
 ``HIST_STATUS`` gives the frozen bit and the newest slot. Writing
 ``HIST_RESTART`` clears the frozen bit and the count. The history can be read

@@ -776,10 +776,21 @@
 
   // The model takes the CTRL write in the cycle in which the core performs it, because a frame
   // counts by the armed state of the cycle after it.
+  // The block writes a frame into the history in its E+4 if still armed, so a disarm that holds
+  // from D leaves out the frames taken from D - 4 on. The model writes each frame as it is
+  // taken, so its history is set back to where it stood before them.
   task frames_every_cycle(longint first, longint last, longint write_cycle, logic [31:0] ctrl);
+    int           kept_count;
+    bit           kept_frozen;
+    logic [127:0] kept_entries[4];
     while (pins.cycle < first) @(negedge pins.clk);
     if (pins.cycle != first) fail($sformatf("bench: cycle %0d has passed", first));
     while (pins.cycle <= last) begin
+      if (!ctrl[0] && pins.cycle == write_cycle - 3) begin
+        kept_count  = model.history_count;
+        kept_frozen = model.history_frozen;
+        foreach (kept_entries[i]) kept_entries[i] = model.history[(kept_count + i) % 256];
+      end
       if (pins.cycle == write_cycle) begin
         if (!ctrl[0]) drop_disarmed_records(write_cycle + 1);
         model.write(ADDR_CTRL, ctrl);
@@ -788,6 +799,11 @@
       @(negedge pins.clk);
     end
     pins.probe_valid = 1'b0;
+    if (!ctrl[0]) begin
+      model.history_count  = kept_count;
+      model.history_frozen = kept_frozen;
+      foreach (kept_entries[i]) model.history[(kept_count + i) % 256] = kept_entries[i];
+    end
   endtask
 
   task arm_edge_round(int residue);
@@ -801,6 +817,7 @@
     bit          error;
     if (model.armed()) disarm();
     bus_write(ADDR_OVERRUNS, 0);
+    bus_write(ADDR_HIST_RESTART, 0);
 
     // ARM
     post_aligned(ADDR_CTRL, CTRL_ARM | CTRL_TRACE_EN, base, ticket);
@@ -825,6 +842,8 @@
     if (error) fail("bus: aligned disarm gave ERROR");
     drain(200);
     bus_check(ADDR_OVERRUNS);
+    bus_check(ADDR_HIST_STATUS);
+    check_history_frame(model.history_count == 0 ? 0 : (model.history_count - 1) % 256);
     $display("xtrig: frames in every cycle from A - 4 and from D - %0d: taken from A - %0d to D - %0d, OVERRUNS %0d and %0d",
              13 + residue, armed_from - frames[first_index].cycle, disarmed_from - last_accepted, arm_overruns, model.overruns);
   endtask
@@ -872,10 +891,6 @@
     find_landing(1, queued_landing);
     xtrig_rearm_case();
     for (int residue = 0; residue < 4; residue++) arm_edge_round(residue);
-
-    // The block writes no frame whose E+4 is disarmed into the history, which the model does not
-    // follow, so the history starts again.
-    bus_write(ADDR_HIST_RESTART, 0);
     arm();
     begin
       int landing;
