@@ -251,7 +251,10 @@ Arming and microcode load
 Frames are accepted only while ``CTRL.ARM`` is 1. Writing ``ARM`` = 0
 disarms at once: every slot is cleared, the frame in progress is abandoned,
 records that a group offered but the FIFO has not taken are lost, and
-records already in the FIFO stay. Writing ``ARM`` = 1 while disarmed
+records already in the FIFO stay. A record is kept when its group hands
+it on before the first cycle in which the block is disarmed, and lost
+otherwise. Records and latency gives the cycle in which a group hands a
+record on. Writing ``ARM`` = 1 while disarmed
 starts with every slot free and the spawn rotation at 0.
 
 The microcode is loaded while disarmed. A write goes to all six copies; a
