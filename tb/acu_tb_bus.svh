@@ -175,6 +175,18 @@
     ticket     = bus_post(1, address, data, 3'd2);
   endtask
 
+  // A read leaves the slave in the same cycle as a write, so it reaches the core in the
+  // same cycle after its base.
+  task post_aligned_read(input logic [15:0] address, output longint base, output int ticket);
+    while (bus_done != bus_posted) @(negedge pins.hclk);
+    do @(negedge pins.hclk); while (pins.hclk_cycle % 2 != 0);
+    base = pins.cycle;
+    @(posedge pins.hclk);
+    #2;
+    other_wait = ALIGN_WAIT;
+    ticket     = bus_post(0, address, '0, 3'd2);
+  endtask
+
   // BUS READY
   // ahb_hready is this slave's ready unless another slave's data phase holds the bus. It
   // follows both as they change, as the bus multiplexer does. A process that woke on every

@@ -1188,18 +1188,20 @@
     write_after_release(ADDR_UCODE + 16'(4 * (word + 2)), fresh_word(), 0);
   endtask
 
-  // A cut whose W moved is repeated, since its point is then not known.
+  // A cut whose W moved is repeated, since its point is then not known. The last four points
+  // lie in the middle of W-2, W-1, W+1 and W+2 and are taken at the minimum length only.
   task cuts_by_core_reset();
-    real points[7];
+    real points[11];
     int  delay;
     int  next_delay;
     points = '{-2.0 * clk_period - 0.2, -clk_period - 0.2, -0.2, 0.5, clk_period / 2.0 + 0.5,
-               clk_period - 0.2, clk_period + 0.2};
+               clk_period - 0.2, clk_period + 0.2,
+               -1.5 * clk_period, -0.5 * clk_period, 1.5 * clk_period, 2.5 * clk_period};
     bus_write(ADDR_UCODE + 16'(4 * CALIBRATION_PC), CALIBRATION_WORD);
     make_image_distinct();
     find_write_cycle(delay);
     foreach (points[i]) begin
-      for (int hold = 0; hold < 2; hold++) begin
+      for (int hold = 0; hold < (i < 7 ? 2 : 1); hold++) begin
         for (int attempt = 0; attempt < 3; attempt++) begin
           cut_by_core_reset(points[i], hold, delay);
           find_write_cycle(next_delay);
@@ -1277,6 +1279,441 @@
     $display("ahb_reset: rst_n against a microcode write, in ns from the cycle of the write, with copy 0 and the response:%s; %0d cuts repeated after W moved",
              text, moved);
   endfunction
+
+  // BUS REQUESTS CUT BY RST_N
+  // Each kind of request meets a core reset of the minimum length in the middle of the cycles
+  // R-2, R-1, R+1 and R+2, where R is the cycle in which the core takes the request, so every
+  // point keeps half a cycle from the clk edges. The bridge reads rst_n through two flops and
+  // still starts an access after a fall in R-2 or R-1, which must then end with ERROR and
+  // change nothing. After R the target was reached before the reset cleared it, and the
+  // transfer may end either way, but a read that ends OKAY must carry the old value. A fall
+  // inside R meets a register that its own reset holds, and the microcode points cover it.
+  // The microcode write takes these points in cuts_by_core_reset. A counter clear or a
+  // history restart leaves its target as the reset does, so there only the response and the
+  // first access after the release can differ.
+  typedef enum {
+    REQUEST_PRED_CFG,
+    REQUEST_PRED_VALUE,
+    REQUEST_ANTECEDENT,
+    REQUEST_ASSERT_CFG,
+    REQUEST_CTRL,
+    REQUEST_UCODE_SELECT,
+    REQUEST_OVERRUNS,
+    REQUEST_DROPS,
+    REQUEST_TIME,
+    REQUEST_HIST_RESTART,
+    REQUEST_UCODE_READ,
+    REQUEST_RECORD_READ,
+    REQUEST_HIST_READ,
+    REQUEST_REGISTER_READ
+  } request_kind_t;
+
+  localparam int REQUEST_KINDS = 14;
+
+  function string request_point(real point);
+    int offset;
+    offset = int'($floor(point / clk_period));
+    if (offset < 0) return $sformatf("in R%0d", offset);
+    return $sformatf("in R+%0d", offset);
+  endfunction
+
+  function string request_name(request_kind_t kind);
+    string name;
+    name = kind.name();
+    return name.substr(8, name.len() - 1);
+  endfunction
+
+  function logic [31:0] fresh_bits(logic [31:0] mask, logic [31:0] other);
+    logic [31:0] data;
+    do data = random_word(); while ((data & mask) == 0 || (data & mask) == (other & mask));
+    return data;
+  endfunction
+
+  // One record of assertion 31 waits in the FIFO behind its stored time word.
+  task queue_one_record();
+    calibrate_setup();
+    bus_write(ADDR_CTRL, CTRL_ARM);
+    trace_must_idle = 1;
+    send_frame(bits_frame(32'h4000_0000), 4);
+    send_frame(bits_frame(32'h0), 4);
+    idle(20);
+    bus_write(ADDR_CTRL, 32'h0);
+  endtask
+
+  task request_cut(request_kind_t kind, real point, int delay, output bit error);
+    logic [15:0] address;
+    logic [31:0] mask;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          write;
+    longint      base;
+    int          ticket;
+    int          index;
+
+    // TARGET
+    index = random_range(0, 29);
+    write = 1;
+    mask  = '0;
+    case (kind)
+      REQUEST_PRED_CFG: begin
+        address = ADDR_PRED + 16'(8 * index);
+        mask    = 32'h37;
+      end
+      REQUEST_PRED_VALUE: begin
+        address = ADDR_PRED + 16'(8 * index + 4);
+        mask    = '1;
+      end
+      REQUEST_ANTECEDENT: begin
+        address = ADDR_ASSERT + 16'(16 * index);
+        mask    = '1;
+      end
+      REQUEST_ASSERT_CFG: begin
+        address = ADDR_ASSERT + 16'(16 * index + 4);
+        mask    = 32'hFFF3;
+      end
+      REQUEST_CTRL:         address = ADDR_CTRL;
+      REQUEST_UCODE_SELECT: address = ADDR_UCODE_SELECT;
+      REQUEST_OVERRUNS:     address = ADDR_OVERRUNS;
+      REQUEST_DROPS:        address = ADDR_ASSERT + 16'(16 * index + 8);
+      REQUEST_TIME:         address = ADDR_TIME;
+      REQUEST_HIST_RESTART: address = ADDR_HIST_RESTART;
+      REQUEST_UCODE_READ: begin
+        address = ADDR_UCODE + 16'(4 * random_range(0, 255));
+        write   = 0;
+      end
+      REQUEST_RECORD_READ: begin
+        address = ADDR_RECORD;
+        write   = 0;
+      end
+      REQUEST_HIST_READ: begin
+        address = ADDR_HIST + 16'(4 * random_range(0, 3));
+        write   = 0;
+      end
+      default: begin
+        address = ADDR_PRED + 16'(8 * index + 4);
+        write   = 0;
+      end
+    endcase
+
+    // OLD VALUE
+    // Not 0, so that a target that kept its state through the reset, or took the write
+    // after it, cannot read as reset.
+    data = random_word();
+    case (kind)
+      REQUEST_CTRL: begin
+        bus_write(address, CTRL_TRACE_EN);
+        data = CTRL_ARM | CTRL_TRACE_EN;
+      end
+      REQUEST_UCODE_SELECT: begin
+        bus_write(address, 3);
+        data = 5;
+      end
+      REQUEST_REGISTER_READ: bus_write(address, fresh_bits('1, '0));
+      REQUEST_RECORD_READ:   queue_one_record();
+      default: begin
+        if (mask != 0) begin
+          bus_write(address, fresh_bits(mask, '0));
+          data = fresh_bits(mask, model.read(address));
+        end
+      end
+    endcase
+    old_value = model.read(address);
+    if (!write && $isunknown(old_value)) fail($sformatf("bench: 0x%04h holds no known value", address));
+
+    // CUT
+    if (write) post_aligned(address, data, base, ticket);
+    else post_aligned_read(address, base, ticket);
+    if (pins.cycle >= base + delay - 3) fail("bench: the request came before the cut was set up");
+    while (pins.cycle < base + delay - 3) @(posedge pins.clk);
+    #(3 * clk_period + point);
+    core_reset(4 * clk_period);
+    bus_wait(ticket, value, error);
+    if (!write && !error) begin
+      if (kind == REQUEST_RECORD_READ ? value[31:30] != KIND_TIME : value !== old_value) begin
+        fail($sformatf("read of 0x%04h with rst_n %s ended OKAY with 0x%08h, expected 0x%08h",
+                       address, request_point(point), value, old_value));
+      end
+    end
+
+    // FIRST ACCESS AFTER THE RELEASE
+    // It reads the target, which must hold its reset value.
+    case (kind)
+      REQUEST_TIME:         check_time();
+      REQUEST_HIST_RESTART: bus_check(ADDR_HIST_STATUS);
+      REQUEST_RECORD_READ: begin
+        bus_read(ADDR_RECORD, value);
+        if (value !== 0) fail($sformatf("RECORD reads 0x%08h after a core reset", value));
+        trace_must_idle = 0;
+      end
+      default: bus_check(address);
+    endcase
+  endtask
+
+  // The rounds of one kind are repeated when W moved, and only then judged.
+  task requests_cut_by_core_reset();
+    real   points[4];
+    int    delay;
+    int    next_delay;
+    string text;
+    points = '{-1.5 * clk_period, -0.5 * clk_period, 1.5 * clk_period, 2.5 * clk_period};
+    find_write_cycle(delay);
+    for (int number = 0; number < REQUEST_KINDS; number++) begin
+      request_kind_t kind;
+      kind = request_kind_t'(number);
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        bit responses[4];
+        foreach (points[i]) request_cut(kind, points[i], delay, responses[i]);
+        find_write_cycle(next_delay);
+        if (next_delay == delay) begin
+          text = {text, " ", request_name(kind), " "};
+          foreach (points[i]) begin
+            text = {text, responses[i] ? "E" : "O"};
+            if (points[i] < 0.0 && !responses[i]) begin
+              fail($sformatf("%s request ended OKAY with rst_n %s", request_name(kind), request_point(points[i])));
+            end
+          end
+          break;
+        end
+        delay = next_delay;
+        if (attempt == 2) fail($sformatf("bench: W moved in three rounds of %s", request_name(kind)));
+      end
+    end
+    $display("ahb_reset: requests with rst_n in the middle of R-2, R-1, R+1 and R+2, E for ERROR and O for OKAY:%s",
+             text);
+  endtask
+
+  // AHB RESET AGAINST A RECORD READ
+  // hresetn falls in the given clk cycle, 0.5 ns clear of the clk edges and in the first half
+  // of an hclk cycle, and stays low for the minimum of 4 hclk cycles.
+  task bus_reset_in_cycle(longint cycle);
+    realtime previous;
+    realtime opening;
+    realtime rise;
+    realtime fall;
+    if (pins.cycle >= cycle - 2) fail("bench: the read came before the AHB reset was set up");
+    while (pins.cycle < cycle - 2) @(posedge pins.clk);
+    previous = $realtime;
+    @(posedge pins.clk);
+    opening = 2 * $realtime - previous;
+    @(posedge pins.hclk);
+    rise = $realtime;
+    fall = -1.0;
+    for (int later = 0; later < 3 && fall < 0.0; later++) begin
+      realtime low;
+      realtime high;
+      low  = rise + later * hclk_period + 0.5;
+      high = rise + later * hclk_period + hclk_period / 2.0 - 0.5;
+      if (low < opening + 0.5) low = opening + 0.5;
+      if (high > opening + clk_period - 0.5) high = opening + clk_period - 0.5;
+      if (low <= high) fall = (low + high) / 2.0;
+    end
+    if (fall < $realtime) fail("bench: no point for hresetn in the cycle");
+    #(fall - $realtime);
+    pins.hresetn = 1'b0;
+    #(4 * hclk_period);
+    pins.hresetn  = 1'b1;
+    bus_transfers = 0;
+  endtask
+
+  // An odd transfer count leaves the request toggle high, so the reset clears it to a value
+  // that the core half has not seen. That is the case in which a repeated access could pop a
+  // second word.
+  task record_read_cut(int delay, int ahead, output bit error, output logic [31:0] data);
+    longint base;
+    int     ticket;
+    if (bus_transfers % 2 != 0) bus_check(ADDR_CTRL);
+    post_aligned_read(ADDR_RECORD, base, ticket);
+    bus_reset_in_cycle(base + delay + ahead);
+    bus_wait(ticket, data, error);
+    if (bus_cut && !error) fail($sformatf("RECORD read cut by hresetn in R+%0d ended OKAY", ahead));
+  endtask
+
+  function logic [31:0] record_word(int frame);
+    logic [31:0] start;
+    start = frame_time(frame);
+    return {2'(KIND_PASS), 5'd31, start[24:0]};
+  endfunction
+
+  function void lose_record(int frame);
+    foreach (expected[i]) begin
+      if (expected[i].starts[0] == frame) begin
+        expected.delete(i);
+        return;
+      end
+    end
+    fail($sformatf("bench: no record of frame %0d to lose", frame));
+  endfunction
+
+  task check_fifo_words(int level, string when);
+    logic [31:0] value;
+    logic [31:0] wanted;
+    bus_read(ADDR_STATUS, value);
+    wanted = {6'd0, 10'(level), 12'd0, 1'b0, level == 0, model.history_frozen, model.armed()};
+    if (value !== wanted) fail($sformatf("STATUS reads 0x%08h %s, expected 0x%08h", value, when, wanted));
+  endtask
+
+  task settled_state_check();
+    bus_check(ADDR_CTRL);
+    bus_check(ADDR_OVERRUNS);
+    bus_check(ADDR_ASSERT + 16'(16 * 31 + 4));
+    bus_check(ADDR_ASSERT + 16'(16 * 31 + 8));
+    bus_check(ADDR_PRED + 16'(8 * 30 + 4));
+    bus_check(ADDR_HIST_STATUS);
+    check_time();
+  endtask
+
+  // Records of assertion 31 wait in the FIFO with TRACE_EN at 0, one for each frame with
+  // bit 30, in the order of those frames. hresetn falls in each cycle from R, in which the core
+  // starts a RECORD read, until the read ends OKAY because its answer reached the slave first.
+  // Each round must take out exactly one record, and the next read must return the record
+  // after it.
+  int record_cut_rounds = 0;
+  int record_answer_cycle = 0;
+
+  task record_reads_cut(int delay);
+    int          sources[$];
+    int          next;
+    int          level;
+    logic [31:0] value;
+    bit          error;
+    bus_write(ADDR_CTRL, CTRL_ARM);
+    trace_must_idle = 1;
+    for (int i = 0; i < 40; i++) begin
+      send_frame(bits_frame(32'h4000_0000), 4);
+      sources.push_back(frames.size() - 1);
+    end
+    send_frame(bits_frame(32'h0), 4);
+    idle(20);
+    bus_write(ADDR_CTRL, 32'h0);
+
+    // The calibration took the stored time word to the trace, so the first read makes one.
+    bus_read(ADDR_RECORD, value);
+    observe_word(BUS, value);
+    if (value[31:30] != KIND_TIME) fail($sformatf("RECORD reads 0x%08h, expected a time word", value));
+    level = 40;
+    check_fifo_words(level, "with the records queued");
+
+    next = 0;
+    record_answer_cycle = -1;
+    for (int ahead = 0; ahead < 16 && record_answer_cycle < 0; ahead++) begin
+      logic [31:0] data;
+      record_read_cut(delay, ahead, error, data);
+      record_cut_rounds++;
+      if (error) begin
+        lose_record(sources[next]);
+      end else begin
+        if (data !== record_word(sources[next])) begin
+          fail($sformatf("RECORD read ended OKAY with 0x%08h after hresetn in R+%0d, expected 0x%08h",
+                         data, ahead, record_word(sources[next])));
+        end
+        observe_word(BUS, data);
+      end
+      next++;
+      level--;
+      check_fifo_words(level, $sformatf("after hresetn in R+%0d", ahead));
+      bus_read(ADDR_RECORD, value);
+      if (value !== record_word(sources[next])) begin
+        fail($sformatf("RECORD reads 0x%08h after hresetn in R+%0d, expected 0x%08h", value, ahead,
+                       record_word(sources[next])));
+      end
+      observe_word(BUS, value);
+      next++;
+      level--;
+      if (!error) record_answer_cycle = ahead;
+    end
+    if (record_answer_cycle < 0) fail("bench: every RECORD read up to R+15 was cut");
+
+    // NOTHING ELSE CHANGED
+    check_fifo_words(level, "after the cut reads");
+    settled_state_check();
+    trace_must_idle = 0;
+    bus_write(ADDR_CTRL, CTRL_TRACE_EN);
+    drain(1000);
+  endtask
+
+  // A core reset leaves the bus reader without a time word. The trace takes the stored one
+  // into its read stages and holds it there with three records while trace_ready is low, so
+  // a RECORD read makes a time word of its own, which takes nothing out. The round is then
+  // cut like the one above. The next read may repeat the time word or return the oldest
+  // record, and the round counts which.
+  int time_cut_rounds = 0;
+  int time_answer_cycle = 0;
+  int time_repeated = 0;
+  int time_not_repeated = 0;
+
+  task time_word_reads_cut(int delay);
+    logic [31:0] value;
+    logic [31:0] epoch_word;
+    bit          error;
+    time_answer_cycle = -1;
+    for (int ahead = 0; ahead < 16 && time_answer_cycle < 0; ahead++) begin
+      logic [31:0] data;
+      core_reset(4 * clk_period);
+      calibrate_setup();
+      bus_write(ADDR_CTRL, CTRL_ARM | CTRL_TRACE_EN);
+      trace_stall = 1;
+      for (int i = 0; i < 6; i++) send_frame(bits_frame(32'h4000_0000), 4);
+      send_frame(bits_frame(32'h0), 4);
+      idle(20);
+      bus_write(ADDR_CTRL, CTRL_TRACE_EN);
+      check_fifo_words(3, "with four words in the trace stages");
+
+      record_read_cut(delay, ahead, error, data);
+      time_cut_rounds++;
+      epoch_word = {2'(KIND_TIME), 23'd0, 7'(32'(frames[$].cycle) + epoch_low[current_epoch()] >> 25)};
+      if (!error) begin
+        if (data !== epoch_word) begin
+          fail($sformatf("RECORD read ended OKAY with 0x%08h after hresetn in R+%0d, expected 0x%08h",
+                         data, ahead, epoch_word));
+        end
+        observe_word(BUS, data);
+      end
+      check_fifo_words(3, $sformatf("after hresetn in R+%0d against a time word", ahead));
+
+      // NEXT WORD
+      bus_read(ADDR_RECORD, value);
+      if (value === epoch_word) begin
+        time_repeated++;
+        observe_word(BUS, value);
+        bus_read(ADDR_RECORD, value);
+      end else if (error) begin
+        time_not_repeated++;
+        reader_has_time[BUS] = 1;
+        reader_upper[BUS]    = epoch_word[6:0];
+        reader_fresh[BUS]    = 0;
+      end
+      if (value[31:30] != KIND_PASS || value[29:25] != 31) begin
+        fail($sformatf("RECORD reads 0x%08h after hresetn in R+%0d against a time word, expected a pass of assertion 31",
+                       value, ahead));
+      end
+      observe_word(BUS, value);
+      check_fifo_words(2, "after the next record");
+      trace_stall = 0;
+      drain(1000);
+      if (!error) time_answer_cycle = ahead;
+    end
+    if (time_answer_cycle < 0) fail("bench: every time word read up to R+15 was cut");
+    settled_state_check();
+  endtask
+
+  // Both sets of rounds are repeated when W moved.
+  task reads_cut_by_bus_reset();
+    int delay;
+    int next_delay;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      core_reset(4 * clk_period);
+      find_write_cycle(delay);
+      record_reads_cut(delay);
+      time_word_reads_cut(delay);
+      find_write_cycle(next_delay);
+      if (next_delay == delay) break;
+      if (attempt == 2) fail("bench: W moved in three sets of RECORD reads cut by hresetn");
+    end
+    $display("ahb_reset: hresetn after the core started a RECORD read, %0d rounds, the answer reached the slave from R+%0d; against a time word, %0d rounds, from R+%0d, and the next read repeated it %0d times and gave the record %0d times",
+             record_cut_rounds, record_answer_cycle, time_cut_rounds, time_answer_cycle, time_repeated,
+             time_not_repeated);
+  endtask
 
   task test_ahb_reset();
     logic [31:0] value;
@@ -1385,6 +1822,9 @@
     end
     check_cuts();
 
+    // OTHER REQUESTS CUT BY RST_N
+    requests_cut_by_core_reset();
+
     // RECORD READS CUT
     // A cut read may lose the one word that it popped, and nothing else.
     for (int p = 0; p < 32; p++) begin
@@ -1440,6 +1880,9 @@
              writes_cut, cut_reads, missing, release_okay, release_error);
     expected.delete();
     loose_records = 0;
+
+    // RECORD READS CUT BY HRESETN IN EACH CYCLE
+    reads_cut_by_bus_reset();
   endtask
 
   // BUS
