@@ -301,6 +301,14 @@ write around a core reset should therefore read the word back, or write
 the microcode again, before it arms the block. Every other word keeps its
 value.
 
+An AHB reset alone leaves the core running, so a ``RECORD`` read that it
+cuts ends with ERROR while the core has still taken out the word that it
+read. That word is lost. When it was a time word that the bus reader made
+for itself, the bus reader counts it as received, and the next records
+come without it. Software that sees ERROR on a ``RECORD`` read around an
+AHB reset should therefore take bits 31:25 of the following records'
+start times as unknown until the bus reader's next time word.
+
 Test
 ----
 

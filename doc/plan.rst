@@ -638,7 +638,9 @@ ERROR.
      - as above; a started access runs to its end in the core, and its answer is dropped
    * - ``RECORD`` read
      - the reset of the FIFO pointer and the bus read state
-     - as above; a record popped after the bridge reset is lost
+     - as above; a record popped after the bridge reset is lost, and so
+       is a time word that the bus reader made, which then counts as
+       received
    * - ``HIST`` read
      - the reset of the history read state
      - as above

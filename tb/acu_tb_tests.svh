@@ -1735,8 +1735,8 @@
   // A core reset leaves the bus reader without a time word. The trace takes the stored one
   // into its read stages and holds it there with three records while trace_ready is low, so
   // a RECORD read makes a time word of its own, which takes nothing out. The round is then
-  // cut like the one above. The next read may repeat the time word or return the oldest
-  // record, and the round counts which.
+  // cut like the one above. The core counts the time word as received once it has performed
+  // the read, so the next read must return the oldest record without a time word again.
   int time_cut_rounds = 0;
   int time_answer_cycle = 0;
   int time_repeated = 0;
@@ -1775,6 +1775,8 @@
       bus_read(ADDR_RECORD, value);
       if (value === epoch_word) begin
         time_repeated++;
+        fail($sformatf("RECORD read gave the time word 0x%08h again after hresetn in R+%0d cut the read that took it",
+                       value, ahead));
         observe_word(BUS, value);
         bus_read(ADDR_RECORD, value);
       end else if (error) begin
