@@ -1550,6 +1550,8 @@
     endcase
   endtask
 
+  string read_okay_text;
+
   // The rounds of one kind are repeated when W moved, and only then judged.
   task requests_cut_by_core_reset();
     real   points[4];
@@ -1563,9 +1565,21 @@
       kind = request_kind_t'(number);
       for (int attempt = 0; attempt < 3; attempt++) begin
         bit responses[4];
+        int okay_offset;
         foreach (points[i]) request_cut(kind, points[i], delay, responses[i]);
+        // A read is also cut from R+3 on until one ends OKAY, so that its answer is checked.
+        okay_offset = -1;
+        if (kind >= REQUEST_UCODE_READ) begin
+          int offset;
+          bit error;
+          error = responses[3];
+          for (offset = 3; offset < 16 && error; offset++) request_cut(kind, (offset + 0.5) * clk_period, delay, error);
+          if (error) fail($sformatf("bench: every %s read cut by rst_n up to R+15 ended with ERROR", request_name(kind)));
+          else okay_offset = offset - 1;
+        end
         find_write_cycle(next_delay);
         if (next_delay == delay) begin
+          if (okay_offset >= 0) read_okay_text = {read_okay_text, $sformatf(" %s R+%0d", request_name(kind), okay_offset)};
           text = {text, " ", request_name(kind), " "};
           foreach (points[i]) begin
             text = {text, responses[i] ? "E" : "O"};
@@ -1581,6 +1595,7 @@
     end
     $display("ahb_reset: requests with rst_n in the middle of R-2, R-1, R+1 and R+2, E for ERROR and O for OKAY:%s",
              text);
+    $display("ahb_reset: first read that ended OKAY after a later rst_n:%s", read_okay_text);
   endtask
 
   // AHB RESET AGAINST A RECORD READ
@@ -1799,6 +1814,45 @@
     settled_state_check();
   endtask
 
+  // After a core reset the first record waits behind its stored time word while TRACE_EN is 0,
+  // so a RECORD read takes out that time word. A read that hresetn cuts loses it, and the core
+  // counts it as received, so the next read must give the record.
+  int stored_time_cuts = 0;
+
+  task stored_time_word_read_cut(int delay, int ahead);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] epoch_word;
+    bit          error;
+    core_reset(4 * clk_period);
+    queue_one_record();
+    check_fifo_words(2, "with a stored time word and one record");
+    record_read_cut(delay, ahead, error, data);
+    epoch_word = {2'(KIND_TIME), 23'd0, 7'(32'(frames[$].cycle) + epoch_low[current_epoch()] >> 25)};
+    if (error) begin
+      stored_time_cuts++;
+      reader_has_time[BUS] = 1;
+      reader_upper[BUS]    = epoch_word[6:0];
+      reader_fresh[BUS]    = 0;
+    end else begin
+      if (data !== epoch_word) begin
+        fail($sformatf("RECORD read ended OKAY with 0x%08h after hresetn in R+%0d, expected the stored time word 0x%08h",
+                       data, ahead, epoch_word));
+      end
+      observe_word(BUS, data);
+    end
+    check_fifo_words(1, $sformatf("after hresetn in R+%0d against a stored time word", ahead));
+    bus_read(ADDR_RECORD, value);
+    if (value[31:30] != KIND_PASS || value[29:25] != 31) begin
+      fail($sformatf("RECORD reads 0x%08h after hresetn in R+%0d cut the read of a stored time word, expected a pass of assertion 31",
+                     value, ahead));
+    end
+    observe_word(BUS, value);
+    check_fifo_words(0, "after the record");
+    trace_must_idle = 0;
+    settled_state_check();
+  endtask
+
   // Both sets of rounds are repeated when W moved.
   task reads_cut_by_bus_reset();
     int delay;
@@ -1808,13 +1862,15 @@
       find_write_cycle(delay);
       record_reads_cut(delay);
       time_word_reads_cut(delay);
+      stored_time_word_read_cut(delay, 0);
+      stored_time_word_read_cut(delay, 5);
       find_write_cycle(next_delay);
       if (next_delay == delay) break;
       if (attempt == 2) fail("bench: W moved in three sets of RECORD reads cut by hresetn");
     end
-    $display("ahb_reset: hresetn after the core started a RECORD read, %0d rounds, the answer reached the slave from R+%0d; against a time word, %0d rounds, from R+%0d, and the next read repeated it %0d times and gave the record %0d times",
+    $display("ahb_reset: hresetn after the core started a RECORD read, %0d rounds, the answer reached the slave from R+%0d; against a time word, %0d rounds, from R+%0d, and the next read repeated it %0d times and gave the record %0d times; %0d reads of a stored time word cut",
              record_cut_rounds, record_answer_cycle, time_cut_rounds, time_answer_cycle, time_repeated,
-             time_not_repeated);
+             time_not_repeated, stored_time_cuts);
   endtask
 
   task test_ahb_reset();
