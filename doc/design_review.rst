@@ -657,9 +657,10 @@ work of writing them, found.
        reaches the core through a synchronizer whose delay varies by a
        cycle, so software cannot see the difference, and the RTL stays as
        it is.
-     - Open: found on a throw-away bench in release 1.6. The testbench is
-       locked in release 1.7, so the kept test comes with its next
-       release.
+     - ``xtrig`` since release 1.9: a frame in every cycle across an
+       aligned arm and an aligned disarm, in four phases of the spacing
+       check, with the first and last records, OVERRUNS and the history
+       checked (run ``signoff-13``)
    * - F3
      - A re-arm during a hold cannot be made at the ports. Two bus writes
        reach the core at least 16 cycles apart, and a pulse across a
@@ -713,15 +714,15 @@ work of writing them, found.
        arguments change the ``reset`` and ``random`` runs the same way.
        The RTL is not involved: with the draws fixed, both simulators give
        the same ports and internal signals in every cycle of the
-       workload. The fix, ``tb/draw_order.patch``, is for the next
-       testbench release, since this one is locked. A second difference,
+       workload. The fix was kept as a patch while the testbench was
+       locked, and is in the testbench since release 1.9. A second difference,
        a count that the sign-off bench's simulator prints as 0 in the
        ``ahb_reset`` run, is that simulator's, and is written up in the
        tool notes with the smallest case of each.
-     - A copy of the testbench with the patch gives the same lines in
-       both simulators in all twelve runs at 36 slots. Until the patch is
-       in, ``make bench_slots`` does not repeat the sign-off run of its
-       name.
+     - Fixed in the testbench of release 1.9. ``make bench_compare``, in
+       ``make ci`` and ``make signoff``, holds every bench line of the
+       twelve runs at 36 slots to be the same in both simulators; it
+       fails in five runs on release 1.8's testbench (run ``signoff-13``)
 
 Release 1.7 review
 ------------------
@@ -752,9 +753,10 @@ next testbench release.
        register that ``rst_n`` clears and holds while it is low, so the
        request changes nothing. The specification's reset section lists
        each request with what cuts it on ``rst_n`` and on ``hresetn``.
-     - Reading of ``acu_regs``, ``acu_probe``, ``acu_alloc``,
-       ``acu_report`` and ``acu_threads``. The locked testbench has no
-       case for a register write cut by ``rst_n``.
+     - ``ahb_reset`` since release 1.9: each kind of request with
+       ``rst_n`` falling in R-2, R-1, R+1 and R+2 of its cycle R, the
+       target read back and the first access after the release
+       (run ``signoff-13``)
    * - G2
      - ``hresetn`` alone in the cycles after the clk half has started a
        ``RECORD`` read: the core pops the word, and the reset drops its
@@ -765,7 +767,10 @@ next testbench release.
        the specification already said for writes. After an ERROR on a
        ``RECORD`` read around an AHB reset, software cannot tell whether
        a word was popped.
-     - Not tested; wants a case in the next testbench release
+     - ``ahb_reset`` since release 1.9: ``hresetn`` in each cycle from
+       the core's start of a ``RECORD`` read until its answer reaches the
+       slave, against a record and against a time word (run
+       ``signoff-13``)
    * - G3
      - The F1 cases 0.2 ns ahead of an edge hold only in zero-delay
        simulation. In silicon ``rst_n`` must reach the macros' selects and

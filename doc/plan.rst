@@ -191,7 +191,10 @@ receives a time word before any pass or fail word whose start time bits 31:25
 differ from those of the last time word that this reader received, and after
 a core reset it has received none. A reader decodes the full start time of a
 record from the last time word before it. This holds however the records are
-divided between the two readers.
+divided between the two readers. ``RECORD`` receives a word when the core
+performs the read, also where an AHB reset then drops the answer (Bus
+requests and the resets), so after such a read the bus reader's next
+records may follow a time word that never reached the bus.
 
 Failure signals
 ~~~~~~~~~~~~~~~

@@ -88,6 +88,7 @@ module acu_tb;
     forever begin
       #(clk_period / 2.0);
       pins.cycle++;
+      pins.last_rise = $realtime;
       pins.clk = 1'b1;
       #(clk_period - clk_period / 2.0);
       pins.last_fall = $realtime;

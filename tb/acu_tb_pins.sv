@@ -7,6 +7,7 @@ interface acu_tb_pins;
   logic    hresetn    = 1'b1;
   longint  cycle      = 0;      // rising edges of clk so far
   longint  hclk_cycle = 0;
+  realtime last_rise  = 0;
   realtime last_fall  = 0;
 
   // PROBE, TRACE AND CROSS-TRIGGERS

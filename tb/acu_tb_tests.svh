@@ -806,6 +806,38 @@
     end
   endtask
 
+  task check_landing();
+    int landing;
+    find_landing(0, landing);
+    if (landing != aligned_landing) fail($sformatf("bench: an aligned write moved from cycle %0d to %0d after its base",
+                                                    aligned_landing, landing));
+  endtask
+
+  // The clocks drift against each other (2 ps every two hclk cycles at the applied periods), so
+  // an aligned write lands a cycle later or earlier once the drift takes an hclk edge past a clk
+  // edge. A round waits, where such a crossing could come within the next 0.6 ns of drift
+  // (12 us), until it has passed, and measures the landing after that.
+  task clear_of_crossing();
+    realtime rise_time;
+    real     period;
+    real     step;
+    real     drift;
+    real     phase;
+    real     ahead;
+    @(posedge pins.clk);
+    rise_time = pins.last_rise;
+    @(posedge pins.clk);
+    period    = pins.last_rise - rise_time;
+    rise_time = pins.last_rise;
+    step      = period / 4.0;
+    drift     = 2.0 * hclk_period - 3.0 * period;
+    do @(negedge pins.hclk); while (pins.hclk_cycle % 2 != 0);
+    phase = $realtime - rise_time;
+    phase = phase - step * $floor(phase / step);
+    ahead = (drift < 0.0) ? phase : step - phase;
+    if (drift != 0.0 && ahead < 0.6) idle(3 * int'($ceil((ahead + 0.05) / (drift < 0.0 ? -drift : drift))));
+  endtask
+
   task arm_edge_round(int residue);
     longint      base;
     longint      armed_from;
@@ -815,7 +847,10 @@
     int          arm_overruns;
     logic [31:0] unused;
     bit          error;
-    if (model.armed()) disarm();
+    if (!model.armed()) arm();
+    clear_of_crossing();
+    find_landing(0, aligned_landing);
+    disarm();
     bus_write(ADDR_OVERRUNS, 0);
     bus_write(ADDR_HIST_RESTART, 0);
 
@@ -833,6 +868,8 @@
     bus_write(ADDR_OVERRUNS, 0);
 
     // DISARM
+    clear_of_crossing();
+    find_landing(0, aligned_landing);
     post_aligned(ADDR_CTRL, CTRL_TRACE_EN, base, ticket);
     disarmed_from = base + aligned_landing;
     fork
@@ -890,14 +927,12 @@
     arm();
     find_landing(1, queued_landing);
     xtrig_rearm_case();
+    arm();
+    check_landing();
+
     for (int residue = 0; residue < 4; residue++) arm_edge_round(residue);
     arm();
-    begin
-      int landing;
-      find_landing(0, landing);
-      if (landing != aligned_landing) fail($sformatf("bench: an aligned write moved from cycle %0d to %0d after its base",
-                                                      aligned_landing, landing));
-    end
+    check_landing();
     $display("xtrig: %0d pulses", xtrig_runs.size());
 
     // PREDICATE OPERATIONS
@@ -1608,9 +1643,9 @@
     realtime fall;
     if (pins.cycle >= cycle - 2) fail("bench: the read came before the AHB reset was set up");
     while (pins.cycle < cycle - 2) @(posedge pins.clk);
-    previous = $realtime;
+    previous = pins.last_rise;
     @(posedge pins.clk);
-    opening = 2 * $realtime - previous;
+    opening = 2 * pins.last_rise - previous;
     @(posedge pins.hclk);
     rise = $realtime;
     fall = -1.0;
