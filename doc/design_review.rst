@@ -869,3 +869,109 @@ beside the macros. The rows below are the faults it showed.
        register, so they lie within the tree's box.
      - Reading of the specification; ``make clock_report`` reaches all
        9,076 clk sinks
+
+Release 1.9 review
+------------------
+
+Release 1.9 keeps the RTL and the layout of release 1.8 and adds the kept
+tests for F2, G1 and G2, with F7's fix in the testbench. A reviewer who
+had no part in the new tests read the specification's resets, arming and
+bus requests against the testbench and worked the cases at the limits:
+each reset at its minimum length, alone and both together, a reset in
+each cycle of a transfer between the clocks, the first access after each
+reset, and the arm and the disarm against frames in every cycle. Each
+suspected gap was tried as a change to a throw-away copy of the RTL under
+the testbench. Rows I1 to I3 are the faults it showed. Rows I4 and I5 came
+from writing the new tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - No run cut a read with ``rst_n``. A copy that gives the bridge's
+       response register an ``rst_n`` reset ends a register read whose
+       acknowledge is crossing to ``hclk`` with OKAY and 0, and passed all
+       twelve runs before the new rounds. The G1 rounds caught it only with the plain
+       register read in R+2, because the microcode, ``RECORD`` and
+       ``HIST`` reads still ended with ERROR at all four points, so their
+       answers were never checked.
+     - medium
+     - Each kind of read is also cut in the middle of R+3 and each later
+       cycle until one ends OKAY, and that answer must be the old value.
+       The first OKAY comes in R+2 for a register, R+5 for the microcode,
+       R+6 for ``RECORD`` and R+8 for ``HIST``.
+     - ``ahb_reset``; the copy fails there with "read of 0x1348 with
+       ``rst_n`` in R+5 ended OKAY with 0x00000000" (run ``signoff-13``)
+   * - I2
+     - ``hresetn`` cuts a ``RECORD`` read after the core has started it,
+       and the word that the core read is a time word, made by the bus
+       reader or stored in the FIFO. The bus reader counts it as received,
+       so the next read gives a record without it, while the
+       specification said that a reader receives a time word before such
+       a record. Once ``TIME`` has passed a 2^25 boundary, software
+       decodes that start time 0.45 s wrong.
+     - medium
+     - The RTL is locked, so the specification (Outcomes and records, and
+       the ``RECORD`` row of Bus requests and the resets) now states that
+       ``RECORD`` receives a word when the core performs the read, also
+       where the answer is dropped. The integration notes tell software to
+       take the upper start-time bits as unknown after such an ERROR until
+       the next time word. A later RTL release could clear the bus
+       reader's epoch when an answer is dropped.
+     - ``ahb_reset``: the rounds against a made time word require the
+       record next, and two rounds cut the read of a stored time word; a
+       copy that leaves a stored time word in the FIFO fails there
+       (run ``signoff-13``)
+   * - I3
+     - Frames in every cycle across an arm and a disarm. Copies whose
+       probe reads the armed state one cycle late, or one cycle early,
+       passed every run of the testbench before the new rounds. This is
+       F2's case.
+     - low
+     - None needed beyond the new ``xtrig`` rounds, which stop both
+       copies.
+     - ``xtrig`` (arm and disarm rounds)
+   * - I4
+     - The history writes a frame in its E+4 only while armed, so the
+       frames taken in the three cycles before the cycle of a disarm write
+       are abandoned. The specification said only that each accepted
+       frame is written, and the model writes each frame as it is taken.
+     - low
+     - The specification (History) states the rule. The model works at
+       frame level and has no disarm cycle, so at an aligned disarm the
+       bench sets its history back to the last frame whose E+4 was
+       armed, as the existing disarm cases already did.
+     - ``xtrig``: the arm and disarm rounds read ``HIST_STATUS`` and the
+       newest frame; a copy whose history ignores the armed state fails
+       there
+   * - I5
+     - Which records a disarm keeps was given only as those that the FIFO
+       had taken. The new rounds lose a pass whose group would hand it on
+       in the first disarmed cycle or later.
+     - low
+     - The specification (Arming) states that a record is kept when its
+       group hands it on before the first disarmed cycle, and Records and
+       latency gives that cycle.
+     - ``xtrig`` (arm and disarm rounds)
+
+Still not tested after this release, as the review and the new tests
+found:
+
+* Both resets together with different lengths or with one released
+  first. No run does this, and no change to the RTL was found that would
+  fail only there.
+* A missing reset of the OVERRUNS and DROPS counters or of the history
+  state cannot be seen by the G1 rounds, because a clear leaves its target
+  as the reset does.
+* A ``rst_n`` fall inside R for a register, where the register's own reset
+  wins, and the side of G2 in which ``hresetn`` comes before the core has
+  seen the read.
+* At the disarm, whether the frame in the disarm write's own cycle is
+  taken shows only in OVERRUNS, and only when it falls within the spacing
+  of the last frame taken, which holds in three of the four rounds.
