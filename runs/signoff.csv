@@ -10,7 +10,7 @@ acu,exceptions,20
 acu,hold_slack_ns,0.084017
 acu,max_delays_ns,73.333
 acu,period_ns,13.333
-acu,power_mw,78.8828
+acu,power_mw,78.9012
 acu,setup_slack_ns,0.623315
 acu,synth_cells,47609
 acu,timed_endpoints,54724
