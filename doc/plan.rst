@@ -1167,7 +1167,10 @@ Release 1.8 gives 78.9 mW (run ``signoff-12``), against the aim of at
 most 85 mW. Its clock power is 17.6 mW: the planned tree's fixed cells
 take 3.5 mW and the clkbuf_16 pads that balance the taps 3.2 mW, while
 the tree builder's trees below the taps take what the hub tree and its
-local trees took before. With the activity of the ``stall`` run, whose
+local trees took before. Release 1.9 keeps that layout, and the
+workload, whose frames changed with the testbench's draw order, gives
+78.9 mW again (78.90 against 78.88 mW, run ``signoff-13``). With the
+activity of the ``stall`` run, whose
 microcode ports fetch in three cycles of four with every slot live, the
 release 1.8 layout takes 107.1 mW (``make power_peak``, integration
 notes). Every power figure is an estimate, since the SRAMs have typical

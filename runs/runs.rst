@@ -433,6 +433,18 @@ Records of runs that decided something are beside this file.
      - 47,618
      - 5,657,392 (die)
      - signoff-12.rst
+   * - signoff-13
+     - 12831e9 (release 1.9)
+     - kept tests and the draw order on release 1.8's layout, from a
+       clean checkout, sign-off and release run
+     - +0.623 (sign-off)
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 47,618
+     - 5,657,392 (die)
+     - signoff-13.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
@@ -440,10 +452,10 @@ keep-out runs are trials of the global placement keep-outs of
 committed as such.
 
 Generated files here: ``signoff.csv`` is written by the sign-off command's
-``--record`` option (its ``acu`` rows on the layout of run ``signoff-12``,
-recorded in the working build of that layout, the seed 3 run of
-``clock-5``, and committed as cfb83f4,
-its ``acu_xtrig`` rows on that of run ``eco-xtrig-1``).
+``--record`` option (its ``acu`` rows on the layout of runs ``signoff-12``
+and ``signoff-13``, recorded in a working build of that layout with
+release 1.9's workload and committed as 5c60e29, its ``acu_xtrig`` rows on
+that of run ``eco-xtrig-1``).
 ``congestion-route-2.png`` to ``congestion-route-4.png``,
 ``congestion-route-5.png`` and ``congestion-route-6.png`` are drawn from the
 global-route DEFs of runs ``route-2`` to ``route-6``,
