@@ -151,6 +151,9 @@ Results
   78.901 mW against 85), record 18 of 18. ``signoff lock`` passed.
 * ``make bench_slots``: 36 of 36 runs pass at 36, 42 and 48 slots, the
   ``merge`` run's D7 case among them. ``make bench_compare``: 12 of 12.
+* CI: ``.ci/run`` on a fresh clone of 39b2135 passed in 10.7 minutes
+  with an empty HOME, ``make bench_slots`` and ``make bench_compare``
+  included.
 * ``make power_peak`` on this release's build: workload 79.076 mW, stall
   107.110 mW, as release 1.8's. The four-state simulator that it runs took
   the draws in order before, so its stimulus did not change.
