@@ -69,8 +69,15 @@ module acu_ahb (
   always_comb begin
     state_next = state;
     case (state)
+      // With ahb_hready high in these two states no data phase of this
+      // slave is open, and a transfer addressed now takes the next cycle.
+      // It gets both ERROR cycles, or OKAY if it is IDLE or BUSY.
       S_RESET: begin
-        state_next = S_ERROR_FIRST;
+        if (ahb_hsel && ahb_hready && !ahb_htrans[1]) begin
+          state_next = S_IDLE;
+        end else begin
+          state_next = S_ERROR_FIRST;
+        end
       end
       S_IDLE, S_DONE, S_ERROR_LAST: begin
         if (accept && unsupported) begin
@@ -92,7 +99,13 @@ module acu_ahb (
         end
       end
       S_ERROR_FIRST: begin
-        state_next = S_ERROR_LAST;
+        if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
+          state_next = S_ERROR_FIRST;
+        end else if (ahb_hsel && ahb_hready) begin
+          state_next = S_IDLE;
+        end else begin
+          state_next = S_ERROR_LAST;
+        end
       end
       default: begin
         state_next = S_IDLE;

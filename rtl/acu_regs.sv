@@ -76,9 +76,11 @@ module acu_regs #(
   logic        request_new;
   logic        core_active;
   logic        bridge_busy;
+  logic [1:0]  confirm_stage;
+  logic        confirming;
+  logic        result_take;
   logic        access_go;
   logic        capture_clk;
-  logic        response_load;
   logic        response_clk;
   logic [15:2] access_address;
   logic        access_write;
@@ -93,6 +95,7 @@ module acu_regs #(
   } access_state_t;
 
   access_state_t access_state;
+  logic        access_finish;
   logic        access_done;
   logic        access_error;
   logic [31:0] access_read_data;
@@ -140,8 +143,7 @@ module acu_regs #(
     .q     (request_level)
   );
 
-  // The core reset falls between clk edges. The bridge reads it through
-  // two flops so that no bridge register samples it as it falls.
+  // Core reset as the bridge sees it, two cycles late
   acu_sync #(
     .STAGES (2)
   ) u_core_sync (
@@ -151,18 +153,26 @@ module acu_regs #(
     .q     (core_active)
   );
 
+  assign confirming = |confirm_stage;
   assign request_new = (request_level ^ request_seen) & ~bridge_busy;
+  assign result_take = bridge_busy & ~confirming & access_done;
 
   // BRIDGE CONTROL
+  // A result may have been taken from the core while rst_n was falling, so
+  // it is answered two cycles later, once core_active shows whether rst_n
+  // was still high at the edge that took it. If it was not, the answer is
+  // an error.
   always_ff @(posedge clk or negedge bridge_rst_n) begin
     if (!bridge_rst_n) begin
       request_seen <= 1'b0;
       bridge_busy <= 1'b0;
+      confirm_stage <= 2'b00;
       access_go <= 1'b0;
       acknowledge_toggle <= 1'b0;
       response_error <= 1'b0;
     end else begin
       access_go <= 1'b0;
+      confirm_stage <= {confirm_stage[0], 1'b0};
       if (request_new) begin
         request_seen <= request_level;
         if (core_active) begin
@@ -172,11 +182,14 @@ module acu_regs #(
           acknowledge_toggle <= ~acknowledge_toggle;
           response_error <= 1'b1;
         end
-      end else if (bridge_busy && access_done) begin
+      end else if (result_take) begin
+        confirm_stage <= 2'b01;
+        response_error <= access_error;
+      end else if (confirm_stage[1]) begin
         bridge_busy <= 1'b0;
         acknowledge_toggle <= ~acknowledge_toggle;
-        response_error <= access_error;
-      end else if (bridge_busy && !core_active) begin
+        response_error <= response_error | ~core_active;
+      end else if (bridge_busy && !confirming && !core_active) begin
         bridge_busy <= 1'b0;
         acknowledge_toggle <= ~acknowledge_toggle;
         response_error <= 1'b1;
@@ -199,11 +212,9 @@ module acu_regs #(
   end
 
   // READ DATA TO THE BUS
-  assign response_load = bridge_busy & access_done;
-
   acu_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (response_load),
+    .enable      (result_take),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
   );
@@ -233,48 +244,55 @@ module acu_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_state <= A_IDLE;
-      access_done <= 1'b0;
-      access_error <= 1'b0;
     end else begin
-      access_done <= 1'b0;
       case (access_state)
         A_IDLE: begin
-          if (access_go && refused) begin
-            access_done <= 1'b1;
-            access_error <= 1'b1;
-          end else if (access_go && is_ucode) begin
+          if (access_go && !refused && is_ucode) begin
             access_state <= A_UCODE;
-          end else if (access_go && is_record_read) begin
+          end else if (access_go && !refused && is_record_read) begin
             access_state <= A_RECORD;
-          end else if (access_go && is_history && !access_write) begin
+          end else if (access_go && !refused && is_history && !access_write) begin
             access_state <= A_HISTORY;
-          end else if (access_go) begin
-            access_done <= 1'b1;
-            access_error <= 1'b0;
           end
         end
         A_UCODE: begin
           if (ucode_done) begin
             access_state <= A_IDLE;
-            access_done <= 1'b1;
-            access_error <= 1'b0;
           end
         end
         A_RECORD: begin
           if (record_read_done) begin
             access_state <= A_IDLE;
-            access_done <= 1'b1;
-            access_error <= 1'b0;
           end
         end
         default: begin
           if (history_read_done) begin
             access_state <= A_IDLE;
-            access_done <= 1'b1;
-            access_error <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  always_comb begin
+    case (access_state)
+      A_UCODE: access_finish = ucode_done;
+      A_RECORD: access_finish = record_read_done;
+      A_HISTORY: access_finish = history_read_done;
+      default: access_finish = access_go & (refused | ~(is_ucode | is_record_read | (is_history & ~access_write)));
+    endcase
+  end
+
+  // RESULT TO THE BRIDGE
+  // These registers are cleared by the bridge reset and never by rst_n, so
+  // the bridge only sees them change on a clk edge.
+  always_ff @(posedge clk or negedge bridge_rst_n) begin
+    if (!bridge_rst_n) begin
+      access_done <= 1'b0;
+      access_error <= 1'b0;
+    end else begin
+      access_done <= access_finish;
+      access_error <= (access_state == A_IDLE) & refused;
     end
   end
 
@@ -299,8 +317,8 @@ module acu_regs #(
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge result_clk or negedge bridge_rst_n) begin
+    if (!bridge_rst_n) begin
       access_read_data <= '0;
     end else begin
       access_read_data <= result_next;
