@@ -301,6 +301,11 @@ write around a core reset should therefore read the word back, or write
 the microcode again, before it arms the block. Every other word keeps its
 value.
 
+A core reset alone never leaves the bus waiting. The slave answers every
+access that the bridge started: with OKAY and the right word when the
+bridge took the core's result before ``rst_n`` fell, and with ERROR
+otherwise (specification, Resets).
+
 An AHB reset alone leaves the core running, so a ``RECORD`` read that it
 cuts ends with ERROR while the core has still taken out the word that it
 read. That word is lost. When it was a time word that the bus reader made
@@ -308,6 +313,14 @@ for itself, the bus reader counts it as received, and the next records
 come without it. Software that sees ERROR on a ``RECORD`` read around an
 AHB reset should therefore take bits 31:25 of the following records'
 start times as unknown until the bus reader's next time word.
+
+A master may address the block in any cycle after ``hresetn`` rises.
+Counting hclk cycles from the rise (one later where the synchronizer
+takes the rise an edge late), a NONSEQ or SEQ whose address phase
+completes in cycles 1 to 4 gets a two-cycle ERROR and is not performed, and
+one in cycle 5 or later is performed. An IDLE or BUSY gets a zero-wait OKAY
+from cycle 3 on; in cycles 1 and 2 the slave is still in reset and answers
+it with the two-cycle ERROR (specification, Resets).
 
 Test
 ----

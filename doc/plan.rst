@@ -571,10 +571,11 @@ reset      minimum length           what it clears
 =========  =======================  =========================================
 rst_n      4 clk cycles (54 ns)     every core register: slots, spawn,
                                     counters, configuration, FIFO pointers,
-                                    history state, trace stream, the core's
-                                    half of the AHB bridge's data path
-hresetn    4 hclk cycles (80 ns)    the AHB slave, both bridge toggles and
-                                    the clk half of the bridge
+                                    history state, trace stream, the bus
+                                    access sequence
+hresetn    4 hclk cycles (80 ns)    the AHB slave, both bridge toggles, the
+                                    clk half of the bridge and its result
+                                    registers
 both       the longer of the two    all of the above
 =========  =======================  =========================================
 
@@ -586,7 +587,21 @@ bridge is not reset by ``rst_n``, so the request and acknowledge toggles stay
 in step. While the core is in reset, that half acknowledges every request
 with an error flag and performs nothing, and the slave answers with an ERROR
 response. The first bus access after the core reset ends is performed
-normally. Each reader's next pass or fail word is preceded by a time word.
+normally.
+
+No register of the bridge samples a register that ``rst_n`` clears, since
+the reset reaches those registers through its tree at slightly different
+times and an edge inside that spread would take some of them cleared and
+some not. The core hands each answer to the bridge in three result registers
+(done, error flag and read word) that only the bridge reset clears, so the
+bridge sees them change on ``clk`` edges alone. They can still take a mixed
+answer when ``rst_n`` falls just before the edge that loads them. The bridge
+therefore acknowledges a result two cycles after taking it, once the core
+reset, read through two flops (``core_active``), shows whether ``rst_n`` was
+still high at the edge on which the bridge took it, and sets the error flag
+if it was not. An access that ``rst_n`` overtakes ends with ERROR, one whose
+result the bridge took before ``rst_n`` fell ends with OKAY and its word, and
+the acknowledge toggles in every case. Each reader's next pass or fail word is preceded by a time word.
 
 AHB reset alone (``hresetn``). The slave returns to idle, and both toggles
 clear. The clk half of the bridge is reset by a copy of ``hresetn`` that is
@@ -598,7 +613,12 @@ access that was in progress, never corrupt a register that was not
 addressed. While the slave is in reset, and for the two cycles after it
 leaves reset, ``ahb_hreadyout`` is low; it then leaves reset through a
 two-cycle ERROR response, so that a transfer cut or missed by the reset
-ends with ERROR and never with OKAY.
+ends with ERROR and never with OKAY. In those two cycles ``ahb_hready``
+high means that the bus's ready comes from another slave and no data phase
+of this slave is open. A transfer addressed to the slave then opens its own
+data phase in the next cycle: a NONSEQ or SEQ gets both ERROR cycles and is
+not performed, and an IDLE or BUSY gets a zero-wait OKAY. From the second
+ERROR cycle on, transfers are accepted as usual.
 
 No port accepts a transfer while the logic behind it is in reset: the probe
 ignores frames during a core reset, the trace stream holds ``trace_valid``
@@ -648,7 +668,8 @@ ERROR.
      - the reset of the history read state
      - as above
    * - other register reads
-     - the reset of the result register
+     - nothing, since such a read changes no state; the bridge ends it
+       with ERROR (Core reset alone)
      - as above
 
 Every target but one is a register that ``rst_n`` clears, so a request
@@ -673,8 +694,8 @@ write whose cycle ends less than that after ``rst_n`` falls may leave the
 old word, the new word, or, where the gate's enable falls inside its setup
 window, a word in doubt, in the addressed entry of any copy. The transfer
 ends with ERROR in each case, as it does for a write that was performed
-but whose completion had not reached the bridge when ``rst_n`` fell, up
-to four cycles after the write's cycle. An ERROR around a core reset
+but whose result the bridge had not yet taken when ``rst_n`` fell, up to
+four cycles after the write's cycle. An ERROR around a core reset
 therefore does not say whether a microcode word was written, and software
 reads the word back or writes it again (integration notes). Of the
 ``ahb_reset`` run's points, those 40.20, 26.87, 13.53 and 12.83 ns ahead
