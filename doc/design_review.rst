@@ -632,9 +632,8 @@ work of writing them, found.
        ERROR. The specification says that a core in reset performs
        nothing and answers ERROR, and an ERROR response means that the
        access was not performed. The bridge reads ``rst_n`` through two
-       flops, so that none of its registers samples the reset as it falls,
-       and for those two cycles it still starts an access, which the
-       microcode request passes on.
+       flops, so for two cycles after the fall it still starts an access,
+       which the microcode request passes on.
      - medium
      - Fixed in release 1.7. The microcode request is also gated by
        ``core_running``, a register that ``rst_n`` clears at once and that
@@ -749,9 +748,9 @@ next testbench release.
      - medium
      - None needed beyond F1. Every other target (the configuration
        banks, ``CTRL``, ``UCODE_SELECT``, the probe's counters, the drop
-       counters, the history and FIFO state, the result register) is a
-       register that ``rst_n`` clears and holds while it is low, so the
-       request changes nothing. The specification's reset section lists
+       counters, the history and FIFO state) is a register that ``rst_n``
+       clears and holds while it is low, so the request changes nothing,
+       and a plain register read changes no state. The specification's reset section lists
        each request with what cuts it on ``rst_n`` and on ``hresetn``.
      - ``ahb_reset`` since release 1.9: each kind of request with
        ``rst_n`` falling in R-2, R-1, R+1 and R+2 of its cycle R, the
