@@ -253,12 +253,12 @@ Arming and microcode load
 
 Frames are accepted only while ``CTRL.ARM`` is 1. Writing ``ARM`` = 0
 disarms at once: every slot is cleared, the frame in progress is abandoned,
-records that a group offered but the FIFO has not taken are lost, and
-records already in the FIFO stay. A record is kept when its group hands
-it on before the first cycle in which the block is disarmed, and lost
-otherwise. Records and latency gives the cycle in which a group hands a
-record on. Writing ``ARM`` = 1 while disarmed
-starts with every slot free and the spawn rotation at 0.
+and records already in the FIFO stay. A record is kept when the report
+unit takes it no later than the first disarmed cycle. A record that is
+still in its slot or in its group's offer after that cycle is lost, since
+every group drops its offer at the end of it. Records and latency gives
+the cycles in which records are offered and taken. Writing ``ARM`` = 1
+while disarmed starts with every slot free and the spawn rotation at 0.
 
 The microcode is loaded while disarmed. A write goes to all six copies; a
 read returns the word of the copy selected by ``UCODE_SELECT``, so each copy
