@@ -274,7 +274,8 @@ Resets
 ``rst_n`` and ``hresetn`` are asynchronous, active low, and each has its own
 two-flop synchronizer inside. ``rst_n`` must be held low for at least 4 clk
 cycles (54 ns) and ``hresetn`` for 4 hclk cycles (80 ns). When both are
-asserted together, the longer of the two applies. The block bounds each
+asserted together, each is held for at least its own minimum length, and
+they may be released in either order. The block bounds each
 from its pin to its synchronizer at 13.333 ns and has no hold check on
 them, so the top needs no timing of its own for them beyond the minimum
 lengths.

@@ -101,6 +101,11 @@ An access ends with a two-cycle ERROR response (``ahb_hresp`` high with
   resets);
 * it was cut or missed by an AHB reset (see the specification, resets).
 
+The ERROR for ``ahb_hsize`` or alignment starts in the first cycle of the
+data phase. Every other response to an accepted address phase comes after
+the round trip to the core, except the ERROR that ends a transfer cut or
+missed by an AHB reset.
+
 Write data is taken from ``ahb_hwdata`` in the first cycle of the data
 phase. ``ahb_hrdata`` is 0 except in the last cycle of a read's data phase.
 
@@ -141,8 +146,9 @@ The type rc is read-only and cleared by any write. Counters saturate at
 the table.
 
 CTRL
-  ``ARM`` arms the block (see the specification, arming). ``TRACE_EN`` lets
-  the trace stream drain the FIFO. ``STATUS.ARMED`` follows ``ARM``.
+  ``ARM`` arms the block (see the specification, arming). Writing
+  ``ARM`` = 1 while armed changes nothing but ``TRACE_EN``. ``TRACE_EN``
+  lets the trace stream drain the FIFO. ``STATUS.ARMED`` follows ``ARM``.
 
 STATUS
   ``FIFO_LEVEL`` is the number of words in the FIFO SRAM. These are the pass
@@ -185,9 +191,11 @@ meeting                                  outcome
 =======================================  =====================================================
 bus microcode access against fetch       fetch only runs while armed; a bus access while
                                          armed gets ERROR, so they never meet
-bus RECORD read against the trace        each word goes to exactly one reader; when both want
-stream                                   a word in the same cycle the bus goes first; each
-                                         reader gets its own time words
+RECORD read against the trace stream     each word goes to exactly one reader; when both want
+                                         a word in the same cycle the bus goes first; while
+                                         the core performs a RECORD read (three cycles, one
+                                         on an empty FIFO) the stream takes no word out of
+                                         the FIFO; each reader gets its own time words
 history read against history write       reads are answered only while frozen or disarmed,
                                          when no write happens; otherwise 0
 records of twelve slots in one cycle     every record is delivered; failures are taken before
@@ -206,7 +214,9 @@ configuration write while armed          takes effect from a frame whose stage f
 microcode load while armed               ERROR; nothing changes
 frames closer than four cycles           the later frame is dropped and counted in OVERRUNS
 FIFO full                                records wait in their slots; new attempts that find
-                                         no free slot count as drops
+                                         no free slot count as drops; when a word taken out
+                                         of a full FIFO becomes room for a waiting record
+                                         is free
 trace_ready low                          the FIFO fills, then as FIFO full
 counter at 0xFFFF                        stays at 0xFFFF until cleared
 counter clear and increment together     the clear wins; the increment is lost

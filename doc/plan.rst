@@ -245,7 +245,9 @@ disarm write is abandoned and not written.
 A failure of frame *N* freezes
 the history: frame *N* is the newest entry, and no later frame is written.
 ``HIST_STATUS`` gives the frozen bit and the newest slot. Writing
-``HIST_RESTART`` clears the frozen bit and the count. The history can be read
+``HIST_RESTART`` clears the frozen bit and the count. A frame whose history
+write falls in the cycle in which the core performs the restart is not
+written. The history can be read
 only while it is frozen or the block is disarmed; otherwise a read returns 0.
 
 Arming and microcode load
@@ -257,7 +259,8 @@ and records already in the FIFO stay. A record is kept when the report
 unit takes it no later than the first disarmed cycle. A record that is
 still in its slot or in its group's offer after that cycle is lost, since
 every group drops its offer at the end of it. Records and latency gives
-the cycles in which records are offered and taken. Writing ``ARM`` = 1
+the cycles in which records are offered and taken. Whether the drops of
+a frame that a disarm abandons are counted is free. Writing ``ARM`` = 1
 while disarmed starts with every slot free and the spawn rotation at 0.
 
 The microcode is loaded while disarmed. A write goes to all six copies; a
@@ -342,13 +345,18 @@ Placement
 
 * Each group compares the four attempts of S(N) with its two slots of pair
   *k* in cycle E+3+\ *k*. A matched attempt is merged.
-* F3, the number of free slots of pair 3 at the end of E+3, at most four, is
-  a lower bound for E+7, because only placement fills a slot. When frames
-  come back to back, E+3 is also the previous frame's E+7, and F3 is
-  counted after that frame's placements in pair 3. Placement keeps that many
-  unmerged attempts back for pair 3 and places only the rest early, in pairs
-  0 to 2, in order of slot number: the first attempts in pick order go
-  early, and the last F3 wait for pair 3.
+* F3 is the number of pair 3 slots that are free in E+3, at most four. A
+  slot that a merge removes in E+3 counts, as it does for placement, but a
+  slot whose record its group hands on in E+3 frees only at the end of
+  that cycle and is not counted. F3 is a lower bound for E+7, because only
+  placement fills a slot. When frames come back to back, E+3 is also the
+  previous frame's E+7, and F3 is counted after that frame's placements in
+  pair 3.
+* Before each early placement, the last F3 of the attempts still unmerged
+  and unplaced, in pick order, wait for pair 3. The others go into the
+  free slots of the pair in order of slot number, the first in pick order
+  first. A merge found by a later pair therefore can move an attempt from
+  an early placement to pair 3.
 * A slot placed early is marked new until its first step, and unconfirmed
   until the end of E+7. An early placement whose attempt a later pair matches is
   cancelled at E+7: the slot is cleared, and the outcome of a first step
@@ -575,7 +583,11 @@ rst_n      4 clk cycles (54 ns)     every core register: slots, spawn,
                                     half of the AHB bridge's data path
 hresetn    4 hclk cycles (80 ns)    the AHB slave, both bridge toggles and
                                     the clk half of the bridge
-both       the longer of the two    all of the above
+both       each is held for at      all of the above
+           least its own minimum
+           length, and they may
+           be released in either
+           order
 =========  =======================  =========================================
 
 SRAM contents are not cleared by either reset.
