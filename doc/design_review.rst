@@ -954,9 +954,10 @@ from writing the new tests.
        had taken. The new rounds lose a pass whose group would hand it on
        in the first disarmed cycle or later.
      - low
-     - The specification (Arming) states that a record is kept when its
-       group hands it on before the first disarmed cycle, and Records and
-       latency gives that cycle.
+     - The specification (Arming) states that a record is kept when the
+       report unit takes it no later than the first disarmed cycle, and
+       Records and latency gives the cycles in which records are offered
+       and taken.
      - ``xtrig`` (arm and disarm rounds)
 
 Still not tested after this release, as the review and the new tests
