@@ -582,8 +582,8 @@ rst_n      4 clk cycles (54 ns)     every core register: slots, spawn,
                                     history state, trace stream, the bus
                                     access sequence
 hresetn    4 hclk cycles (80 ns)    the AHB slave, both bridge toggles, the
-                                    clk half of the bridge and its result
-                                    registers
+                                    clk half of the bridge and its done and
+                                    error flags
 both       each is held for at      all of the above
            least its own minimum
            length, and they may
@@ -605,8 +605,10 @@ No register of the bridge samples a register that ``rst_n`` clears, since
 the reset reaches those registers through its tree at slightly different
 times and an edge inside that spread would take some of them cleared and
 some not. The core hands each answer to the bridge in three result registers
-(done, error flag and read word) that only the bridge reset clears, so the
-bridge sees them change on ``clk`` edges alone. They can still take a mixed
+(done, error flag and read word) that ``rst_n`` does not reach: the bridge
+reset clears the two flags, and the word, taken only with the done flag,
+has no reset. The bridge therefore sees them change on ``clk`` edges
+alone. They can still take a mixed
 answer when ``rst_n`` falls just before the edge that loads them. The bridge
 therefore acknowledges a result two cycles after taking it, once the core
 reset, read through two flops (``core_active``), shows whether ``rst_n`` was

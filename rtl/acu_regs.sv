@@ -284,8 +284,9 @@ module acu_regs #(
   end
 
   // RESULT TO THE BRIDGE
-  // These registers are cleared by the bridge reset and never by rst_n, so
-  // the bridge only sees them change on a clk edge.
+  // rst_n reaches none of the result registers, so the bridge only sees
+  // them change on a clk edge. The word has no reset, since the bridge
+  // takes it only with access_done.
   always_ff @(posedge clk or negedge bridge_rst_n) begin
     if (!bridge_rst_n) begin
       access_done <= 1'b0;
@@ -317,12 +318,8 @@ module acu_regs #(
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge bridge_rst_n) begin
-    if (!bridge_rst_n) begin
-      access_read_data <= '0;
-    end else begin
-      access_read_data <= result_next;
-    end
+  always_ff @(posedge result_clk) begin
+    access_read_data <= result_next;
   end
 
   // CORE RUNNING
