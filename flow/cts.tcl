@@ -402,7 +402,10 @@ for {set round 1} {$round <= 6} {incr round} {
 # cell that drives registers alone, a leaf buffer or a clock gate without a
 # tree behind it, is timed at ss by its latest register. Where that comes
 # more than leaf_window before the block's latest register, the cell gets
-# a clkbuf_2 at its clock input, round by round.
+# a clkbuf_2 at its clock input, round by round. A cell that clocks an SRAM
+# port is left alone: the port's read data leaves after the falling edge
+# and has half a cycle to its registers, so a pad there costs that path's
+# setup directly, and make clock_report bounds the SRAM clock pins itself.
 proc leaf_drivers {net} {
     set drivers {}
     foreach iterm [$net getITerms] {
@@ -423,6 +426,19 @@ proc leaf_drivers {net} {
     return $drivers
 }
 
+proc clocks_macro {driver} {
+    set output [$driver findITerm X]
+    if {$output eq "NULL"} {
+        set output [$driver findITerm GCLK]
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc latest_register {driver} {
     set output [$driver findITerm X]
     if {$output eq "NULL"} {
@@ -441,9 +457,17 @@ proc latest_register {driver} {
 
 set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set drivers {}
+set macro_drivers 0
 foreach tap $tap_nets {
-    lappend drivers {*}[leaf_drivers [$block findNet $tap]]
+    foreach driver [leaf_drivers [$block findNet $tap]] {
+        if {[clocks_macro $driver]} {
+            incr macro_drivers
+            continue
+        }
+        lappend drivers $driver
+    }
 }
+puts "cts: $macro_drivers leaf drivers of SRAM ports left out of the padding"
 estimate_parasitics -placement
 set latest [dict create]
 foreach driver $drivers {
