@@ -315,6 +315,14 @@ come without it. Software that sees ERROR on a ``RECORD`` read around an
 AHB reset should therefore take bits 31:25 of the following records'
 start times as unknown until the bus reader's next time word.
 
+``hresetn`` should be asserted together with the reset of the AHB masters
+and the decoder, or else only while no master addresses the block, IDLE
+transfers included. During its reset the slave holds ``ahb_hreadyout``
+low, so a data phase addressed to it, even an IDLE, waits until the exit
+and then ends with ERROR. The reset also clears the slave's port registers
+as it falls, between hclk edges, so a reset in the middle of a data phase
+can change ``ahb_hreadyout`` and ``ahb_hresp`` outside an edge.
+
 A master may address the block in any cycle after ``hresetn`` rises.
 Counting hclk cycles from the rise (one later where the synchronizer
 takes the rise an edge late), a NONSEQ or SEQ whose address phase

@@ -96,9 +96,11 @@ An access ends with a two-cycle ERROR response (``ahb_hresp`` high with
 * the address is not in the register map;
 * it is a microcode access while the block is armed;
 * the core is in reset (the access is not performed);
-* a core reset began before the bridge took the core's result (up to four
-  cycles after the core performed the access), in which case it may have
-  been performed (see the specification, bus requests and the resets);
+* a core reset began before the bridge took the core's result, up to seven
+  cycles after the core took the request, in which case it may have been
+  performed (the specification, bus requests and the resets, gives the
+  cycle for each kind of access and the one cycle in which either outcome
+  can occur);
 * it was cut or missed by an AHB reset (see the specification, resets).
 
 The ERROR for ``ahb_hsize`` or alignment starts in the first cycle of the

@@ -594,28 +594,40 @@ both       each is held for at      all of the above
 SRAM contents are not cleared by either reset.
 
 Core reset alone (``rst_n``). The block disarms, ``trace_valid`` and
-``xtrig_out`` are held low, and the probe is ignored. The clk half of the
-bridge is not reset by ``rst_n``, so the request and acknowledge toggles stay
-in step. While the core is in reset, that half acknowledges every request
-with an error flag and performs nothing, and the slave answers with an ERROR
+``xtrig_out`` are held low, and the probe is ignored. Each reader's next
+pass or fail word is preceded by a time word. The clk half of the bridge is
+not reset by ``rst_n``, so the request and acknowledge toggles stay in step.
+While the core is in reset, that half acknowledges every request with an
+error flag and performs nothing, and the slave answers with an ERROR
 response. The first bus access after the core reset ends is performed
 normally.
 
 No register of the bridge samples a register that ``rst_n`` clears, since
 the reset reaches those registers through its tree at slightly different
 times and an edge inside that spread would take some of them cleared and
-some not. The core hands each answer to the bridge in three result registers
-(done, error flag and read word) that ``rst_n`` does not reach: the bridge
-reset clears the two flags, and the word, taken only with the done flag,
-has no reset. The bridge therefore sees them change on ``clk`` edges
-alone. They can still take a mixed
-answer when ``rst_n`` falls just before the edge that loads them. The bridge
-therefore acknowledges a result two cycles after taking it, once the core
-reset, read through two flops (``core_active``), shows whether ``rst_n`` was
-still high at the edge on which the bridge took it, and sets the error flag
-if it was not. An access that ``rst_n`` overtakes ends with ERROR, one whose
-result the bridge took before ``rst_n`` fell ends with OKAY and its word, and
-the acknowledge toggles in every case. Each reader's next pass or fail word is preceded by a time word.
+some not. The core hands each answer to the bridge in three result
+registers (done, error flag and read word) that ``rst_n`` does not reach:
+the bridge reset clears the two flags, and the word, taken only with the
+done flag, has no reset. The bridge therefore sees them change on ``clk``
+edges alone. They can still take a mixed answer when ``rst_n`` falls just
+before the edge that loads them, so the bridge checks the core reset before
+it answers. The bridge reads ``rst_n`` through two flops (``core_active``),
+whose first flop takes it from the reset tree. An access that the bridge
+has started ends in one of two ways:
+
+* The done flag arrives. The done flag is high for one cycle, and the
+  bridge takes it only while it waits for one. On that edge (T) the bridge
+  keeps the error flag and the word, and two cycles later it toggles the
+  acknowledge, with the error flag also set when ``core_active`` shows
+  that ``rst_n`` was low at T.
+* ``core_active`` falls while the bridge still waits for the done flag,
+  because the reset cleared the access in the core. The bridge toggles the
+  acknowledge with the error flag at once.
+
+An access that ``rst_n`` overtakes therefore ends with ERROR, one whose
+result the bridge took before ``rst_n`` fell ends with OKAY and its word,
+and the acknowledge toggles in every case. Bus requests and the resets
+gives the cycles for each kind of access.
 
 AHB reset alone (``hresetn``). The slave returns to idle, and both toggles
 clear. The clk half of the bridge is reset by a copy of ``hresetn`` that is
@@ -624,15 +636,32 @@ request toggle reaches the clk half through four flops, so the reset always
 arrives before the cleared toggle and no access is repeated. The held
 address and write data have no reset, so an AHB reset can only drop the one
 access that was in progress, never corrupt a register that was not
-addressed. While the slave is in reset, and for the two cycles after it
-leaves reset, ``ahb_hreadyout`` is low; it then leaves reset through a
-two-cycle ERROR response, so that a transfer cut or missed by the reset
-ends with ERROR and never with OKAY. In those two cycles ``ahb_hready``
-high means that the bus's ready comes from another slave and no data phase
-of this slave is open. A transfer addressed to the slave then opens its own
-data phase in the next cycle: a NONSEQ or SEQ gets both ERROR cycles and is
-not performed, and an IDLE or BUSY gets a zero-wait OKAY. From the second
-ERROR cycle on, transfers are accepted as usual.
+addressed.
+
+The slave leaves reset through the cycles in the table, counted in hclk
+from the edge at which its synchronizer releases it (two or three edges
+after ``hresetn`` rises). Its exit ends with a two-cycle ERROR response, so
+that a transfer whose data phase was open through the reset, cut or
+missed by it, ends with ERROR and never with OKAY. With ``ahb_hready``
+high in the release cycle or in the first ERROR cycle, the bus's ready
+comes from another slave and no data phase of this slave is open, so a
+transfer addressed to the slave then opens a data phase of its own in the
+next cycle.
+
+================  ===============  ==========  ==========================================
+cycle             ahb_hreadyout    ahb_hresp   a transfer whose address phase completes
+                                               in this cycle
+================  ===============  ==========  ==========================================
+in reset          low              low         ends with ERROR after the exit, IDLE and
+                                               BUSY too
+release           low              low         NONSEQ or SEQ: both ERROR cycles of its
+                                               own, not performed; IDLE or BUSY: a
+                                               zero-wait OKAY, and the slave is idle
+first ERROR       low              high        as in the release cycle, the slave's own
+                                               ERROR cycles starting again for a NONSEQ
+                                               or SEQ
+second ERROR      high             high        accepted as usual
+================  ===============  ==========  ==========================================
 
 No port accepts a transfer while the logic behind it is in reset: the probe
 ignores frames during a core reset, the trace stream holds ``trace_valid``
@@ -650,6 +679,24 @@ cuts each request. Under ``hresetn`` alone the core keeps running, so an
 access that the clk half has started is performed, and one that it has
 not yet seen is dropped. Either way the slave ends the transfer with
 ERROR.
+
+Counting from the cycle R in which the core takes the request, the bridge
+takes the result at the end of cycle R+\ *k*, with *k* as below. A
+transfer ends with ERROR when ``rst_n`` falls in cycle R+\ *k*-1 or
+earlier, and with OKAY when it falls after the end of R+\ *k*. When it
+falls in R+\ *k* itself, either can happen, because the bridge's
+synchronizer sees the fall through the reset tree. The core performs a
+register access in R, and a microcode, ``RECORD`` or ``HIST`` access
+later, before the result is loaded at the end of R+\ *k*-1.
+
+==============================  ===
+access                          *k*
+==============================  ===
+register write or read          1
+microcode write or read         4
+``RECORD`` read                 5
+``HIST`` read                   7
+==============================  ===
 
 .. list-table::
    :header-rows: 1
@@ -708,8 +755,8 @@ write whose cycle ends less than that after ``rst_n`` falls may leave the
 old word, the new word, or, where the gate's enable falls inside its setup
 window, a word in doubt, in the addressed entry of any copy. The transfer
 ends with ERROR in each case, as it does for a write that was performed
-but whose result the bridge had not yet taken when ``rst_n`` fell, up to
-four cycles after the write's cycle. An ERROR around a core reset
+but whose result the bridge had not yet taken when ``rst_n`` fell
+(cycle R+4). An ERROR around a core reset
 therefore does not say whether a microcode word was written, and software
 reads the word back or writes it again (integration notes). Of the
 ``ahb_reset`` run's points, those 40.20, 26.87, 13.53 and 12.83 ns ahead
