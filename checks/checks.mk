@@ -191,6 +191,32 @@ exceptions:
 	done; \
 	exit $$status
 
+# RESET CROSSINGS INTO THE BRIDGE
+# Every register of the bridge and bus halves, and the enable of any clock
+# gate that clocks one, is traced back through logic to the registers and
+# ports that start its paths. A start that the core reset clears fails the
+# check, except into the result registers and the first flop of the
+# bridge's copy of the core reset, which sample the core by design. The
+# functional case analysis removes the scan paths and the reset bypass.
+# RESET_CROSSING_NETLIST names another netlist than the synthesized one,
+# which is then no prerequisite. A missing netlist fails the check.
+RESET_CROSSING_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/acu.v)
+RESET_CROSSING_DIR      = $(CHECKS_DIR)/reset_crossing_$(basename $(notdir $(RESET_CROSSING_NETLIST)))
+RESET_CROSSING_LOG      = $(RESET_CROSSING_DIR)/reset_crossing.log
+RESET_CROSSING_ENV      = RESET_CROSSING_NETLIST=$(RESET_CROSSING_NETLIST) RESET_CROSSING_SDC=$(FUNC_SDC) \
+	RESET_CROSSING_PATHS=$(RESET_CROSSING_DIR)/paths.txt SRAM_LIB_DIR=$(SRAM_LIB_DIR)
+
+.PHONY: reset_crossing
+reset_crossing: checks/reset_crossing.tcl $(FUNC_SDC) $(filter $(SYNTH_NETLIST),$(RESET_CROSSING_NETLIST))
+	mkdir -p $(RESET_CROSSING_DIR)
+	$(RESET_CROSSING_ENV) $(STA) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit checks/reset_crossing.tcl \
+	    > $(RESET_CROSSING_LOG) 2>&1 \
+	    || { cat $(RESET_CROSSING_LOG); tail -n 1 $(RESET_CROSSING_LOG) | grep -q '^reset_crossing: FAIL' \
+	         || echo "reset_crossing: FAIL, see $(RESET_CROSSING_LOG)"; exit 1; }
+	cat $(RESET_CROSSING_LOG)
+	tail -n 1 $(RESET_CROSSING_LOG) | grep -q '^reset_crossing: PASS, ' \
+	    || { echo "reset_crossing: FAIL, no PASS line in $(RESET_CROSSING_LOG)"; exit 1; }
+
 # HOLD BUFFERS
 # Counts the buffers of hold repair on the final database, or on HOLD_DB,
 # by what they pad: probe_data inputs, other inputs, or paths between
