@@ -55,14 +55,15 @@ equiv: equiv-synth $(if $(PLACED_NETLIST),equiv-placed)
 
 # LANDING CHECKS
 # The function checks, the bench at 36, 42 and 48 slots in the compiled
-# mode with its 36-slot runs held to the sign-off bench's, then the flow
+# mode with its 36-slot runs held to the sign-off bench's, the reset-domain
+# crossings into the bus bridge on the synthesized netlist, then the flow
 # through detailed placement with its equivalence proof, the early
 # constraint run on the placed DEF and the floorplan check.
 SIGNOFF_CONFIG := signoff/acu.toml
 
 .PHONY: ci ci-function ci-layout early
 
-ci: ci-function bench_slots bench_compare ci-layout
+ci: ci-function bench_slots bench_compare reset_crossing ci-layout
 ci: BENCH_COMPARE_LOGS = build/signoff/function/bench
 
 ci-function:
@@ -82,9 +83,10 @@ early: $(LAYOUT_DIR)/6_detail_place.def
 # six-slot runs against the sign-off bench's, clock skew,
 # insertion delay and clock-pin slew, global-route overflow, the floorplan
 # and scan targets, the slew at the SRAM inputs, the timing exceptions'
-# counts, and the views against sign-off. Every run and check goes ahead,
-# and the target fails if any failed.
-OWN_CHECKS := scan_shift xprop bench_netlist bench_slots bench_compare clock_report sram_pin_slew route_overflow floorplan_check exceptions views_check
+# counts, the reset-domain crossings into the bus bridge, and the views
+# against sign-off. Every run and check goes ahead, and the target fails if
+# any failed.
+OWN_CHECKS := scan_shift xprop bench_netlist bench_slots bench_compare clock_report sram_pin_slew route_overflow floorplan_check exceptions reset_crossing views_check
 
 # The layout repeats exactly only at a fixed thread count, so the sign-off
 # command's own jobs are set apart from THREADS.
@@ -97,7 +99,8 @@ own_checks:
 	failed=""; open=""; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL_NETLIST) XPROP_NETLIST=$(FINAL_NETLIST) \
-	        BENCH_NETLIST=$(FINAL_NETLIST) BENCH_TESTS="bus latency xtrig" > $(CHECKS_DIR)/$$check.out 2>&1 \
+	        BENCH_NETLIST=$(FINAL_NETLIST) RESET_CROSSING_NETLIST=$(FINAL_NETLIST) \
+	        BENCH_TESTS="bus latency xtrig" > $(CHECKS_DIR)/$$check.out 2>&1 \
 	        || failed="$$failed $$check"; \
 	    cat $(CHECKS_DIR)/$$check.out; \
 	    grep -q -E "^$$check: OPEN" $(CHECKS_DIR)/$$check.out && open="$$open $$check"; \
