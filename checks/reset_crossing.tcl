@@ -136,8 +136,8 @@ foreach {synchronizer reset} {u_bridge_reset_sync bridge u_bus_reset_sync bus} {
     }
 }
 
-set unreset {u_regs.access_address u_regs.access_write u_regs.access_data u_regs.response_data
-    u_ahb.held_address u_ahb.held_write u_ahb.held_write_data}
+set unreset {u_regs.access_address u_regs.access_write u_regs.access_data u_regs.access_read_data
+    u_regs.response_data u_ahb.held_address u_ahb.held_write u_ahb.held_write_data}
 set counts {}
 foreach name [dict keys $register] {
     set base [base_name $name]
