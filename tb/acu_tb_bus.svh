@@ -191,16 +191,82 @@
   // ahb_hready is this slave's ready unless another slave's data phase holds the bus. It
   // follows both as they change, as the bus multiplexer does. A process that woke on every
   // hclk edge added a time step to every cycle, and each time step evaluates the whole block.
+  // With ready_by_owner set, the ready comes only from the slave that owns the data phase,
+  // so another slave can complete an address phase to this one while its ahb_hreadyout is
+  // low in the AHB reset exit.
+  bit ready_by_owner = 0;
+  bit slave_owns_data = 0;   // this slave owns the data phase, with ready_by_owner
+
+  function void update_ready();
+    if (ready_by_owner) pins.ahb_hready = slave_owns_data ? pins.ahb_hreadyout : pins.other_ready;
+    else pins.ahb_hready = pins.ahb_hreadyout & pins.other_ready;
+  endfunction
+
   function void set_other_ready(bit ready);
     pins.other_ready = ready;
-    pins.ahb_hready  = pins.ahb_hreadyout & ready;
+    update_ready();
   endfunction
 
   task drive_ready();
     forever begin
       @(pins.ahb_hreadyout or pins.other_ready);
-      pins.ahb_hready = pins.ahb_hreadyout & pins.other_ready;
+      update_ready();
     end
+  endtask
+
+  // DIRECT TRANSFER
+  // Puts one address phase on the bus in the current hclk cycle, called at a falling edge, and
+  // follows its data phase to the last cycle or to limit cycles. The shape has one letter for
+  // each data cycle: '-' a wait, 'e' the first ERROR cycle, 'E' the last cycle of an ERROR,
+  // 'O' the last cycle of an OKAY, 'x' anything else. The ready comes from another slave up
+  // to the address phase and from this slave in its data phase.
+  task direct_transfer(input logic [1:0] kind, input bit write, input logic [15:0] address,
+                       input logic [31:0] data, input int limit, output string shape,
+                       output logic [31:0] read_data, output bit stray_data);
+    bit ended;
+    shape      = "";
+    read_data  = '0;
+    stray_data = 0;
+    ended      = 0;
+    pins.ahb_hsel   = 1'b1;
+    pins.ahb_haddr  = address;
+    pins.ahb_htrans = kind;
+    pins.ahb_hwrite = write;
+    pins.ahb_hsize  = 3'd2;
+    if (pins.ahb_hready !== 1'b1) fail($sformatf("bench: ahb_hready low at a direct transfer to 0x%04h", address));
+    @(negedge pins.hclk);
+    if (kind[1]) bus_transfers++;
+    pins.ahb_hsel   = 1'b0;
+    pins.ahb_htrans = 2'b00;
+    pins.ahb_haddr  = 16'(scramble());
+    pins.ahb_hwrite = 1'(scramble());
+    pins.ahb_hsize  = 3'(scramble());
+    pins.ahb_hwdata = data;
+    slave_owns_data = 1;
+    update_ready();
+    while (!ended && shape.len() < limit) begin
+      if (shape.len() > 0) pins.ahb_hwdata = scramble();
+      if (pins.ahb_hreadyout === 1'b0 && pins.ahb_hresp === 1'b0) begin
+        shape = {shape, "-"};
+      end else if (pins.ahb_hreadyout === 1'b0 && pins.ahb_hresp === 1'b1) begin
+        shape = {shape, "e"};
+      end else if (pins.ahb_hreadyout === 1'b1 && pins.ahb_hresp === 1'b1) begin
+        shape = {shape, "E"};
+        ended = 1;
+      end else if (pins.ahb_hreadyout === 1'b1 && pins.ahb_hresp === 1'b0) begin
+        shape = {shape, "O"};
+        ended = 1;
+      end else begin
+        shape = {shape, "x"};
+      end
+      if (ended) read_data = pins.ahb_hrdata;
+      else if (pins.ahb_hrdata !== '0) stray_data = 1;
+      if (!ended) @(negedge pins.hclk);
+    end
+    slave_owns_data = 0;
+    update_ready();
+    @(negedge pins.hclk);
+    pins.ahb_hwdata = '0;
   endtask
 
 
@@ -295,19 +361,59 @@
   // Outside a data phase it shows ready and OKAY, and ahb_hrdata is 0 except in the last
   // cycle of a read.
   longint hresetn_rise_cycle = 0;  // hclk edges before the last release of hresetn
-  int monitor_leave_state = 0;   // 0 normal, 1 in reset, 2 low after reset, 3 first ERROR cycle
-  int monitor_leave_count = 0;
+  bit monitor_leaving     = 0;   // in reset or in the exit from it
+  int monitor_exit_kind   = 0;   // addressed in cycle 3 or 4: 0 nothing, 1 IDLE or BUSY, 2 NONSEQ or SEQ
+  int monitor_exit_from   = 0;   // the cycle of that address phase
   bit monitor_data_phase  = 0;
   bit monitor_read        = 0;
 
-  // The slave leaves reset after the two synchronizer edges, and its reset state takes a
-  // third, so the first ERROR cycle starts on the third hclk edge after hresetn rises.
   task watch_bus_reset();
     forever begin
       @(posedge pins.hresetn);
       hresetn_rise_cycle = pins.hclk_cycle;
     end
   endtask
+
+  function bit expect_exit(int cycle, logic ready, logic response, string what);
+    if (pins.ahb_hreadyout !== ready || pins.ahb_hresp !== response) begin
+      fail($sformatf("bus: cycle %0d after hresetn rose has ahb_hreadyout %b and ahb_hresp %b, expected %s",
+                     cycle, pins.ahb_hreadyout, pins.ahb_hresp, what));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // EXIT FROM RESET
+  // Cycle 1 is the hclk cycle in which hresetn rises. The slave leaves reset after the two
+  // synchronizer edges, holds ahb_hreadyout low in cycles 1 to 3, and its first ERROR cycle
+  // is cycle 4. In cycles 3 and 4 ahb_hready can only come from another slave, and a transfer
+  // addressed to this one then opens its own data phase in the next cycle.
+  function void monitor_exit();
+    int cycle;
+    int kind;
+    cycle = int'(pins.hclk_cycle - hresetn_rise_cycle);
+    kind  = 0;
+    if (pins.ahb_hsel === 1'b1 && pins.ahb_hready === 1'b1) kind = pins.ahb_htrans[1] ? 2 : 1;
+    if (cycle <= 3) begin
+      void'(expect_exit(cycle, 1'b0, 1'b0, "a wait"));
+    end else if (monitor_exit_kind == 1) begin
+      void'(expect_exit(cycle, 1'b1, 1'b0, $sformatf("a zero-wait OKAY for the IDLE of cycle %0d", monitor_exit_from)));
+      monitor_leaving = 0;
+    end else if (cycle == 4) begin
+      void'(expect_exit(cycle, 1'b0, 1'b1, "the first ERROR cycle"));
+    end else if (monitor_exit_kind == 2) begin
+      monitor_leaving = expect_exit(cycle, 1'b0, 1'b1, "the first ERROR cycle of the NONSEQ of cycle 4");
+    end else begin
+      void'(expect_exit(cycle, 1'b1, 1'b1, "the second ERROR cycle"));
+      monitor_leaving = 0;
+    end
+    monitor_exit_kind = 0;
+    if ((cycle == 3 || cycle == 4) && kind != 0) begin
+      monitor_exit_kind = kind;
+      monitor_exit_from = cycle;
+    end
+    if (!monitor_leaving) monitor_data_phase = 0;
+  endfunction
 
   task monitor_bus();
     forever begin
@@ -316,43 +422,25 @@
       last_read_cycle = 0;
       if (pins.hresetn !== 1'b1) begin
         if (pins.ahb_hreadyout !== 1'b0) fail("bus: ahb_hreadyout high during hresetn");
-        monitor_leave_state = 1;
-        monitor_leave_count = 0;
+        monitor_leaving   = 1;
+        monitor_exit_kind = 0;
         continue;
       end
-      case (monitor_leave_state)
-        1, 2: begin
-          monitor_leave_count++;
-          if (pins.ahb_hreadyout === 1'b1) fail("bus: ready after hresetn without an ERROR response");
-          if (pins.ahb_hresp === 1'b1 && pins.hclk_cycle - 1 - hresetn_rise_cycle != 3) begin
-            fail($sformatf("bus: ERROR after hresetn began %0d hclk edges after the release, expected 3",
-                           pins.hclk_cycle - 1 - hresetn_rise_cycle));
+      if (monitor_leaving) begin
+        monitor_exit();
+      end else begin
+        if (monitor_data_phase) begin
+          if (pins.ahb_hreadyout === 1'b1) begin
+            last_read_cycle    = monitor_read;
+            monitor_data_phase = 0;
           end
-          monitor_leave_state = (pins.ahb_hresp === 1'b1) ? 3 : 2;
-          if (monitor_leave_count > 8) begin
-            fail("bus: no ERROR response within 8 cycles of hresetn rising");
-            monitor_leave_state = 0;
-          end
+        end else if (pins.ahb_hreadyout !== 1'b1 || pins.ahb_hresp !== 1'b0) begin
+          fail("bus: not ready and OKAY outside a transfer");
         end
-        3: begin
-          if (pins.ahb_hreadyout !== 1'b1 || pins.ahb_hresp !== 1'b1) fail("bus: ERROR after hresetn not two cycles long");
-          monitor_leave_state = 0;
-          monitor_data_phase  = 0;
+        if (pins.ahb_hrdata !== '0 && !last_read_cycle) begin
+          fail($sformatf("bus: ahb_hrdata 0x%08h outside the last cycle of a read", pins.ahb_hrdata));
         end
-        default: begin
-          if (monitor_data_phase) begin
-            if (pins.ahb_hreadyout === 1'b1) begin
-              last_read_cycle    = monitor_read;
-              monitor_data_phase = 0;
-            end
-          end else if (pins.ahb_hreadyout !== 1'b1 || pins.ahb_hresp !== 1'b0) begin
-            fail("bus: not ready and OKAY outside a transfer");
-          end
-          if (pins.ahb_hrdata !== '0 && !last_read_cycle) begin
-            fail($sformatf("bus: ahb_hrdata 0x%08h outside the last cycle of a read", pins.ahb_hrdata));
-          end
-        end
-      endcase
+      end
       if (pins.ahb_hsel === 1'b1 && pins.ahb_htrans[1] === 1'b1 && pins.ahb_hready === 1'b1) begin
         monitor_data_phase = 1;
         monitor_read       = !pins.ahb_hwrite;

@@ -1908,6 +1908,151 @@
              time_not_repeated, stored_time_cuts);
   endtask
 
+  // TRANSFERS IN THE AHB RESET EXIT
+  // hresetn falls 3 ns after an hclk edge and stays low for the minimum of 4 hclk cycles, with
+  // no data phase of this slave open. Cycle 1 is the hclk cycle in which hresetn rises. Each
+  // round addresses one transfer to the slave in one cycle, and another slave's ready
+  // completes its address phase.
+  localparam int          EXIT_FIRST_CYCLE = -2;
+  localparam int          EXIT_LAST_CYCLE  = 7;
+  localparam int          EXIT_ERROR_CYCLE = 4;                 // the exit's first ERROR cycle
+  localparam int          EXIT_LIMIT       = 40;                // data cycles that a round waits
+  localparam logic [15:0] EXIT_READ_TARGET  = ADDR_PRED + 16'(8 * 9 + 4);
+  localparam logic [15:0] EXIT_WRITE_TARGET = ADDR_PRED + 16'(8 * 10 + 4);
+
+  // A data phase that opens in reset waits and ends with the exit's ERROR in cycles 4 and 5.
+  // A transfer addressed in cycle 3 or 4 gets its own response in the next cycle, both ERROR
+  // cycles for a NONSEQ, so a NONSEQ of cycle 3 looks like the exit's ERROR. An empty result
+  // stands for a normal access.
+  function string exit_shape(bit nonseq, int cycle);
+    string shape;
+    shape = "";
+    if (cycle < EXIT_ERROR_CYCLE - 1) begin
+      for (int later = cycle + 1; later < EXIT_ERROR_CYCLE; later++) shape = {shape, "-"};
+      return {shape, "eE"};
+    end
+    if (!nonseq) return "O";
+    if (cycle <= EXIT_ERROR_CYCLE) return "eE";
+    return "";
+  endfunction
+
+  function bit normal_shape(string shape);
+    if (shape.len() < 2 || shape[shape.len() - 1] != "O") return 0;
+    for (int i = 0; i < shape.len() - 1; i++) begin
+      if (shape[i] != "-") return 0;
+    end
+    return 1;
+  endfunction
+
+  // kind 0 is a NONSEQ read, 1 a NONSEQ write and 2 an IDLE.
+  task exit_round(int kind, int cycle, output string shape);
+    string       names[3];
+    string       expected;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    longint      rise_edge;
+    bit          stray;
+    bit          okay;
+
+    names   = '{"read", "write", "IDLE"};
+    address = (kind == 0) ? EXIT_READ_TARGET : (kind == 1) ? EXIT_WRITE_TARGET : ADDR_CTRL;
+    data    = (kind == 1) ? random_word() : '0;
+    while (bus_done != bus_posted) @(negedge pins.hclk);
+    bus_direct     = 1;
+    ready_by_owner = 1;
+    update_ready();
+
+    @(posedge pins.hclk);
+    #3.0;
+    pins.hresetn = 1'b0;
+    rise_edge    = pins.hclk_cycle + 4;
+    fork
+      begin
+        #(4 * hclk_period);
+        pins.hresetn  = 1'b1;
+        bus_transfers = 0;
+      end
+      begin
+        do @(negedge pins.hclk); while (pins.hclk_cycle < rise_edge + cycle - 1);
+        direct_transfer((kind == 2) ? 2'b00 : 2'b10, kind != 0, address, data, EXIT_LIMIT, shape,
+                        read_data, stray);
+      end
+    join
+    bus_direct     = 0;
+    ready_by_owner = 0;
+    update_ready();
+
+    // RESPONSE
+    expected = exit_shape(kind != 2, cycle);
+    if (expected == "" ? !normal_shape(shape) : shape != expected) begin
+      fail($sformatf("bus: %s in cycle %0d of the AHB reset exit has the data phase %s, expected %s",
+                     names[kind], cycle, shape, (expected == "") ? "waits, then OKAY" : expected));
+    end
+    if (stray) fail($sformatf("bus: %s in cycle %0d of the AHB reset exit drove ahb_hrdata before its last cycle",
+                              names[kind], cycle));
+    okay = shape.len() > 0 && shape[shape.len() - 1] == "O";
+    if (kind == 0 && okay && read_data !== model.read(address)) begin
+      fail($sformatf("bus: read in cycle %0d of the AHB reset exit gave 0x%08h, expected 0x%08h",
+                     cycle, read_data, model.read(address)));
+    end
+    if (kind == 1 && okay) model.write(address, data);
+
+    // NEXT ACCESS
+    // An ERROR must leave the target as it was.
+    bus_check(address);
+  endtask
+
+  // A register read from its address phase to its last data cycle, at both phases of hclk
+  // against clk.
+  task measure_read_length();
+    string       shape;
+    logic [31:0] read_data;
+    bit          stray;
+    int          shortest;
+    int          longest;
+    shortest = EXIT_LIMIT + 1;
+    longest  = 0;
+    while (bus_done != bus_posted) @(negedge pins.hclk);
+    bus_direct     = 1;
+    ready_by_owner = 1;
+    update_ready();
+    for (int gap = 1; gap <= 8; gap++) begin
+      repeat (gap) @(negedge pins.hclk);
+      direct_transfer(2'b10, 0, EXIT_READ_TARGET, '0, EXIT_LIMIT, shape, read_data, stray);
+      if (!normal_shape(shape) || stray || read_data !== model.read(EXIT_READ_TARGET)) begin
+        fail($sformatf("bus: read of 0x%04h has the data phase %s and gave 0x%08h, expected 0x%08h",
+                       EXIT_READ_TARGET, shape, read_data, model.read(EXIT_READ_TARGET)));
+      end
+      if (shape.len() + 1 < shortest) shortest = shape.len() + 1;
+      if (shape.len() + 1 > longest) longest = shape.len() + 1;
+    end
+    bus_direct     = 0;
+    ready_by_owner = 0;
+    update_ready();
+    $display("ahb_reset: a register read takes %0d to %0d hclk cycles from its address phase to its last data cycle, both counted",
+             shortest, longest);
+  endtask
+
+  task transfers_in_bus_reset_exit();
+    string text[3];
+    string shape;
+    bus_write(EXIT_READ_TARGET, 32'hA5C3_5A3C);
+    bus_check(EXIT_READ_TARGET);
+    measure_read_length();
+    for (int kind = 0; kind < 3; kind++) begin
+      text[kind] = "";
+      for (int cycle = EXIT_FIRST_CYCLE; cycle <= EXIT_LAST_CYCLE; cycle++) begin
+        exit_round(kind, cycle, shape);
+        text[kind] = {text[kind], $sformatf(" %0d:%s", cycle, shape)};
+      end
+    end
+    $display("ahb_reset: data phases of transfers addressed in each cycle of the AHB reset exit, hresetn rising in cycle 1");
+    $display("ahb_reset: read%s", text[0]);
+    $display("ahb_reset: write%s", text[1]);
+    $display("ahb_reset: IDLE%s", text[2]);
+  endtask
+
   task test_ahb_reset();
     logic [31:0] value;
     logic [31:0] old_value;
@@ -2076,6 +2221,9 @@
 
     // RECORD READS CUT BY HRESETN IN EACH CYCLE
     reads_cut_by_bus_reset();
+
+    // TRANSFERS IN THE AHB RESET EXIT
+    transfers_in_bus_reset_exit();
   endtask
 
   // BUS
