@@ -54,15 +54,16 @@ check-cells-synth: $(SYNTH_NETLIST) $(APPROVED_CELLS)
 equiv: equiv-synth $(if $(PLACED_NETLIST),equiv-placed)
 
 # LANDING CHECKS
-# The function checks, the bench at 36, 42 and 48 slots in the compiled
-# mode with its 36-slot runs held to the sign-off bench's, then the flow
-# through detailed placement with its equivalence proof, the early
-# constraint run on the placed DEF and the floorplan check.
+# The function checks, the core reset against the bridge's result
+# registers, the bench at 36, 42 and 48 slots in the compiled mode with its
+# 36-slot runs held to the sign-off bench's, then the flow through detailed
+# placement with its equivalence proof, the early constraint run on the
+# placed DEF and the floorplan check.
 SIGNOFF_CONFIG := signoff/acu.toml
 
 .PHONY: ci ci-function ci-layout early
 
-ci: ci-function bench_slots bench_compare ci-layout
+ci: ci-function reset_skew bench_slots bench_compare ci-layout
 ci: BENCH_COMPARE_LOGS = build/signoff/function/bench
 
 ci-function:
@@ -76,7 +77,8 @@ early: $(LAYOUT_DIR)/6_detail_place.def
 # SIGN-OFF
 # Rebuilds the layout to GDS with its hand-off views, runs the sign-off
 # command, then the project's own checks on the final layout: the scan
-# shift through every chain, the four-state reset run, the testbench's bus,
+# shift through every chain, the four-state reset run, the core reset
+# against the bridge's result registers on the RTL, the testbench's bus,
 # latency and cross-trigger runs on the routed netlist, every testbench run
 # with six, seven and eight slots a group in the compiled mode and the
 # six-slot runs against the sign-off bench's, clock skew,
@@ -84,7 +86,7 @@ early: $(LAYOUT_DIR)/6_detail_place.def
 # and scan targets, the slew at the SRAM inputs, the timing exceptions'
 # counts, and the views against sign-off. Every run and check goes ahead,
 # and the target fails if any failed.
-OWN_CHECKS := scan_shift xprop bench_netlist bench_slots bench_compare clock_report sram_pin_slew route_overflow floorplan_check exceptions views_check
+OWN_CHECKS := scan_shift xprop reset_skew bench_netlist bench_slots bench_compare clock_report sram_pin_slew route_overflow floorplan_check exceptions views_check
 
 # The layout repeats exactly only at a fixed thread count, so the sign-off
 # command's own jobs are set apart from THREADS.

@@ -54,6 +54,28 @@ xprop_netlist:
 	tclsh checks/xprop.tcl $(XPROP_NETLIST_DIR) $(XPROP_NETLIST)
 	$(call xprop_run,$(XPROP_NETLIST_DIR),sim_gate)
 
+# CORE RESET AGAINST THE BRIDGE'S RESULT
+# rst_n falls around the edge at which the bridge takes a result, while the
+# three result registers are each cleared at once or held past the edge, as
+# the reset tree's spread can leave them. The testbench forces registers by
+# their RTL names, so it runs on the RTL only.
+RESET_SKEW_DIR = $(CHECKS_DIR)/reset_skew
+RESET_SKEW_LOG = $(RESET_SKEW_DIR)/reset_skew.log
+
+.PHONY: reset_skew
+reset_skew:
+	mkdir -p $(RESET_SKEW_DIR)
+	{ for macro in $(MACROS); do echo $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$$macro.v; done; \
+	  echo tb/kit_cells.sv; \
+	  for file in $(RTL_FILES); do echo $$file; done; \
+	  echo tb/acu_reset_skew.sv; } > $(RESET_SKEW_DIR)/reset_skew.f
+	timeout $(SIM_TIMEOUT) $(call sim_rtl,$(RESET_SKEW_DIR)/reset_skew.f,acu_reset_skew_tb) > $(RESET_SKEW_LOG) 2>&1 \
+	    || { grep '^reset_skew:' $(RESET_SKEW_LOG); echo "reset_skew: FAIL, see $(RESET_SKEW_LOG)"; exit 1; }
+	grep '^reset_skew:' $(RESET_SKEW_LOG)
+	grep '^reset_skew:' $(RESET_SKEW_LOG) | tail -n 1 | grep -q -E '^reset_skew: PASS, [0-9]+ cases$$' \
+	    && ! grep -q '^reset_skew: FAIL' $(RESET_SKEW_LOG) \
+	    || { echo "reset_skew: FAIL, no PASS line in $(RESET_SKEW_LOG)"; exit 1; }
+
 # BENCH ON A NETLIST
 # The testbench's runs on a netlist, with the kit's cell models, in the
 # team's simulator, beside sign-off's own gate-level runs.
