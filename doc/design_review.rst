@@ -975,3 +975,150 @@ found:
 * At the disarm, whether the frame in the disarm write's own cycle is
   taken shows only in OVERRUNS, and only when it falls within the spacing
   of the last frame taken, which holds in three of the four rounds.
+
+Release 2.0 review
+------------------
+
+Release 2.0 mends two faults in the bus bridge and the AHB slave that
+were found against release 1.9 (rows J1 and J2), with a new layout. The
+changed bridge and reset exit were then reviewed on the requirements and
+the specification alone, by a reviewer who had no part in them. The
+reviewer worked ``rst_n`` in each clk cycle around an access and a few ns
+either side of the edges that matter, both resets overlapping in either
+order, a reset during the two confirmation cycles, back-to-back accesses,
+and the AHB exit with transfers from another master in each cycle. Rows
+J3 to J10 are what that review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - ``rst_n`` falls a few ns before the clk edge at which the bridge
+       takes a result, for example a read of ``CONFIG``. The reset tree
+       clears the core's done flag, error flag and read word at different
+       times, and the bridge's registers sample them while they fall. The
+       bridge can clear its busy flag without toggling the acknowledge, so
+       the slave holds ``ahb_hreadyout`` low until ``hresetn`` and every
+       master on the shared HREADY stalls; or it answers OKAY with a
+       cleared word; or it acknowledges twice. A simulation without
+       delays cannot show it, and sign-off's crossing check does not judge
+       reset-domain crossings.
+     - high
+     - The three result registers are out of ``rst_n``'s reach (the flags
+       on the bridge reset, the word without a reset), and the bridge
+       acknowledges two cycles after taking a result, with the error flag
+       set when ``core_active`` shows ``rst_n`` low at that edge
+       (specification, Resets).
+     - ``make reset_skew`` (the clears emulated in every combination
+       around that edge, on the RTL); ``make reset_crossing`` (no bridge
+       register samples a register that ``rst_n`` clears, on the
+       synthesized and the final netlist); ``ahb_reset``
+   * - J2
+     - ``hresetn`` alone with no data phase of the slave open, and a
+       NONSEQ addressed to it in the cycle of its first exit ERROR cycle,
+       with ``ahb_hready`` from another slave. The slave ignores the
+       address phase, and the transfer's data phase gets the second ERROR
+       cycle alone, a one-cycle ERROR. An IDLE there gets ERROR.
+     - low
+     - In the release cycle and the first ERROR cycle an addressed
+       transfer opens its own data phase: a NONSEQ or SEQ gets both
+       ERROR cycles and is not performed, an IDLE or BUSY a zero-wait
+       OKAY.
+     - ``ahb_reset``: a NONSEQ read, a NONSEQ write and an IDLE in each
+       cycle from two before the rise of ``hresetn`` to seven after
+   * - J3
+     - The specification gave only two ways to acknowledge: a request
+       while ``core_active`` is low, and two cycles after a result. An
+       access that the bridge starts in the two cycles after ``rst_n``
+       falls, and that the reset then clears in the core, gets neither,
+       and the bus would stall.
+     - high
+     - The RTL already ends such an access when ``core_active`` falls
+       while the bridge waits. The specification now states both ways.
+     - ``ahb_reset``: every kind of request with ``rst_n`` in R-2 and R-1
+       ends with ERROR
+   * - J4
+     - Whether the done flag is held until taken, and whether the word
+       register reloads, was not given. Read one way, a done flag left
+       over from an access cut by ``hresetn`` answers the next access;
+       read the other, a word cleared during the two confirmation cycles
+       goes out with OKAY.
+     - medium
+     - The specification states that the done flag is high for one
+       cycle and taken only while the bridge waits, and that the bridge
+       keeps the flag and word of that edge.
+     - ``make reset_skew``; ``ahb_reset`` (G2 rounds)
+   * - J5
+     - The outcome near the edge at which the bridge takes the result was
+       given as ERROR whenever the reset began first, but the bridge's
+       synchronizer sees ``rst_n`` through the reset tree, so a fall a few
+       ns before that edge can still end OKAY.
+     - medium
+     - The specification gives, for each kind of access, the cycle R+\ *k*
+       at whose end the bridge takes the result, ERROR for a fall before
+       it, OKAY for a fall after it, and either in it.
+     - ``ahb_reset`` (the first OKAY after a cut read comes in R+\ *k*\ +1
+       for each kind)
+   * - J6
+     - A master parks on the block with IDLE transfers and ``hresetn``
+       alone falls. The slave holds ``ahb_hreadyout`` low in reset, so the
+       IDLE's data phase waits through the reset and ends with ERROR, and
+       the shared HREADY stalls the bus for as long as the reset lasts.
+       AHB-Lite has slaves drive HREADYOUT high in reset.
+     - medium
+     - None in the RTL: the requirements want no port to accept a
+       transfer while the logic behind it is in reset, and a high
+       ``ahb_hreadyout`` would end a cut transfer with OKAY. The
+       integration notes ask for ``hresetn`` together with the reset of
+       the masters and the decoder, or only while no master addresses the
+       block.
+     - not tested (open)
+   * - J7
+     - "In those two cycles" of the AHB exit could be read three ways,
+       and each reading failed a case, one of them a one-cycle ERROR.
+     - medium
+     - The specification gives the exit as a table, cycle by cycle, with
+       the response to a transfer addressed in each.
+     - ``ahb_reset`` (exit rounds)
+   * - J8
+     - ``hresetn`` clears the slave's port registers as it falls, between
+       hclk edges, so a reset in the middle of a data phase can change
+       ``ahb_hreadyout`` and ``ahb_hresp`` outside an edge, and the master
+       and the other slaves can see the shared HREADY differently.
+     - medium
+     - None in the RTL in this release, since the resets are asserted
+       asynchronously by design. The integration notes' rule for J6
+       covers it.
+     - not tested (open)
+   * - J9
+     - The bridge reset would reach 34 more registers, and the counts of
+       reset pins and bounded endpoints in the specification moved.
+     - low
+     - The result word has no reset, so the bridge reset reaches two more
+       registers. The counts come from the release layout.
+     - ``make exceptions``
+   * - J10
+     - "Up to four cycles after the write's cycle" could not be derived
+       from the text.
+     - low
+     - Replaced by the table of R+\ *k* for each kind of access.
+     - ``ahb_reset``
+
+Still not tested after this release:
+
+* A split inside the bridge's own registers, which ``make reset_skew``
+  cannot emulate; ``make reset_crossing`` shows its cause is absent.
+* ``make reset_skew`` cuts register accesses only, on the RTL, with a
+  late register frozen at its value where silicon would still load it.
+* The AHB exit with ``hresetn`` rising at one hclk phase only, and SEQ
+  and BUSY transfers, which the rounds do not drive.
+* J6 and J8, as above, and the open items of release 1.9: both resets
+  with different lengths or release orders, missing resets behind a
+  clear, a ``rst_n`` fall inside R, ``hresetn`` before the core sees a
+  ``RECORD`` read, and the disarm-cycle frame in one round of four.
