@@ -403,9 +403,7 @@ for {set round 1} {$round <= 6} {incr round} {
 # tree behind it, is timed at ss by its latest register. Where that comes
 # more than leaf_window before the block's latest register, the cell gets
 # a clkbuf_2 at its clock input, round by round. A cell that clocks an SRAM
-# port is left alone: the port's read data leaves after the falling edge
-# and has half a cycle to its registers, so a pad there costs that path's
-# setup directly, and make clock_report bounds the SRAM clock pins itself.
+# port is padded by another rule, below.
 proc leaf_drivers {net} {
     set drivers {}
     foreach iterm [$net getITerms] {
@@ -456,18 +454,51 @@ proc latest_register {driver} {
 }
 
 set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+proc add_leaf_pad {driver} {
+    global block pad_master leaf_pads
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+        set input [$driver findITerm CLK]
+    }
+    set pad_name "clock_leaf_pad_[incr leaf_pads]"
+    set pad [odb::dbInst_create $block $pad_master $pad_name]
+    set pad_net [odb::dbNet_create $block ${pad_name}_clk]
+    $pad_net setSigType CLOCK
+    $pad setLocation {*}[$driver getLocation]
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect [$input getNet]
+    [$pad findITerm X] connect $pad_net
+    move_pin $input $pad_net
+}
+
+proc sink_arrivals {driver kind} {
+    set output [$driver findITerm X]
+    if {$output eq "NULL"} {
+        set output [$driver findITerm GCLK]
+    }
+    set arrivals {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock] != ($kind eq "macro")} continue
+        set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+        }
+    }
+    return $arrivals
+}
+
 set drivers {}
-set macro_drivers 0
+set macro_drivers {}
 foreach tap $tap_nets {
     foreach driver [leaf_drivers [$block findNet $tap]] {
         if {[clocks_macro $driver]} {
-            incr macro_drivers
-            continue
+            lappend macro_drivers $driver
+        } else {
+            lappend drivers $driver
         }
-        lappend drivers $driver
     }
 }
-puts "cts: $macro_drivers leaf drivers of SRAM ports left out of the padding"
 estimate_parasitics -placement
 set latest [dict create]
 foreach driver $drivers {
@@ -481,19 +512,7 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach driver $drivers {
         set name [$driver getName]
         if {$block_latest - [dict get $latest $name] <= $leaf_window} continue
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} {
-            set input [$driver findITerm CLK]
-        }
-        set pad_name "clock_leaf_pad_[incr leaf_pads]"
-        set pad [odb::dbInst_create $block $pad_master $pad_name]
-        set pad_net [odb::dbNet_create $block ${pad_name}_clk]
-        $pad_net setSigType CLOCK
-        $pad setLocation {*}[$driver getLocation]
-        $pad setPlacementStatus PLACED
-        [$pad findITerm A] connect [$input getNet]
-        [$pad findITerm X] connect $pad_net
-        move_pin $input $pad_net
+        add_leaf_pad $driver
         lappend padded $driver
     }
     if {![llength $padded]} break
@@ -514,6 +533,39 @@ for {set round 1} {$round <= 3} {incr round} {
     puts [format "cts: leaf driver round %d, %d drivers padded by %.3f ns, latest registers %.3f to %.3f ns" \
         $round [llength $padded] [expr {$added / [llength $padded]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
+
+# SRAM PORT DRIVERS
+# An SRAM port's read data leaves after the falling edge and has half a
+# cycle to its registers, so a pad at its clock costs that path's setup
+# directly. Such a driver is padded only when its macro pin comes more
+# than macro_window before the mean of the registers, against the 0.25 ns
+# that make clock_report allows either side of it.
+set register_arrivals {}
+foreach driver $drivers {
+    lappend register_arrivals {*}[sink_arrivals $driver register]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set macro_window 0.15
+set macro_padded 0
+foreach driver $macro_drivers {
+    set pin_arrival [tcl::mathfunc::min {*}[sink_arrivals $driver macro]]
+    if {$register_mean - $pin_arrival <= $macro_window} continue
+    add_leaf_pad $driver
+    incr macro_padded
+}
+if {$macro_padded} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    estimate_parasitics -placement
+}
+set offsets {}
+foreach driver $macro_drivers {
+    foreach arrival [sink_arrivals $driver macro] {
+        lappend offsets [expr {$arrival - $register_mean}]
+    }
+}
+puts [format "cts: %d of %d SRAM port drivers padded, macro pins %+.3f to %+.3f ns against the register mean of %.3f ns" \
+    $macro_padded [llength $macro_drivers] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $register_mean]
 
 # CLOCK BUFFERS
 # Balancing the hub tree against the gated branches resizes the buffers of
