@@ -45,7 +45,7 @@ proc repair_round {round margin} {
     extract_for_timing $layout_dir/11_eco_round$round
     set before [cell_states]
     global_route -start_incremental
-    repair_design -slew_margin 15 -cap_margin 15
+    repair_design_free_test_mode -slew_margin 15 -cap_margin 15
     repair_timing -setup -setup_margin $margin
     repair_timing -hold -hold_margin 0.05 {*}$hold_options
 

@@ -58,7 +58,7 @@ puts "global_route: first route, overflow $overflow tracks"
 estimate_parasitics -global_routing
 report_stage_timing global_route_first
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+repair_design_free_test_mode -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05 {*}$hold_options
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

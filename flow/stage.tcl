@@ -22,6 +22,17 @@ proc report_stage_timing {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Repairs slew, load and fanout with test_mode free. The constraints hold
+# the port by case analysis, and the timer gives a held net no slew of its
+# own, so repair would leave it alone. Its net runs the length of the strip
+# to the three reset bypass muxes, and sign-off reads its slew in every
+# mode (1.82 ns against 1.5 on the first release 2.0 layout).
+proc repair_design_free_test_mode {args} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 # Extracts the routed wires with the kit's rules, the largest for the slow
 # corner and the smallest for the fast one, and hands them to the timer
 # through a SPEF each. The platform's own rules gave about a quarter less
