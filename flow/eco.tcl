@@ -49,6 +49,11 @@ proc repair_round {round margin} {
     repair_timing -setup -setup_margin $margin
     repair_timing -hold -hold_margin 0.05 {*}$hold_options
 
+    # Hold repair keeps no margin on slew and load. On a 560 um wire from a
+    # probe pin it turned the port buffer into a delay cell that sign-off
+    # read 0.3% over its load limit, so the margins are repaired again.
+    repair_design_free_test_mode -slew_margin 15 -cap_margin 15
+
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
