@@ -37,22 +37,39 @@ proc cell_states {} {
     return $states
 }
 
+# Extracts the block as sign-off does, with OpenROAD from a DEF, and hands
+# both corners to the timer.
+proc extract_as_signoff {stem} {
+    file mkdir $stem
+    write_def $stem/block.def
+    exec env LAYOUT_DIR=$stem FINAL_STAGE=block VIEWS_DIR=$stem \
+        $::env(OPENROAD) -exit -no_init -threads $::env(LAYOUT_THREADS) flow/views_parasitics.tcl \
+        > $stem/extract.log 2>@1
+    foreach corner {slow fast} {
+        read_spef -corner $corner $stem/acu_$corner.spef
+    }
+}
+
 # One round of repair on extracted wires. Only new and resized cells may
 # move, every other cell being locked while they are legalized, and the
-# nets of every changed cell are routed again.
-proc repair_round {round margin} {
+# nets of every changed cell are routed again. A round of kind "load"
+# repairs slew and load alone on sign-off's extraction.
+proc repair_round {round margin {kind timing}} {
     global block layout_dir hold_options
-    extract_for_timing $layout_dir/11_eco_round$round
+    if {$kind eq "load"} {
+        extract_as_signoff $layout_dir/11_eco_round$round
+    } else {
+        extract_for_timing $layout_dir/11_eco_round$round
+    }
     set before [cell_states]
     global_route -start_incremental
-    repair_design_free_test_mode -slew_margin 15 -cap_margin 15
-    repair_timing -setup -setup_margin $margin
-    repair_timing -hold -hold_margin 0.05 {*}$hold_options
-
-    # Hold repair keeps no margin on slew and load. On a 560 um wire from a
-    # probe pin it turned the port buffer into a delay cell that sign-off
-    # read 0.3% over its load limit, so the margins are repaired again.
-    repair_design_free_test_mode -slew_margin 15 -cap_margin 15
+    if {$kind eq "load"} {
+        repair_design_free_test_mode -slew_margin 5 -cap_margin 5
+    } else {
+        repair_design_free_test_mode -slew_margin 15 -cap_margin 15
+        repair_timing -setup -setup_margin $margin
+        repair_timing -hold -hold_margin 0.05 {*}$hold_options
+    }
 
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -144,6 +161,20 @@ while {1} {
     if {$round >= 5} break
     remove_fill
 }
+
+# LOAD AND SLEW AS SIGN-OFF READS THEM
+# The router's extraction read a third less load than sign-off's on a
+# 560 um probe wire with close neighbours (70 against 101 fF), where hold
+# repair had left a delay cell 0.3% over its limit at sign-off. The last
+# round repairs slew and load on OpenROAD's extraction, with a margin of 5%,
+# and the block is timed again on the router's.
+remove_fill
+incr round
+lassign [repair_round $round 0 load] violations antennas
+place_fill
+extract_for_timing $layout_dir/11_eco_check
+lassign [worst_slacks] setup hold
+puts [format "eco: after round %d (load) with fill, setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" $round $setup $hold]
 
 # SAVE
 # Extraction adds to the database, so the database, DEF and netlist are
