@@ -42,7 +42,7 @@ proc cell_states {} {
 proc extract_as_signoff {stem} {
     file mkdir $stem
     write_def $stem/block.def
-    exec env LAYOUT_DIR=$stem FINAL_STAGE=block VIEWS_DIR=$stem \
+    exec env FINAL_STAGE=[file tail $stem]/block VIEWS_DIR=$stem \
         $::env(OPENROAD) -exit -no_init -threads $::env(LAYOUT_THREADS) flow/views_parasitics.tcl \
         > $stem/extract.log 2>@1
     foreach corner {slow fast} {
