@@ -37,14 +37,19 @@ proc cell_states {} {
     return $states
 }
 
-# Extracts the block as sign-off does, with OpenROAD from a DEF, and hands
-# both corners to the timer.
+# EXTRACTION
+# The rounds read the block as sign-off does, extracted by OpenROAD from a
+# DEF. The router's own extraction read a third less load on the 560 um
+# wire from probe_data[17]'s input buffer to its register (70 against
+# 101 fF, the couplings to its neighbours), where hold repair then left a
+# dlygate4sd1_1 that sign-off read 0.3% over its load limit.
 proc extract_as_signoff {stem} {
     file mkdir $stem
     write_def $stem/block.def
     exec env FINAL_STAGE=[file tail $stem]/block VIEWS_DIR=$stem \
         $::env(OPENROAD) -exit -no_init -threads $::env(LAYOUT_THREADS) flow/views_parasitics.tcl \
         > $stem/extract.log 2>@1
+    file delete $stem/block.def
     foreach corner {slow fast} {
         read_spef -corner $corner $stem/acu_$corner.spef
     }
@@ -52,24 +57,15 @@ proc extract_as_signoff {stem} {
 
 # One round of repair on extracted wires. Only new and resized cells may
 # move, every other cell being locked while they are legalized, and the
-# nets of every changed cell are routed again. A round of kind "load"
-# repairs slew and load alone on sign-off's extraction.
-proc repair_round {round margin {kind timing}} {
+# nets of every changed cell are routed again.
+proc repair_round {round margin} {
     global block layout_dir hold_options
-    if {$kind eq "load"} {
-        extract_as_signoff $layout_dir/11_eco_round$round
-    } else {
-        extract_for_timing $layout_dir/11_eco_round$round
-    }
+    extract_as_signoff $layout_dir/11_eco_round$round
     set before [cell_states]
     global_route -start_incremental
-    if {$kind eq "load"} {
-        repair_design_free_test_mode -slew_margin 5 -cap_margin 5
-    } else {
-        repair_design_free_test_mode -slew_margin 15 -cap_margin 15
-        repair_timing -setup -setup_margin $margin
-        repair_timing -hold -hold_margin 0.05 {*}$hold_options
-    }
+    repair_design_free_test_mode -slew_margin 15 -cap_margin 15
+    repair_timing -setup -setup_margin $margin
+    repair_timing -hold -hold_margin 0.05 {*}$hold_options
 
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -145,8 +141,7 @@ proc worst_slacks {} {
 # REPAIR
 # A second round takes the slew that the first round's new wires bring.
 # Further rounds follow, up to five, until the routed block with its fill
-# meets setup and hold on its own extraction, so that the margin is not
-# sign-off's alone. The fill's decaps took up to 0.12 ns of setup slack, so
+# meets setup and hold. The fill's decaps took up to 0.12 ns of setup slack, so
 # repair, which runs without them, aims 0.2 ns above zero and 0.1 ns more
 # in each further round.
 set round 0
@@ -154,27 +149,13 @@ while {1} {
     incr round
     lassign [repair_round $round [expr {0.1 * ($round + 1)}]] violations antennas
     place_fill
-    extract_for_timing $layout_dir/11_eco_check
+    extract_as_signoff $layout_dir/11_eco_check$round
     lassign [worst_slacks] setup hold
     puts [format "eco: after round %d with fill, setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" $round $setup $hold]
     if {$round >= 2 && $setup >= 0.0 && $hold >= 0.0} break
     if {$round >= 5} break
     remove_fill
 }
-
-# LOAD AND SLEW AS SIGN-OFF READS THEM
-# The router's extraction read a third less load than sign-off's on a
-# 560 um probe wire with close neighbours (70 against 101 fF), where hold
-# repair had left a delay cell 0.3% over its limit at sign-off. The last
-# round repairs slew and load on OpenROAD's extraction, with a margin of 5%,
-# and the block is timed again on the router's.
-remove_fill
-incr round
-lassign [repair_round $round 0 load] violations antennas
-place_fill
-extract_for_timing $layout_dir/11_eco_check
-lassign [worst_slacks] setup hold
-puts [format "eco: after round %d (load) with fill, setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" $round $setup $hold]
 
 # SAVE
 # Extraction adds to the database, so the database, DEF and netlist are
@@ -185,7 +166,7 @@ write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__dec
     $layout_dir/11_eco.v
 
 # AFTER
-extract_for_timing $layout_dir/11_eco
+extract_as_signoff $layout_dir/11_eco_after
 report_stage_timing eco
 if {$violations > 0 || $antennas > 0} {
     error "eco: $violations DRC and $antennas antenna violations left"
