@@ -2,19 +2,19 @@ name,figure,value
 acu,bench_fail_latency_cycles,10
 acu,bench_frame_cycles,4
 acu,bench_xtrig_min_pulse_cycles,4
-acu,cell_area_um2,707721
+acu,cell_area_um2,694472
 acu,core_area_um2,5.49675e+06
 acu,die_area_um2,5.65739e+06
-acu,excepted_endpoints,16792
+acu,excepted_endpoints,16732
 acu,exceptions,20
-acu,hold_slack_ns,0.084017
+acu,hold_slack_ns,0.066663
 acu,max_delays_ns,73.333
 acu,period_ns,13.333
-acu,power_mw,78.9012
-acu,setup_slack_ns,0.623315
-acu,synth_cells,47609
-acu,timed_endpoints,54724
-acu,wire_length_um,5.7134e+06
+acu,power_mw,77.1034
+acu,setup_slack_ns,0.40195
+acu,synth_cells,47285
+acu,timed_endpoints,54664
+acu,wire_length_um,5.72256e+06
 acu_xtrig,bench_fail_latency_cycles,10
 acu_xtrig,bench_frame_cycles,4
 acu_xtrig,bench_xtrig_min_pulse_cycles,4
