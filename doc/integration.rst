@@ -281,7 +281,7 @@ them, so the top needs no timing of its own for them beyond the minimum
 lengths.
 
 Inside, the core reset release runs through a planned tree of five buffer
-levels from its synchronizer to all 8,166 reset pins of the core
+levels from its synchronizer to all 8,132 reset pins of the core
 registers (specification, Reset distribution). Recovery slack is +8.36 ns
 (ss) and removal slack +0.75 ns (ff) on those pins in ``func`` (run
 ``signoff-11``; release 1.5 +8.11 and +0.78 ns), so the release takes
@@ -335,7 +335,7 @@ Test
 ----
 
 * Eight scan chains, ``scan_in[i]`` to ``scan_out[i]``: chain 0 holds the 90
-  hclk flops, chains 1 to 7 hold 1,284 or 1,285 clk flops each. Every
+  hclk flops, chains 1 to 7 hold 1,285 or 1,286 clk flops each. Every
   register is in a chain, the cross-trigger hold counts too, so a test
   program masks nothing. Hold ``test_mode``
   at 1 and ``scan_en`` at 1 to shift. Both clocks then run at 25 MHz.

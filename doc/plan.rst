@@ -767,7 +767,7 @@ Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
 The core reset leaves its synchronizer through the test bypass mux and
-reaches 8,166 pins along the strip (the RESET_B and SET_B pins of the
+reaches 8,132 pins along the strip (the RESET_B and SET_B pins of the
 ``clk`` registers and the D pin of the bridge's copy). It is distributed by
 a planned tree of buffers, built on the placed registers before any repair
 and kept out of repair afterwards. The synchronizer's two stages, the mux
@@ -781,7 +781,7 @@ root     buf_16  the two halves                              1
 half     buf_16  the trunks of its half, at most 8           2
 trunk    buf_16  the branches of its eighth, at most 8       10
 branch   buf_16  the leaves of a 293 um tile, at most 8      47
-leaf     buf_8   at most 40 reset pins of a 147 um tile      257
+leaf     buf_8   at most 40 reset pins of a 147 um tile      254
 =======  ======  ==========================================  =====
 
 Every reset pin is five buffers from the mux. In release 1.5 the release
@@ -791,7 +791,7 @@ reached the latest pin 3.9 ns after the mux output at ss and 1.3 ns at ff,
 removal +0.75 ns at ff on these pins in ``func`` (run ``signoff-11``;
 release 1.5 +8.11 and +0.78 ns). In ``shift`` the same tree carries ``rst_n``,
 bounded by one shift period. The bus reset (41 pins) and the bridge reset
-(11 pins) take one buffer or none, and are left to repair.
+(15 pins) take one buffer or none, and are left to repair.
 
 Clocks and test
 ---------------
@@ -813,7 +813,7 @@ Clocks and test
   staging copy. Since release 1.5 each SRAM port's clock does too
   (Memories).
 * The eight hold-count flops of ``acu_xtrig_hold`` are scan flops in the
-  clk chains like every other register (chains 1 to 7 hold 1,283 or 1,284
+  clk chains like every other register (chains 1 to 7 hold 1,285 or 1,286
   flops each). Release 1.2 had built them from spare flops outside the
   chains, so a test program had to mask four captured bits and about 0.3%
   of the cell inputs lost their observation point; release 1.3 has no
@@ -844,8 +844,8 @@ bound, and one between the clocks is timed against the two periods, so
 that neither is hidden by a bound written for other pins.
 
 The counts below come from ``make exceptions`` (folder
-build/checks/exceptions) on the routed database of release 1.5 (run
-``signoff-9``). A bound covers an endpoint when
+build/checks/exceptions) on the routed database of release 2.0 (run
+``signoff-14``). A bound covers an endpoint when
 the timer finds a path to it under the bound's ``-from`` and ``-to``, and
 its hold false path covers the same endpoints. A case analysis covers the
 endpoints in the fan-out of the port that it holds, counted with the port
@@ -858,10 +858,10 @@ Mode ``func``:
 ==================  ======  ====================================  ====================================
 exception           covers  reason                                paths inside one clock
 ==================  ======  ====================================  ====================================
-test_mode = 0       8,217   scan test is off, and every reset     none removed, since only the bypass
+test_mode = 0       8,188   scan test is off, and every reset     none removed, since only the bypass
                             comes from its synchronizer           from the port is shut off
-scan_en = 0         9,553   scan shift is off (scan enables of    none removed, since the scan enable
-                            9,535 flops and clock gates, and 18   is a port
+scan_en = 0         9,543   scan shift is off (scan enables of    none removed, since the scan enable
+                            9,525 flops and clock gates, and 18   is a port
                             SRAM chip selects)
 rst_n, 13.333 ns    2       asynchronous, to the reset pins of    0, since the port has no clock
                             ``u_core_reset_sync``
@@ -884,17 +884,17 @@ Mode ``shift``:
 ==================  ======  ====================================  ====================================
 exception           covers  reason                                paths inside one clock
 ==================  ======  ====================================  ====================================
-scan_en = 1         9,553   shift opens every clock gate and      18 removed (the SRAM chip selects),
+scan_en = 1         9,543   shift opens every clock gate and      18 removed (the SRAM chip selects),
                             holds the SRAM chip selects off       every one timed in ``func``
-test_mode = 1       8,217   the tester bypasses the reset         8,217 removed (the synchronized
+test_mode = 1       8,188   the tester bypasses the reset         8,188 removed (the synchronized
                             synchronizers                         release into every reset and set
                                                                   pin, and into ``u_core_sync``),
                                                                   every one timed in ``func``
-rst_n, 40 ns        8,167   asynchronous, to the reset and set    0, since the port has no clock
+rst_n, 40 ns        8,134   asynchronous, to the reset and set    0, since the port has no clock
                             pins of the clk registers and the
                             first flop of ``u_core_sync``
-hresetn, 40 ns      55      asynchronous, to the reset pins of    0, since the port has no clock
-                            the 43 hclk registers and the 11
+hresetn, 40 ns      59      asynchronous, to the reset pins of    0, since the port has no clock
+                            the 43 hclk registers and the 15
                             bridge registers on clk, and the
                             first flop of
                             ``u_bridge_reset_sync``
@@ -905,7 +905,7 @@ clk to hclk, 40 ns  36      as in ``func``                        0, launched by
 ==================  ======  ====================================  ====================================
 
 Summed over both lines of each bound, as the sign-off command counts them,
-the bounds cover 178 endpoints in ``func`` and 16,612 in ``shift``. Nearly
+the bounds cover 178 endpoints in ``func`` and 16,554 in ``shift``. Nearly
 all of the latter are the reset and set pins that the bypass reaches,
 which is what the bound is for.
 

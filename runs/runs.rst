@@ -445,6 +445,73 @@ Records of runs that decided something are beside this file.
      - 47,618
      - 5,657,392 (die)
      - signoff-13.rst
+   * - layout-20a
+     - e8e4e46
+     - new RTL, release 1.9's flow, to the ECO stage
+     - +0.294
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 47,591
+     - 5,657,392 (die)
+     - signoff-14.rst
+   * - layout-20b
+     - 3db794f
+     - no leaf pad on SRAM ports; clock_report fails (-0.261 ns at a macro pin); sign-off +0.634 / +0.072
+     - +0.688
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 47,294
+     - 5,657,392 (die)
+     - signoff-14.rst
+   * - layout-20c
+     - 960ec04
+     - SRAM ports padded by their bound; sign-off electrical fails (test_mode net 1.811 ns)
+     - +0.448
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 47,294
+     - 5,657,392 (die)
+     - signoff-14.rst
+   * - layout-20d
+     - dcb043a
+     - repair sees test_mode; sign-off electrical fails (102.8 fF on a 102.5 fF limit)
+     - +0.404
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 47,294
+     - 5,657,392 (die)
+     - signoff-14.rst
+   * - layout-20e
+     - 08eb87c
+     - ECO rounds on sign-off's extraction; sign-off timing and electrical pass
+     - +0.400
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 47,294
+     - 5,657,392 (die)
+     - signoff-14.rst
+   * - signoff-14
+     - release 2.0
+     - the bridge and the AHB exit mended, new layout, from a clean
+       checkout, sign-off and release run
+     - +0.402 (sign-off)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 47,294
+     - 5,657,392 (die)
+     - signoff-14.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
