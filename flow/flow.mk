@@ -219,7 +219,7 @@ worst_paths: $(PATHS_DB) checks/worst_paths.tcl
 # write at that edge to be cut: the path through core_running to each
 # microcode macro's port 0 select and its port clock gate's enable.
 CUT_DB ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
-CUT_SPEF ?= $(LAYOUT_DIR)/$(FINAL_STAGE).slow.spef
+CUT_SPEF ?= $(LAYOUT_DIR)/$(FINAL_STAGE)_after/acu_slow.spef
 reset_cut: $(CUT_DB) checks/reset_cut.tcl
 	$(LAYOUT_ENV) CUT_DB=$(CUT_DB) CUT_SPEF=$(CUT_SPEF) \
 		$(LAYOUT) checks/reset_cut.tcl > $(LAYOUT_DIR)/reset_cut.log 2>&1 \
