@@ -745,12 +745,12 @@ all six copies while the transfer ended with ERROR (design review F1).
 
 In silicon ``rst_n`` must reach the microcode macros' port 0 selects and
 their port clock gates' enables before the clk edge that ends the write's
-cycle. On the release 1.8 layout the latest of these twelve pins needs
-``rst_n`` to fall 8.63 ns ahead of that edge at the ``clk`` port at
-ss, with the setup uncertainty (``make reset_cut``, run ``signoff-12``;
-release 1.7 needed 9.09 ns). The path runs from the pin through the
-synchronizer's clear, the reset tree and ``core_running`` to the port 0
-select of group 1's macro. A
+cycle. On the release 2.0 layout the latest of these twelve pins needs
+``rst_n`` to fall 8.375 ns ahead of that edge at the ``clk`` port at
+ss, with the setup uncertainty (``make reset_cut`` on sign-off's
+extraction, run ``signoff-14``). The path runs from the pin through the
+synchronizer's clear, the reset tree and ``core_running`` to the enable
+of group 4's port 0 clock gate. A
 write whose cycle ends less than that after ``rst_n`` falls may leave the
 old word, the new word, or, where the gate's enable falls inside its setup
 window, a word in doubt, in the addressed entry of any copy. The transfer
@@ -787,9 +787,8 @@ leaf     buf_8   at most 40 reset pins of a 147 um tile      254
 Every reset pin is five buffers from the mux. In release 1.5 the release
 reached the latest pin 3.9 ns after the mux output at ss and 1.3 ns at ff,
 5.1 and 1.7 ns after the synchronizer's clock edge, well inside the
-13.333 ns recovery window. Release 1.7 has recovery +8.36 ns at ss and
-removal +0.75 ns at ff on these pins in ``func`` (run ``signoff-11``;
-release 1.5 +8.11 and +0.78 ns). In ``shift`` the same tree carries ``rst_n``,
+13.333 ns recovery window. Release 2.0 has recovery +8.365 ns at ss and
+removal +0.682 ns at ff on these pins in ``func`` (run ``signoff-14``). In ``shift`` the same tree carries ``rst_n``,
 bounded by one shift period. The bus reset (41 pins) and the bridge reset
 (15 pins) take one buffer or none, and are left to repair.
 
@@ -1221,7 +1220,9 @@ the pin on the falling edge that launches the read data, as in release
 pads. The path from the read data to the gate of the second entry is
 0.14 ns longer than in release 1.7 on the new placement
 (``runs/signoff-12.rst``). In release 1.8 no bus access is the worst path
-at a microcode port gate.
+at a microcode port gate. In release 2.0 the last row reads +0.40 ns at
+ss (run ``signoff-14``), with other logic from synthesis on the path, and
+the other rows were not measured again.
 
 A trial placement is judged with ideal clocks at the slow corner: the
 worst setup slack of each clock must lie within 5% of its period, that is
@@ -1251,7 +1252,10 @@ take 3.5 mW and the clkbuf_16 pads that balance the taps 3.2 mW, while
 the tree builder's trees below the taps take what the hub tree and its
 local trees took before. Release 1.9 keeps that layout, and the
 workload, whose frames changed with the testbench's draw order, gives
-78.9 mW again (78.90 against 78.88 mW, run ``signoff-13``). With the
+78.9 mW again (78.90 against 78.88 mW, run ``signoff-13``). Release 2.0
+gives 77.1 mW (run ``signoff-14``), 16.5 mW of it clock power as
+sign-off's report groups it (17.6 mW on release 1.9's layout), over a
+workload that runs 5% longer since its bus reads take a cycle more. With the
 activity of the ``stall`` run, whose
 microcode ports fetch in three cycles of four with every slot live, the
 release 1.8 layout takes 107.1 mW (``make power_peak``, integration
