@@ -211,10 +211,11 @@ Results
   The one track is a single met2 gcell at 3636 to 3643 um by 214 to
   221 um, among the merge compares of a group, with 12 tracks used of 12.
   The route that the flow hands on has no overflow and detailed routing
-  is clean. Trial b, whose ECO stage still read the router's extraction,
-  had none on a fresh route, so the cells that the new ECO stage changed
-  there are the likely cause; this was not traced further, and no layout
-  run was made for it. The item stands in ``signoff/pending``, and the
+  is clean. Trials b and d, whose ECO stages still read the router's
+  extraction, have none on a fresh route (trial d has the same placement,
+  clock tree and routes up to the ECO stage), so the cells that the new
+  ECO stage changed there are the cause; which of them was not traced,
+  and no layout run was made for it. The item stands in ``signoff/pending``, and the
   release is not signed off in full.
 * Own checks that passed: ``scan_shift`` (8 chains, 90 and 1,285 or
   1,286 flops), ``xprop`` (RTL and final netlist), ``reset_skew`` (120
