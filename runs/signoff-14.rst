@@ -213,9 +213,11 @@ Results
   The route that the flow hands on has no overflow and detailed routing
   is clean. Trials b and d, whose ECO stages still read the router's
   extraction, have none on a fresh route (trial d has the same placement,
-  clock tree and routes up to the ECO stage), so the cells that the new
-  ECO stage changed there are the cause; which of them was not traced,
-  and no layout run was made for it. The item stands in ``signoff/pending``, and the
+  clock tree and routes up to the ECO stage), so the new ECO stage's
+  changes are the cause. The two ECO results differ in 29 cells, none of
+  them within 100 um of that gcell, so the fresh route moved other nets
+  through it; which change did that was not traced, and no layout run was
+  made for it. The item stands in ``signoff/pending``, and the
   release is not signed off in full.
 * Own checks that passed: ``scan_shift`` (8 chains, 90 and 1,285 or
   1,286 flops), ``xprop`` (RTL and final netlist), ``reset_skew`` (120
