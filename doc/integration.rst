@@ -161,17 +161,17 @@ final netlist runs over 4,000 cycles of that sweep (200.000 to 253.332
 us), and the layout tool reads the dump with the final database and its
 slow-corner parasitics and reports the power at the typical corner, as
 sign-off does. The same script gives the workload's figure beside it,
-within 0.2 mW of sign-off's. On the release 1.8 layout (run
-``signoff-12``; not run on release 2.0's):
+within 0.2 mW of sign-off's. On the release 2.0 layout (the build of run
+``signoff-14``):
 
 =============================  ==========  ==========
 figure (mW)                    workload    ``stall``
                                            sweep
 =============================  ==========  ==========
-total                          79.1        107.1
-SRAMs (views and fixed share)  50.7        61.1
-logic                          28.3        46.0
-clock (part of logic)          18.3        22.2
+total                          76.9        105.1
+SRAMs (views and fixed share)  50.6        61.1
+logic                          26.3        44.0
+clock (part of logic)          17.0        20.9
 =============================  ==========  ==========
 
 The sweep sends the same frame in every cycle, so the predicate compares

@@ -1258,8 +1258,8 @@ sign-off's report groups it (17.6 mW on release 1.9's layout), over a
 workload that runs 5% longer since its bus reads take a cycle more. With the
 activity of the ``stall`` run, whose
 microcode ports fetch in three cycles of four with every slot live, the
-release 1.8 layout takes 107.1 mW (``make power_peak``, integration
-notes). Every power figure is an estimate, since the SRAMs have typical
+release 2.0 layout takes 105.1 mW (``make power_peak``, integration
+notes; release 1.8: 107.1 mW). Every power figure is an estimate, since the SRAMs have typical
 views only.
 
 Clock insertion delay

@@ -232,6 +232,10 @@ Results
   0.58 ps at ff).
 * ``make reset_cut`` on the release build: ``rst_n`` must fall 8.375 ns
   ahead of the edge, at group 4's port 0 clock gate.
+* ``make power_peak`` on the release build (with ``POWER_SPEF`` set to the
+  ECO stage's last extraction, the default of the later commit cc7884c):
+  workload 76.899 mW, ``stall`` sweep 105.062 mW (release 1.8 and 1.9:
+  79.076 and 107.110 mW).
 * The bench's twelve runs took 51.5 s in the release run and 60.9 s in
   ``make signoff``, over the advised 40 s; ``stall`` took 30.2 and 35.7 s
   of them and ``ahb_reset`` 9.4 and 9.7 s. Both sign-off runs and CI
@@ -306,8 +310,6 @@ Not run or not checked
   from the slave that owns the data phase.
 * Design review J6 and J8 (the slave in its reset against AHB-Lite's
   rules) have no RTL change and no test.
-* ``make power_peak`` was not run on this layout; the README and the
-  integration notes give release 1.8's figure as such.
 * The timing models were not compared with the netlist again (``make
   views_model``); ``make views_check`` compared the views with sign-off.
 * The setup slack stays 0.2 ns below release 1.9's. No further layout
