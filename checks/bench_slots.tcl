@@ -99,9 +99,22 @@ foreach slots $slot_counts {
 }
 
 # RUN ORDER
-# Run by run, each slot count in turn, so that the long runs of both
-# counts start early.
+# Run by run, each slot count in turn. The stall runs go first: their
+# counter sweep makes each of them longer than all the other runs of its
+# size together, so started last they decided the check's time.
+set long_runs {}
+set other_runs {}
 for {set index 1} {$index <= [llength $runs]} {incr index} {
+    if {[regexp {(^|\s)\+test=stall(\s|$)} [lindex $runs [expr {$index - 1}]]]} {
+        lappend long_runs $index
+    } else {
+        lappend other_runs $index
+    }
+}
+if {![llength $long_runs]} {
+    fail "no stall run in the bench's list"
+}
+foreach index [concat $long_runs $other_runs] {
     foreach slots $slot_counts {
         lappend run_list "$slots $index"
     }

@@ -109,7 +109,10 @@ bench_netlist:
 BENCH_SLOTS         ?= 6 7 8
 BENCH_SLOTS_DIR      = $(CHECKS_DIR)/bench_slots
 BENCH_SLOTS_JOBS    ?= 4
-BENCH_SLOTS_TIMEOUT ?= 600
+# The stall run's counter sweep is the longest run at every size: at 48
+# slots it took 567 s with two other runs beside it on an idle machine, and
+# passed 600 s in a landing run. A run is stopped after 30 minutes.
+BENCH_SLOTS_TIMEOUT ?= 1800
 
 # A run that fails on the released RTL stands in signoff/pending as
 # bench_slots:RUN (RUN as the sign-off command names it). Such a run still
