@@ -107,9 +107,11 @@ source flow/reset_net.tcl
 # at, so it aims below the capacity. At 0.9 of it, a fresh global route of
 # the final placement still kept one to seven single tracks of overflow on
 # three of five placer seeds, each where the draw had put it. At 0.85 it
-# kept none on the same seeds.
+# kept none on the same seeds, but on release 2.0's netlist it kept one
+# met2 track among the merge compares once the ECO stage had repaired the
+# routed block. At 0.80 it keeps none there.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density 0.30 -routability_target_rc_metric 0.85 {*}$placement_options
+global_placement -timing_driven -density 0.30 -routability_target_rc_metric 0.80 {*}$placement_options
 
 # The density cap covers fixed taps and pin drivers, which legalization
 # would then refuse, so it goes once the cells are spread.
