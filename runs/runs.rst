@@ -507,11 +507,47 @@ Records of runs that decided something are beside this file.
      - +0.402 (sign-off)
      - 0
      - +0.067
-     - 0
+     - 0 (1 on a fresh route)
      - 0
      - 47,294
      - 5,657,392 (die)
      - signoff-14.rst
+   * - layout-21a
+     - 63d4213
+     - three sites of padding on the merge compares (not committed), to the
+       ECO stage; fresh route 0; sign-off +0.345 / +0.057
+     - +0.342
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 47,294
+     - 5,657,392 (die)
+     - signoff-15.rst
+   * - layout-21b
+     - 8168dc2
+     - placer's routability target 0.80, to the ECO stage; fresh route 0;
+       sign-off +0.424 / +0.064
+     - +0.422
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 47,294
+     - 5,657,392 (die)
+     - signoff-15.rst
+   * - signoff-15
+     - release 2.1
+     - release 2.0's RTL, placement at 0.80 of the routing capacity, from a
+       clean checkout, sign-off and release run
+     - +0.424 (sign-off)
+     - 0
+     - +0.064
+     - 0 (0 on a fresh route)
+     - 0
+     - 47,294
+     - 5,657,392 (die)
+     - signoff-15.rst
 
 Slack before sign-off is the flow's own, at the stage reached. The
 keep-out runs are trials of the global placement keep-outs of
