@@ -6,16 +6,16 @@ the debug fabric tap (south) and the trace buffer (north). These notes cover
 what the top level needs from it. The ports and registers are in the
 interface description, and the behaviour in the specification.
 
-The hand-off views are those of release 2.0, a new layout from synthesis
-of the RTL whose bus bridge takes the core's answer only from registers
+The hand-off views are those of release 2.1, a new layout of the RTL of
+release 2.0, whose bus bridge takes the core's answer only from registers
 that the core reset does not clear, and whose AHB slave answers a
 transfer addressed in its exit from reset (design review J1 and J2). The
 behaviour at the ports is that of release 1.4, but for bus accesses
 around either reset (Resets below) and a register read that takes one
 hclk cycle longer. The outline, supply grid, port budgets and every pin
-(edge, layer, position and shape) are those of release 1.3. Cells,
-placement and the clock tree are new. Figures of release 2.0 name run
-``signoff-14``.
+(edge, layer, position and shape) are those of release 1.3. Placement,
+the clock tree and the cells that repair adds are new. Figures of
+release 2.1 name run ``signoff-15``.
 
 Views
 -----
@@ -125,8 +125,8 @@ grid must join every strap end on both edges. Placing the block so that its
 straps continue the chip's met5 straps at the same pitch does that without
 extra shapes.
 
-The static drop inside the block was 0.31% (5.6 mV) at sign-off (run
-``signoff-14``; 0.30% in releases 1.5 and 1.7, 0.43% in release 1.4), with the supply fed only at the
+The static drop inside the block was 0.31% (5.5 mV) at sign-off (run
+``signoff-15``; 0.31% in release 2.0, 0.30% in releases 1.5 and 1.7, 0.43% in release 1.4), with the supply fed only at the
 strap ends and the SRAM power taken from the specification's figures, so
 it is an estimate. The
 drops of the two levels add up against the 3% per rail of the
@@ -136,13 +136,13 @@ for the chip grid from its pads to the strap ends.
 Power
 -----
 
-Sign-off estimates 77.1 mW for its workload at the typical corner (run
-``signoff-14``; release 1.8: 78.9 mW, release 1.7: 71.9 mW, release 1.5:
-72.1 mW, release 1.4: 105.3 mW): 50.6 mW in the nine SRAMs, of which
-48.0 mW is the specification's fixed share per macro, and 26.5 mW of
-logic, 16.5 mW of it clock power, as sign-off's report groups them. The
-workload runs 5% longer than on release 1.9, since its bus reads take a
-cycle more, and its energy is 2.7% higher. The planned clk
+Sign-off estimates 76.3 mW for its workload at the typical corner (run
+``signoff-15``; release 2.0: 77.1 mW, release 1.8: 78.9 mW, release 1.7:
+71.9 mW, release 1.5: 72.1 mW, release 1.4: 105.3 mW): 50.6 mW in the
+nine SRAMs, of which 48.0 mW is the specification's fixed share per
+macro, and 25.7 mW of logic, 15.7 mW of it clock power, as sign-off's
+report groups them. Since release 2.0 the workload runs 5% longer than on
+release 1.9, as its bus reads take a cycle more. The planned clk
 distribution of release 1.8 added about 7 mW of clock power, most of it
 in the H-tree's fixed cells and in the pads that balance its taps
 (``runs/signoff-12.rst``). The SRAMs'
@@ -161,17 +161,17 @@ final netlist runs over 4,000 cycles of that sweep (200.000 to 253.332
 us), and the layout tool reads the dump with the final database and its
 slow-corner parasitics and reports the power at the typical corner, as
 sign-off does. The same script gives the workload's figure beside it,
-within 0.2 mW of sign-off's. On the release 2.0 layout (the build of run
-``signoff-14``):
+within 0.3 mW of sign-off's. On the release 2.1 layout (a working build
+whose final DEF is that of run ``signoff-15``):
 
 =============================  ==========  ==========
 figure (mW)                    workload    ``stall``
                                            sweep
 =============================  ==========  ==========
-total                          76.9        105.1
+total                          76.1        104.1
 SRAMs (views and fixed share)  50.6        61.1
-logic                          26.3        44.0
-clock (part of logic)          17.0        20.9
+logic                          25.5        43.0
+clock (part of logic)          16.2        20.1
 =============================  ==========  ==========
 
 The sweep sends the same frame in every cycle, so the predicate compares
@@ -193,34 +193,34 @@ the standalone SDCs carry those figures.
 =====  ======  =============  ===========================
 clock  corner  mean (ns)      reference register (ns)
 =====  ======  =============  ===========================
-clk    ss      5.516          5.240 early, 5.792 late
-clk    ff      2.080          1.976 early, 2.184 late
-hclk   ss      1.759          1.671 early, 1.847 late
-hclk   ff      0.646          0.615 early, 0.680 late
+clk    ss      5.414          5.143 early, 5.684 late
+clk    ff      2.045          1.943 early, 2.147 late
+hclk   ss      1.934          1.823 early, 2.014 late
+hclk   ff      0.714          0.677 early, 0.749 late
 =====  ======  =============  ===========================
 
-The table gives the figures of release 2.0, from its generated SDC files
-(run ``signoff-14``). The clk distribution from the pin to the clock gates
+The table gives the figures of release 2.1, from its generated SDC files
+(run ``signoff-15``). The clk distribution from the pin to the clock gates
 is planned (specification, Clock insertion delay): a trunk to the hub and
 an H-tree of fixed cells to 63 taps, six stages from the hub to every tap,
 with the tree builder's trees only below the taps. The latest clk register
-arrives at 5.94 ns at ss and 2.19 ns at ff, against the budgets of 6.3 and
-2.6 ns, with 0.38 and 0.13 ns of skew (``make clock_report``). On five
+arrives at 5.86 ns at ss and 2.16 ns at ff, against the budgets of 6.3 and
+2.6 ns, with 0.44 and 0.16 ns of skew (``make clock_report``). On five
 placer seeds of release 1.8 the latest register lay within 5.77 to
 6.05 ns at ss (``runs/clock-5.rst``), so an ECO or a derivative moves the
 insertion delay by a few tenths of a ns at most. The 18 SRAM clock pins,
 each behind its port's gate, arrive within 0.25 ns of the registers' mean
-at both corners, which ``make clock_report`` holds (-0.19 to +0.01 ns at
+at both corners, which ``make clock_report`` holds (-0.22 to +0.07 ns at
 ss).
 
 The top should clock its own registers that talk to the block at the
 block's mean arrival. Its tree therefore reaches the block's ``clk`` pin
-5.52 ns (ss) or 2.08 ns (ff) before those registers, and the ``hclk`` pin
-1.76 ns or 0.65 ns before. The timing models carry the insertion delay as
-clock-tree arcs (min and max over the registers, 5.26 and 5.64 ns for a
+5.41 ns (ss) or 2.04 ns (ff) before those registers, and the ``hclk`` pin
+1.93 ns or 0.71 ns before. The timing models carry the insertion delay as
+clock-tree arcs (min and max over the registers, 5.15 and 5.55 ns for a
 rising ``clk`` with a sharp edge at ss, without derates) for a tree
 builder that reads them. The
-block's delay scales by 2.7 between the corners, which the top's tree will not match exactly. We balance at the slow
+block's delay scales by 2.6 between the corners, which the top's tree will not match exactly. We balance at the slow
 corner and check hold at the fast corner, because every ``-min`` budget is 0
 and a top register clocked after the block's mean arrival loses that much
 hold at the port.
@@ -249,17 +249,17 @@ meets hold at the port.
 ======================  ==============  ==========================
 inputs                  hold slack, ff  setup slack, ss
 ======================  ==============  ==========================
-probe_data              +0.120 ns       +4.773 ns
-probe_valid             +0.196 ns       +3.550 ns
-trace_ready             +0.320 ns       +2.481 ns
-ahb_hwdata              +0.129 ns       +8.723 ns
-ahb_haddr               +0.119 ns       +9.207 ns
-other AHB inputs        +0.128 ns       +5.443 ns
-scan_in                 +0.136 ns       +5.190 ns
+probe_data              +0.119 ns       +4.772 ns
+probe_valid             +0.180 ns       +2.917 ns
+trace_ready             +0.307 ns       +2.615 ns
+ahb_hwdata              +0.139 ns       +8.656 ns
+ahb_haddr               +0.138 ns       +5.819 ns
+other AHB inputs        +0.137 ns       +5.205 ns
+scan_in                 +0.114 ns       +5.419 ns
 ======================  ==============  ==========================
 
-The figures are sign-off's (run ``signoff-14``), which the views'
-netlist and parasitics under the standalone SDC read back within 0.58 ps;
+The figures are sign-off's (run ``signoff-15``), which the views'
+netlist and parasitics under the standalone SDC read back within 0.56 ps;
 sign-off's ``shift`` gives the same hold slack.
 
 ======================================  =====  ==================  ===================
@@ -288,9 +288,9 @@ lengths.
 
 Inside, the core reset release runs through a planned tree of five buffer
 levels from its synchronizer to all 8,132 reset pins of the core
-registers (specification, Reset distribution). Recovery slack is +8.365 ns
-(ss) and removal slack +0.682 ns (ff) on those pins in ``func`` (run
-``signoff-14``), so the release takes
+registers (specification, Reset distribution). Recovery slack is +8.175 ns
+(ss) and removal slack +0.764 ns (ff) on those pins in ``func`` (run
+``signoff-15``), so the release takes
 effect on one clock edge everywhere. In ``shift``,
 ``rst_n`` reaches the registers through the same tree within one shift
 period.
@@ -299,7 +299,7 @@ Up to release 1.6 a microcode write that reached the core within two
 cycles after ``rst_n`` fell was performed in all six copies while the
 transfer ended with ERROR (design review F1). Release 1.7 cuts that
 request with the core reset. In silicon ``rst_n`` must fall at least
-8.375 ns ahead of the ``clk`` edge that ends the write's cycle
+8.514 ns ahead of the ``clk`` edge that ends the write's cycle
 (specification, Bus requests and the resets). A write whose cycle ends
 closer to the fall can leave the old word, the new word or a word in
 doubt, and its transfer ends with ERROR, as does a write whose result the

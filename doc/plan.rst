@@ -745,10 +745,10 @@ all six copies while the transfer ended with ERROR (design review F1).
 
 In silicon ``rst_n`` must reach the microcode macros' port 0 selects and
 their port clock gates' enables before the clk edge that ends the write's
-cycle. On the release 2.0 layout the latest of these twelve pins needs
-``rst_n`` to fall 8.375 ns ahead of that edge at the ``clk`` port at
+cycle. On the release 2.1 layout the latest of these twelve pins needs
+``rst_n`` to fall 8.514 ns ahead of that edge at the ``clk`` port at
 ss, with the setup uncertainty (``make reset_cut`` on sign-off's
-extraction, run ``signoff-14``). The path runs from the pin through the
+extraction, on the layout of run ``signoff-15``). The path runs from the pin through the
 synchronizer's clear, the reset tree and ``core_running`` to the enable
 of group 4's port 0 clock gate. A
 write whose cycle ends less than that after ``rst_n`` falls may leave the
@@ -787,8 +787,8 @@ leaf     buf_8   at most 40 reset pins of a 147 um tile      254
 Every reset pin is five buffers from the mux. In release 1.5 the release
 reached the latest pin 3.9 ns after the mux output at ss and 1.3 ns at ff,
 5.1 and 1.7 ns after the synchronizer's clock edge, well inside the
-13.333 ns recovery window. Release 2.0 has recovery +8.365 ns at ss and
-removal +0.682 ns at ff on these pins in ``func`` (run ``signoff-14``). In ``shift`` the same tree carries ``rst_n``,
+13.333 ns recovery window. Release 2.1 has recovery +8.175 ns at ss and
+removal +0.764 ns at ff on these pins in ``func`` (run ``signoff-15``). In ``shift`` the same tree carries ``rst_n``,
 bounded by one shift period. The bus reset (41 pins) and the bridge reset
 (15 pins) take one buffer or none, and are left to repair.
 
@@ -843,8 +843,8 @@ bound, and one between the clocks is timed against the two periods, so
 that neither is hidden by a bound written for other pins.
 
 The counts below come from ``make exceptions`` (folder
-build/checks/exceptions) on the routed database of release 2.0 (run
-``signoff-14``). A bound covers an endpoint when
+build/checks/exceptions) on the routed database of release 2.1 (run
+``signoff-15``). A bound covers an endpoint when
 the timer finds a path to it under the bound's ``-from`` and ``-to``, and
 its hold false path covers the same endpoints. A case analysis covers the
 endpoints in the fan-out of the port that it holds, counted with the port
@@ -859,8 +859,8 @@ exception           covers  reason                                paths inside o
 ==================  ======  ====================================  ====================================
 test_mode = 0       8,188   scan test is off, and every reset     none removed, since only the bypass
                             comes from its synchronizer           from the port is shut off
-scan_en = 0         9,543   scan shift is off (scan enables of    none removed, since the scan enable
-                            9,525 flops and clock gates, and 18   is a port
+scan_en = 0         9,544   scan shift is off (scan enables of    none removed, since the scan enable
+                            9,526 flops and clock gates, and 18   is a port
                             SRAM chip selects)
 rst_n, 13.333 ns    2       asynchronous, to the reset pins of    0, since the port has no clock
                             ``u_core_reset_sync``
@@ -883,7 +883,7 @@ Mode ``shift``:
 ==================  ======  ====================================  ====================================
 exception           covers  reason                                paths inside one clock
 ==================  ======  ====================================  ====================================
-scan_en = 1         9,543   shift opens every clock gate and      18 removed (the SRAM chip selects),
+scan_en = 1         9,544   shift opens every clock gate and      18 removed (the SRAM chip selects),
                             holds the SRAM chip selects off       every one timed in ``func``
 test_mode = 1       8,188   the tester bypasses the reset         8,188 removed (the synchronized
                             synchronizers                         release into every reset and set
@@ -1221,8 +1221,9 @@ pads. The path from the read data to the gate of the second entry is
 0.14 ns longer than in release 1.7 on the new placement
 (``runs/signoff-12.rst``). In release 1.8 no bus access is the worst path
 at a microcode port gate. In release 2.0 the last row reads +0.40 ns at
-ss (run ``signoff-14``), with other logic from synthesis on the path, and
-the other rows were not measured again.
+ss (run ``signoff-14``) and in release 2.1 +0.42 ns (run ``signoff-15``),
+with other logic from synthesis on the path, and the other rows were not
+measured again.
 
 A trial placement is judged with ideal clocks at the slow corner: the
 worst setup slack of each clock must lie within 5% of its period, that is
@@ -1255,11 +1256,13 @@ workload, whose frames changed with the testbench's draw order, gives
 78.9 mW again (78.90 against 78.88 mW, run ``signoff-13``). Release 2.0
 gives 77.1 mW (run ``signoff-14``), 16.5 mW of it clock power as
 sign-off's report groups it (17.6 mW on release 1.9's layout), over a
-workload that runs 5% longer since its bus reads take a cycle more. With the
+workload that runs 5% longer since its bus reads take a cycle more.
+Release 2.1, the same RTL laid out again, gives 76.3 mW (run
+``signoff-15``), 15.7 mW of it clock power. With the
 activity of the ``stall`` run, whose
 microcode ports fetch in three cycles of four with every slot live, the
-release 2.0 layout takes 105.1 mW (``make power_peak``, integration
-notes; release 1.8: 107.1 mW). Every power figure is an estimate, since the SRAMs have typical
+release 2.1 layout takes 104.1 mW (``make power_peak``, integration
+notes; release 2.0: 105.1 mW, release 1.8: 107.1 mW). Every power figure is an estimate, since the SRAMs have typical
 views only.
 
 Clock insertion delay
