@@ -75,8 +75,11 @@ on an idle machine with three such runs side by side (release 1.9's tree:
 Each run now has 1,800 s, and the ``stall`` runs start first, since they
 no longer overlap with the others when they start last. The list fails
 when design.json has no ``stall`` run (seen on a copy without one). A
-CI run of 8168dc2 then passed, with ``make bench_slots`` at 10.5 minutes
-and its 48-slot ``stall`` run at about 10 minutes on a loaded machine.
+CI run of 8168dc2 then passed in 26.5 minutes on a loaded machine, and
+one of 034776b in 29 minutes with nothing else on the machine, over the
+20 minutes that CI aims at: there ``make bench_slots`` took 13 minutes,
+12.8 of them in its 48-slot ``stall`` run, with four runs side by side
+(567 s with three, above).
 
 Results
 -------
