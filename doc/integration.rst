@@ -333,7 +333,8 @@ A master may address the block in any cycle after ``hresetn`` rises.
 Counting hclk cycles from the rise (one later where the synchronizer
 takes the rise an edge late), a NONSEQ or SEQ whose address phase
 completes in cycles 1 to 4 gets a two-cycle ERROR and is not performed, and
-one in cycle 5 or later is performed. An IDLE or BUSY gets a zero-wait OKAY
+one in cycle 5 or later, or in cycle 4 after an IDLE or BUSY to the block in
+cycle 3, is performed. An IDLE or BUSY gets a zero-wait OKAY
 from cycle 3 on; in cycles 1 and 2 the slave is still in reset and answers
 it with the two-cycle ERROR (specification, Resets).
 

@@ -86,9 +86,10 @@ AHB-Lite
 The slave accepts an address phase when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high. It then holds ``ahb_hreadyout`` low until the core
 has performed the access, and ends the data phase with OKAY and, for a read,
-``ahb_hrdata``. A register read takes 11 hclk cycles from its address
-phase to its last data cycle, both counted (run ``signoff-14``). IDLE and
-BUSY transfers get a zero-wait OKAY.
+``ahb_hrdata``. With ``clk`` at 75 MHz and ``hclk`` at 50 MHz, a register
+read takes 11 or 12 hclk cycles, by the phase of the two clocks, from its
+address phase to its last data cycle, both counted. IDLE and BUSY transfers
+get a zero-wait OKAY.
 
 An access ends with a two-cycle ERROR response (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high) when:

@@ -689,14 +689,15 @@ synchronizer sees the fall through the reset tree. The core performs a
 register access in R, and a microcode, ``RECORD`` or ``HIST`` access
 later, before the result is loaded at the end of R+\ *k*-1.
 
-==============================  ===
+==============================  =========================================
 access                          *k*
-==============================  ===
+==============================  =========================================
 register write or read          1
 microcode write or read         4
-``RECORD`` read                 5
-``HIST`` read                   7
-==============================  ===
+``RECORD`` read                 5, or 3 on an empty FIFO
+``HIST`` read                   7, or 2 when it returns 0 (armed, history
+                                not frozen)
+==============================  =========================================
 
 .. list-table::
    :header-rows: 1
